@@ -27,8 +27,8 @@ STAMP := flow/stamp.sh
 
 .PHONY: all part top ci-place ci-place-faults clean-part clean-top FORCE
 all: part top
-part: bfr_part-place bfr_part-abstract
-top: bfr_top-place
+part: bfr_part-final bfr_part-abstract
+top: bfr_top-final
 
 # STAGES OF ONE LEVEL
 # $(1) is the level; its hardened blocks' views come from their own build folders.
@@ -36,7 +36,8 @@ define level_rules
 $(1)_BUILD := build/$(1)
 $(1)_SETUP := flow/$(1)/setup.tcl
 $(1)_SDC := flow/$(1)/$(1).sdc
-$(1)_BLOCK_VIEWS := $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/$$(block).lef build/$$(block)/$$(block)_SS.lib)
+$(1)_BLOCK_VIEWS := $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/$$(block).lef \
+  $$(foreach corner,SS FF TT,build/$$(block)/$$(block)_$$(corner).lib))
 $(1)_ENV := LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS)
 
 $$($(1)_BUILD):
@@ -90,8 +91,8 @@ include $(sort $(wildcard flow/*.mk))
 ABSTRACT_CORNERS := SS FF TT
 PART_VIEWS := build/bfr_part/bfr_part.lef $(foreach corner,$(ABSTRACT_CORNERS),build/bfr_part/bfr_part_$(corner).lib)
 
-build/bfr_part/abstract.key: build/bfr_part/place.odb FORCE
-	@$(STAMP) $@ build/bfr_part/place.odb $(FLOW_COMMON) flow/abstract.tcl $(bfr_part_SETUP) $(bfr_part_SDC)
+build/bfr_part/abstract.key: build/bfr_part/final.odb FORCE
+	@$(STAMP) $@ build/bfr_part/final.odb build/bfr_part/final.spef $(FLOW_COMMON) flow/abstract.tcl $(bfr_part_SETUP) $(bfr_part_SDC)
 
 build/bfr_part/bfr_part.lef: build/bfr_part/abstract.key
 	$(bfr_part_ENV) CORNER=SS VIEW=lef $(OPENROAD) flow/abstract.tcl > build/bfr_part/abstract_lef.log 2>&1
@@ -144,8 +145,8 @@ CI_OUT := build/ci
 ci: ci-function ci-place ci-early ci-floorplan
 
 ci-function:
-	$(SIGNOFF) signoff/bfr_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/bfr_part
-	$(SIGNOFF) signoff/bfr_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/bfr_top
+	$(SIGNOFF) signoff/bfr_part.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bfr_part
+	$(SIGNOFF) signoff/bfr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bfr_top
 
 ci-early: ci-place build/bfr_top/synth.v
 	$(SIGNOFF) signoff/bfr_part.toml --early build/bfr_part/ci_place.odb --out $(CI_OUT)/bfr_part.early

@@ -346,3 +346,18 @@ synthesized to 16,700 cells and missed the workload rate (3.93 copies per
 cycle). Seven slots with two input entries reach four copies per cycle and
 synthesize to 20,746 cells (4,909 flops), the nearest to the 24,000-cell
 estimate within the range, so ``NUM_SLOTS`` is 7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 576ced2, the last commit that changed ``rtl/``.
+At the freeze the bench covers 100% of the RTL's lines and 99.6% of its
+branches at the top (98.9% in the partition's configuration), as the
+sign-off command measures them. The one branch not taken is the scan bypass
+of the reset synchroniser (``test_mode`` high), which only the scan flush
+simulation drives. Coverage runs in CI from the freeze on.
+
+The partition outline at the freeze is a core of 189.1 x 96.9 um (die
+191.3 x 99.1 um), at 52.0% utilization of the synthesized cells and the
+macros. A later RTL change must give its reason in its commit message: a
+report, a review finding or a failing test.

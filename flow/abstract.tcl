@@ -1,11 +1,13 @@
 source flow/load.tcl
 
+# The views come from the routed block with its extracted wires and its built clock tree.
 set corner $::env(CORNER)
 read_timing $corner
-read_db $out/place.odb
+read_db $out/final.odb
+read_spef $out/final.spef
+set ::clock_tree_built 1
 read_constraints func
-set_wire_models
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # The view serves every mode of the top, so the mode levels stay free here.
 foreach port $case_ports {

@@ -1,8 +1,9 @@
 source flow/load.tcl
 source flow/report.tcl
+source flow/routed.tcl
 
 read_timing {SS FF}
-read_db $out/route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_constraints func
 global_connect
@@ -47,21 +48,20 @@ exec klayout -zz -rd design_name=$design -rd in_def=$out/final.def -rd in_files=
   -r $::env(FLOW_HOME)/util/def2stream.py >& $out/final_gds.log
 
 # PARASITICS
-# One extraction serves both corners, and each corner reads it for itself.
+# Extraction drops the router's patches from the database, which was written above.
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/final.spef
-read_spef -corner SS $out/final.spef
-read_spef -corner FF $out/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/final.spef
+}
 
 # REPORTS
 # Setup at SS and hold at FF in every mode, with the electrical limits.
 set handle [open $out/final_modes.txt w]
 foreach mode {func mbist shift} {
-  foreach port $case_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  read_constraints $mode
+  read_routed_mode $mode
   report_stage final_$mode
   foreach corner {SS FF} {
     puts $handle [format "%-6s %s setup %8.1f tns %10.1f hold %8.1f tns %10.1f ps" $mode $corner \

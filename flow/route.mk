@@ -1,4 +1,4 @@
-# CLOCK TREE, ROUTING AND FINAL VIEWS
+# CLOCK TREE, ROUTING, ECO AND FINAL VIEWS
 # $(1) is the level. Each stage reads the database of the stage before from build/LEVEL/.
 define route_rules
 $$($(1)_BUILD)/cts.key: $$($(1)_BUILD)/place.odb FORCE
@@ -16,20 +16,32 @@ $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
 	cat $$($(1)_BUILD)/route_modes.txt
 	cat $$($(1)_BUILD)/route_counts.txt
 
-$$($(1)_BUILD)/final.key: $$($(1)_BUILD)/route.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) FORCE
-	@$(STAMP) $$@ $$($(1)_BUILD)/route.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) \
-	  $(FLOW_COMMON) flow/final.tcl flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
+$$($(1)_BUILD)/eco.key: $$($(1)_BUILD)/route.odb FORCE
+	@$(STAMP) $$@ $$($(1)_BUILD)/route.odb $(FLOW_COMMON) flow/routed.tcl flow/extract.tcl flow/eco.tcl $$($(1)_SETUP) $$($(1)_SDC)
+
+$$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
+	$$($(1)_ENV) DB=$$($(1)_BUILD)/route.odb SPEF=$$($(1)_BUILD)/route.spef $(OPENROAD) flow/extract.tcl \
+	  > $$($(1)_BUILD)/route_extract.log 2>&1
+	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
+	cat $$($(1)_BUILD)/eco_before.txt
+	cat $$($(1)_BUILD)/eco_counts.txt
+
+$$($(1)_BUILD)/final.key: $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) FORCE
+	@$(STAMP) $$@ $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) \
+	  $(FLOW_COMMON) flow/routed.tcl flow/final.tcl flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_BUILD)/final.odb: $$($(1)_BUILD)/final.key
 	$$($(1)_ENV) $(OPENROAD) flow/final.tcl > $$($(1)_BUILD)/final.log 2>&1
 	cat $$($(1)_BUILD)/final_modes.txt
 
-$$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.v $$($(1)_BUILD)/final.def: $$($(1)_BUILD)/final.odb
+$$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.v $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.spef: $$($(1)_BUILD)/final.odb
 
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $$($(1)_BUILD)/cts.odb
 $(1)-route: $$($(1)_BUILD)/route.odb
+$(1)-eco: $$($(1)_BUILD)/eco.odb
 $(1)-final: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.v
 endef
 
 $(eval $(call route_rules,bfr_part))
+$(eval $(call route_rules,bfr_top))

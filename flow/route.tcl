@@ -42,7 +42,7 @@ proc lift_case {} {
 # Extraction read setup up to 32 ps worse than the global route's estimate (runs RT1, RT2), so setup keeps
 # a margin beyond that.
 set setup_margin 45  ;# ps
-set hold_margin 10   ;# ps
+set hold_margin 15   ;# ps
 global_route -start_incremental
 foreach mode {func mbist shift} {
   read_mode $mode
@@ -73,26 +73,11 @@ foreach mode {func mbist shift} {
   repair_design -slew_margin 30 -cap_margin 20
 }
 
-# repair_timing leaves a few input port paths short of hold (RSZ-0064), so an endpoint still under
-# half the margin at FF gets a delay cell in front of it, where setup has room for one.
-set hold_cell HB1xp67_ASAP7_75t_R
+# The slew repair above speeds up some short scan links again (run RT3), so hold is repaired once more
+# with every delay cell now free, ahead of detailed routing.
 foreach mode {func mbist shift} {
   read_mode $mode
-  set short_pins {}
-  foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
-    lappend short_pins [$path_end pin]
-  }
-  set patched 0
-  foreach pin [lsort -unique $short_pins] {
-    if {[get_property $pin direction] ne "input"} continue
-    if {[get_property $pin slack_max] < $setup_margin + 30} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    insert_buffer -buffer_cell $hold_cell -net [get_nets [$net getName]] -load_pins $pin \
-      -buffer_name hold_patch -net_name hold_patch
-    incr patched
-  }
-  puts "route: $mode: $patched of [llength [lsort -unique $short_pins]] hold endpoints under the margin take a delay cell"
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt

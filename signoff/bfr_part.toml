@@ -1,10 +1,14 @@
 include = "signoff/bfr_part.limits.toml"
 design = "designs/bfr_part.json"
 
+# A saved database can be judged with -D build=FOLDER.
+[vars]
+build = "build/bfr_part"
+
 [files]
-synth = "build/bfr_part/synth.v"
-odb = "build/bfr_part/final.odb"
-gds = "build/bfr_part/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # PORT BUDGETS
 # The partition's budgets are the project's own, derived from the top floorplan in the integration notes.
@@ -87,3 +91,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low"
+
+# POWER
+# The window is the sustained stream of the workload run, from 200 cycles after the first copy to the last
+# accepted descriptor, so table loading and the drain are left out.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

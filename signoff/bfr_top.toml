@@ -72,3 +72,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses both reset synchronisers, so the tester drives every register's reset from the pin and holds it during the shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "mbist"]
+reason = "both reset pins are asynchronous and enter through their own two-stage reset synchronisers (u_rst_core, u_rst_reg), which assert at once and release on their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_request*"]
+reason = "the request level is registered in the register domain and enters the core through the two-stage bfr_sync u_reg_core.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_done*"]
+reason = "the core's done level returns to the register domain through the two-stage bfr_sync u_reg_port.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["port_we*", "port_addr*", "port_wdata*"]
+reason = "direction, address and write data are held in the register domain while the request is high, and the core captures them only in its idle state on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata*"]
+reason = "read data are held in the core while done is high, and the register domain captures them into reg_rdata only when the synchronised done rises"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out"]
+to = ["scan_out"]
+reason = "in func and mbist test_mode holds each partition's scan outputs low inside the partition, whose timing view has no logic function, so the hold is not seen here and rests on the scan flush check"
+
+# POWER
+# The macro loads at full rate stand in the limits. Each partition counts with its own run's power.
+# The window is the sustained stream of the workload run, as at the partition.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+

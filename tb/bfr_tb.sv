@@ -117,6 +117,7 @@ module bfr_tb;
 
   bfr_tb_scoreboard u_scoreboard (
     .clk_core   (clk_core),
+    .checks_on  (checks_on),
     .core_edges (core_edges),
     .out_valid  (out_valid),
     .out_ready  (out_ready),
@@ -461,9 +462,11 @@ module bfr_tb;
         #3.1;
         rst_reg_n = 1'b1;
       end
+      // Checks start once each reset has held for its minimum length (4 core, 3 register edges),
+      // because the flops below a synchronous reset start from any state.
       begin
-        repeat (2) @(posedge clk_core);
-        repeat (2) @(posedge clk_reg);
+        repeat (4) @(posedge clk_core);
+        repeat (3) @(posedge clk_reg);
         checks_on = 1'b1;
       end
     join

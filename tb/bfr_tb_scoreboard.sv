@@ -1,6 +1,7 @@
 // Expected transfers of one test and their check at the four copy lanes.
 module bfr_tb_scoreboard (
   input  logic         clk_core,
+  input  logic         checks_on,
   input  longint       core_edges,
   input  logic [3:0]   out_valid,
   input  logic [3:0]   out_ready,
@@ -209,11 +210,14 @@ module bfr_tb_scoreboard (
     if (!word[0]) copies_total++;
   endfunction
 
+  // Lanes are read once reset has held for its minimum length, since a netlist starts from any state.
   always @(posedge clk_core) begin
-    if (out_valid[0] && out_ready[0]) check(0, out_copy0, core_edges);
-    if (out_valid[1] && out_ready[1]) check(1, out_copy1, core_edges);
-    if (out_valid[2] && out_ready[2]) check(2, out_copy2, core_edges);
-    if (out_valid[3] && out_ready[3]) check(3, out_copy3, core_edges);
+    if (checks_on) begin
+      if (out_valid[0] && out_ready[0]) check(0, out_copy0, core_edges);
+      if (out_valid[1] && out_ready[1]) check(1, out_copy1, core_edges);
+      if (out_valid[2] && out_ready[2]) check(2, out_copy2, core_edges);
+      if (out_valid[3] && out_ready[3]) check(3, out_copy3, core_edges);
+    end
     copies_at_edge[16'(core_edges)] = copies_total;
   end
 

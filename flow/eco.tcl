@@ -1,0 +1,139 @@
+source flow/load.tcl
+source flow/report.tcl
+source flow/routed.tcl
+
+read_timing {SS FF}
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_constraints func
+set_wire_models
+set_dont_use $dont_use
+foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
+}
+
+# PARASITICS OF THE ROUTED WIRES
+# The repairs before detailed routing work on estimates, which missed slew on long hold-buffer nets and
+# hold on short scan links (run RT3), so this stage repairs on the routed wires themselves.
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/route.spef
+}
+
+proc read_mode {mode} {
+  read_routed_mode $mode
+}
+
+proc lift_case {} {
+  foreach port $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet {bist_en$*}] -filter "direction == output"] {
+    unset_case_analysis $pin
+  }
+}
+
+proc report_modes {file} {
+  set handle [open $file w]
+  foreach mode {func mbist shift} {
+    read_mode $mode
+    foreach corner {SS FF} {
+      puts $handle [format "%-6s %s setup %8.1f tns %10.1f hold %8.1f tns %10.1f ps" $mode $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    lift_case
+    puts $handle "$mode slew and capacitance violations:\
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+  }
+  close $handle
+}
+report_modes $out/eco_before.txt
+
+# Locations and masters before the repair, to find the nets whose pins change.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# The margins are small because the parasitics are the routed ones. Hold keeps 12 ps because flat
+# timing reads a partition's hold a few picoseconds worse than the partition alone.
+set setup_margin 10  ;# ps
+set hold_margin 12   ;# ps
+remove_fillers
+global_route -start_incremental
+# The mode nets (bist_en, scan_en) end in buffers of up to 125 loads spread over the partition,
+# whose far pins miss the slew limit at FF on the routed wires while the drivers look fine (run RT4).
+# A fanout limit of this session alone splits those nets.
+set_max_fanout 32 [current_design]
+foreach mode {func mbist shift} {
+  read_mode $mode
+  lift_case
+  repair_design -slew_margin 10 -cap_margin 10
+}
+foreach mode {func mbist} {
+  read_mode $mode
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+}
+foreach mode {func mbist shift} {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+}
+detailed_placement
+check_placement -verbose
+
+# Every net on a moved, resized or new cell is routed again from its guides.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set now [list {*}[$inst getLocation] [$inst getOrient] [$master getName]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted wires removed for rerouting"
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_violations [check_antennas -report_file $out/eco_antennas.txt]
+set drc_count 0
+if {[file exists $out/eco_drc.rpt]} {
+  set handle [open $out/eco_drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr drc_count
+    }
+  }
+  close $handle
+}
+puts "eco: $drc_count DRC markers, $antenna_violations antenna violations"
+
+# FILL
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set handle [open $out/eco_counts.txt w]
+puts $handle "nets_rerouted $rerouted"
+puts $handle "drc_markers $drc_count"
+puts $handle "antenna_violations $antenna_violations"
+close $handle
+write_db $out/eco.odb
