@@ -154,7 +154,7 @@ ci-early: ci-place build/bfr_top/synth.v
 
 ci-floorplan: ci-place
 	LEVEL=bfr_part FLOORPLAN_DB=build/bfr_part/floorplan.odb PLACE_DB=build/bfr_part/ci_place.odb \
-	  CHAINS=build/bfr_part/scan_chains.txt $(OPENROAD) check/floorplan.tcl
+	  CHAINS=build/bfr_part/ci/scan_chains.txt $(OPENROAD) check/floorplan.tcl
 
 # Layout picture of a level's placed database, reduced with ImageMagick to commit under runs/.
 picture-%: build/%/place.odb

@@ -1,11 +1,12 @@
 #!/bin/bash
-# Run as: LEVEL=bfr_part check/scan_flush.sh, with DB, WORK, THREADS and CUT optional.
+# Run as: LEVEL=bfr_part check/scan_flush.sh, with DB, WORK, BLOCK_WORK, THREADS and CUT optional.
 set -eo pipefail
 level=${LEVEL:?LEVEL is not set}
 export LEVEL
 export DB=${DB:-build/$level/place.odb}
 export WORK=${WORK:-build/$level/scan_flush}
 export THREADS=${THREADS:-4}
+export BLOCK_WORK=${BLOCK_WORK:-build/%/scan_flush}
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
@@ -13,6 +14,16 @@ fail() {
   echo "scan_flush: verdict FAIL, $1"
   exit 1
 }
+
+# CHAIN LIST
+# The chains are traced in the database under test, and a hardened block's scan ports come from the list
+# that the block's own flush traced. A chain that cannot be traced fails the flush by name.
+BLOCK_CHAINS="$BLOCK_WORK/scan_chains.txt" OUT="$WORK/scan_chains.txt" \
+  openroad -no_init -exit flow/scan_trace.tcl > "$WORK/trace.log" 2>&1 || {
+  sed -n 's/^scan_trace: FAIL \([^,]*\), /scan_flush: FAIL \1, not traced, /p' "$WORK/trace.log"
+  fail "chains of $DB not traced (see $WORK/trace.log)"
+}
+grep '^scan_trace: [0-9]* chains' "$WORK/trace.log" || fail "no chain summary in $WORK/trace.log"
 
 # NETLIST AND BENCH
 openroad -no_init -exit check/scan_flush.tcl > "$WORK/netlist.log" 2>&1 || fail "netlist step failed (see $WORK/netlist.log)"

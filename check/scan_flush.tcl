@@ -1,7 +1,8 @@
-# Run as: openroad -no_init -exit check/scan_flush.tcl with LEVEL, DB, WORK and THREADS set; CUT=CHAIN cuts that
-# chain in the written netlist only. check/scan_flush.sh runs it and the simulation.
+# Run as: openroad -no_init -exit check/scan_flush.tcl with LEVEL, DB, WORK, BLOCK_WORK and THREADS set; CUT=CHAIN
+# cuts that chain in the written netlist only. check/scan_flush.sh runs it after the trace, and the simulation.
 set level $::env(LEVEL)
 set work $::env(WORK)
+set block_work $::env(BLOCK_WORK)
 set cut [expr {[info exists ::env(CUT)] ? $::env(CUT) : ""}]
 set ::env(OUT) [file dirname $::env(DB)]
 source flow/load.tcl
@@ -12,7 +13,8 @@ read_constraints shift
 set block [ord::get_db_block]
 
 # CHAINS
-# The level's own chains, then those of each hardened block as its scan ports reach the level's pins.
+# The level's own chains as traced in DB, then those of each hardened block, from the block's own flush, as its
+# scan ports reach the level's pins.
 proc read_chains {file} {
   if {![file exists $file]} {
     error "scan_flush: no chain order list $file"
@@ -72,7 +74,7 @@ proc reach {net direction} {
 }
 
 set chains {}
-dict for {name chain} [read_chains $out/scan_chain_order.txt] {
+dict for {name chain} [read_chains $work/scan_chains.txt] {
   dict set chain flops [lmap flop [dict get $chain flops] {list "" $flop}]
   dict set chains $name $chain
 }
@@ -81,18 +83,19 @@ set block_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $blocks} continue
-  set block_netlist build/$master/scan_flush/netlist.v
+  set flush [string map [list % $master] $block_work]
+  set block_netlist $flush/netlist.v
   if {![file exists $block_netlist]} {
     error "scan_flush: no netlist of block $master at $block_netlist; run its own flush first"
   }
   dict set block_netlists $master $block_netlist
-  set handle [open build/$master/scan_flush/masters.txt]
+  set handle [open $flush/masters.txt]
   foreach name [split [string trim [read $handle]] "\n"] {
     dict set block_masters $name 1
   }
   close $handle
   set instance [string map {\\ ""} [$inst getName]]
-  dict for {name chain} [read_chains build/$master/scan_chain_order.txt] {
+  dict for {name chain} [read_chains $flush/scan_chains.txt] {
     set ports {}
     foreach side {scan_in scan_out} direction {up down} {
       set net [[$inst findITerm [dict get $chain $side]] getNet]

@@ -213,7 +213,12 @@ foreach net {VDD VSS} {
 if {$mode eq "func" && !$failures} {
   set_wire_models
   global_placement -density $place_density -pad_left 1 -pad_right 1
+  # The chain lists of this trial go to a folder of their own, so the place stage's lists stand.
+  set place_out $out
+  set out $out/ci
+  file mkdir $out
   source flow/scan_stitch.tcl
+  set out $place_out
   # Legalized, so that the floorplan check reads the macro keep-outs as the placer keeps them.
   detailed_placement
   estimate_parasitics -placement
