@@ -67,12 +67,12 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist",
-      "+test=fault +sram_fault=dut.u_part2.u_bank1.u_map.u_macro",
-      "+test=fault +sram_fault=dut.u_part1.u_bank3.u_mask.u_macro",
-      "+test=fault +sram_fault=dut.u_store.u_mem1.u_macro",
-      "+test=fault +sram_fault=dut.u_lane3.u_adj.u_macro",
+      "+test=fault +sram_fault=dut.u_part2.u_bank1.u_map.u_macro +sram_fault_bit=27",
+      "+test=fault +sram_fault=dut.u_part1.u_bank3.u_mask.u_macro +sram_fault_kind=idempotent",
+      "+test=fault +sram_fault=dut.u_store.u_mem1.u_macro +sram_fault_bit=255",
+      "+test=fault +sram_fault=dut.u_lane3.u_adj.u_macro +sram_fault_bit=31",
       "+test=fault +sram_fault=dut.u_store.u_mem0.u_macro +sram_fault_kind=linked",
-      "+test=fault +sram_fault=*",
+      "+test=fault +sram_fault=* +sram_fault_bit=0",
       "+test=errors",
       "+test=stalls",
       "+test=resets"

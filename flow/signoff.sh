@@ -34,8 +34,9 @@ done
 
 # OWN CHECKS
 final_dbs="PART_DB=build/bfr_part/final.odb TOP_DB=build/bfr_top/final.odb"
-step scan_flush_bfr_part make scan-flush-bfr_part
-step scan_flush_bfr_top make scan-flush-bfr_top
+step scan_lists make scan-lists-bfr_top
+step scan_flush_bfr_part env LEVEL=bfr_part DB=build/bfr_part/final.odb check/scan_flush.sh
+step scan_flush_bfr_top env LEVEL=bfr_top DB=build/bfr_top/final.odb check/scan_flush.sh
 step xprop make check-xprop
 step vt_share env $final_dbs make check-vt-share
 step cells env $final_dbs make check-cells

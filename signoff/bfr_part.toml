@@ -1,4 +1,4 @@
-include = "signoff/bfr_part.limits.toml"
+include = ["signoff/bfr_part.limits.toml", "signoff/faults_part.toml"]
 design = "designs/bfr_part.json"
 
 # A saved database can be judged with -D build=FOLDER.

@@ -1,4 +1,4 @@
-include = "signoff/bfr_top.limits.toml"
+include = ["signoff/bfr_top.limits.toml", "signoff/faults_top.toml"]
 design = "design.json"
 
 [files]
