@@ -117,10 +117,12 @@ Each partition has 14 scan chains and the top 92 scan pins, of which 56 carry
 the partitions' chains (partition p on pins 14p to 14p + 13). The top's own
 flops are on pins 56 to 90 (``core_clk``) and 91 (``reg_clk``). The RTL ties
 ``scan_out`` low, and the flow's stitch replaces the tie with each chain's
-end gated by ``test_mode``. The chain lists are written by the place stage to
-``build/LEVEL/scan_chains.txt`` (name, clock, length) and
-``build/LEVEL/scan_chain_order.txt`` (the flops in order, with each chain's
-inversion parity, since every SDFH stage inverts).
+end gated by ``test_mode``. The hand-off chain lists are traced in each
+level's final database by ``make scan-lists-LEVEL`` into
+``build/LEVEL/handoff/scan_chains.txt``. Each chain line gives the name,
+clock, scan pins, length and inversion parity (every SDFH stage inverts), and
+the flops follow from ``scan_in`` to ``scan_out``. The flush check traces the
+database that it simulates in the same way.
 
 The reset synchronisers' flops have an asynchronous reset and no scan twin,
 and the synchronisers' first stages are kept out of the chains, so these six
@@ -129,8 +131,15 @@ flops of the top are not scanned.
 Hand-off views
 --------------
 
-``make part`` writes the partition's abstract (``bfr_part.lef``) and one
-timing model per corner (SS, TT and FF), each written in a session of its own
-from the placed database. These views come from a placement with ideal
-clocks, so their clock latency is not yet that of a built tree. GDS, routed
-netlists and SPEF are not built yet.
+``make part`` builds the partition to GDS and writes its abstract
+(``bfr_part.lef``) and one timing model per corner (SS, TT and FF) from the
+routed database with its extracted parasitics and built clock tree. Each
+timing model is written in a session of its own, because with several
+corners loaded the fast model takes the slow clock-to-output delays. The
+models are written without a driving cell on the clock port, which would
+otherwise be counted into every arc.
+
+Each level's ``build/LEVEL/`` then holds ``final.odb``, ``final.gds``,
+``final.v`` (the netlist without physical-only cells), ``final.def`` and
+``final.spef`` (one extraction, read at every corner). The SDC of each level
+is ``flow/LEVEL/LEVEL.sdc``, which selects its mode from ``SIGNOFF_MODE``.

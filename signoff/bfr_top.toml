@@ -1,4 +1,4 @@
-include = ["signoff/bfr_top.limits.toml", "signoff/faults_top.toml"]
+include = ["signoff/bfr_top.limits.toml", "signoff/faults_top.toml", "signoff/bfr_top_sources.toml"]
 design = "design.json"
 
 [files]
