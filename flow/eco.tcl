@@ -79,36 +79,69 @@ foreach mode {func mbist shift} {
   read_mode $mode
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
 }
+# Unchanged cells stay where they are, so that only new and resized cells move.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![dict exists $before [$inst getName]]} continue
+  if {[lindex [dict get $before [$inst getName]] end] ne [$master getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Every net on a moved, resized or new cell is routed again from its guides.
-set touched {}
+# Nets on moved, resized or new cells get new guides. Routing only those nets around the old wires
+# stalled at about 1,100 markers (run RT4), so every signal wire is removed and the whole block is
+# routed again from its guides, which keeps the untouched nets on their global routes.
+set touched 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
   set now [list {*}[$inst getLocation] [$inst getOrient] [$master getName]]
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  incr touched
 }
-set rerouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed for rerouting"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: $touched cells moved, resized or added, $rerouted wires removed for rerouting"
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin of an untouched net that has lost its access points beside a new
+# cell (DRT-1231). That net's wire is removed too and the route runs again.
+set attempt 1
+while {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  set handle [open $::env(STAGE_LOG)]
+  set log [read $handle]
+  close $handle
+  set blocked {}
+  foreach {line inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name after DRT-1231"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
+    }
+  }
+  if {$attempt >= 4 || ![llength $blocked]} {
+    error "eco: detailed routing failed: $message"
+  }
+  puts "eco: route attempt $attempt stopped on pins without access; wires removed from [join [lsort -unique $blocked]]"
+  incr attempt
+}
 set antenna_violations [check_antennas -report_file $out/eco_antennas.txt]
 set drc_count 0
 if {[file exists $out/eco_drc.rpt]} {

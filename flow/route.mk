@@ -22,7 +22,7 @@ $$($(1)_BUILD)/eco.key: $$($(1)_BUILD)/route.odb FORCE
 $$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/route.odb SPEF=$$($(1)_BUILD)/route.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/route_extract.log 2>&1
-	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
+	$$($(1)_ENV) STAGE_LOG=$$($(1)_BUILD)/eco.log $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
 	cat $$($(1)_BUILD)/eco_before.txt
 	cat $$($(1)_BUILD)/eco_counts.txt
 
