@@ -62,10 +62,6 @@ set setup_margin 10  ;# ps
 set hold_margin 12   ;# ps
 remove_fillers
 global_route -start_incremental
-# The mode nets (bist_en, scan_en) end in buffers of up to 125 loads spread over the partition,
-# whose far pins miss the slew limit at FF on the routed wires while the drivers look fine (run RT4).
-# A fanout limit of this session alone splits those nets.
-set_max_fanout 32 [current_design]
 foreach mode {func mbist shift} {
   read_mode $mode
   lift_case

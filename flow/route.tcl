@@ -43,6 +43,11 @@ proc lift_case {} {
 # a margin beyond that.
 set setup_margin 45  ;# ps
 set hold_margin 15   ;# ps
+# The mode nets (bist_en, scan_en) ended in buffers of up to 125 loads spread over the partition,
+# whose far pins missed the slew limit at FF once extracted (run RT4). A fanout limit splits them
+# here, where the setup repair below still sees the new buffers with their estimated wires; the
+# same limit in the ECO, without wires for the new nets, cost 233 ps of setup.
+set_max_fanout 64 [current_design]
 global_route -start_incremental
 foreach mode {func mbist shift} {
   read_mode $mode
