@@ -62,11 +62,12 @@ dict for {name pins} $branch_sinks {
 }
 
 # Leaf nets of the register tree: nets of tree buffers that reach register clock pins. A leaf below a
-# clock gate is no place for a macro, so each candidate is traced back to the macro's own clock net.
+# clock gate is no place for a macro, so each candidate is traced back to the macro's own clock net,
+# through the tree's buffers and the wire buffers that the clock net repair puts on the root.
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] getMaster] ni $::tree_masters} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
     set input ""
