@@ -160,3 +160,8 @@ ci-floorplan: ci-place
 picture-%: build/%/place.odb
 	QT_QPA_PLATFORM=offscreen DB=build/$*/place.odb PNG=build/$*/place.png $(OPENROAD) flow/picture.tcl
 	convert build/$*/place.png -resize 640x -colors 16 runs/$*_place.png
+
+# The routed level, with its signal wires above M1 shown.
+picture-final-%: build/%/final.odb
+	QT_QPA_PLATFORM=offscreen DB=build/$*/final.odb PNG=build/$*/final.png WIRES=1 $(OPENROAD) flow/picture.tcl
+	convert build/$*/final.png -resize 640x -colors 32 runs/$*_final.png

@@ -8,11 +8,14 @@ $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/cts.key
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_BUILD)/cts.log 2>&1
 	cat $$($(1)_BUILD)/cts_modes.txt
 
+# A level may bring its own route script.
+$(1)_ROUTE := $$(or $$(wildcard flow/$(1)/route.tcl),flow/route.tcl)
+
 $$($(1)_BUILD)/route.key: $$($(1)_BUILD)/cts.odb FORCE
-	@$(STAMP) $$@ $$($(1)_BUILD)/cts.odb $(FLOW_COMMON) flow/route.tcl flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
+	@$(STAMP) $$@ $$($(1)_BUILD)/cts.odb $(FLOW_COMMON) $$($(1)_ROUTE) flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
-	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_BUILD)/route.log 2>&1
+	$$($(1)_ENV) $(OPENROAD) $$($(1)_ROUTE) > $$($(1)_BUILD)/route.log 2>&1
 	cat $$($(1)_BUILD)/route_modes.txt
 	cat $$($(1)_BUILD)/route_counts.txt
 
