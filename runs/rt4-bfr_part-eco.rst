@@ -1,5 +1,5 @@
 RT4: partition with an ECO stage on the routed wires (failed)
-===========================================================
+=============================================================
 
 RT3 left 8 hold misses on scan links, 34 slew misses and 31 nets without
 parasitics, all from repairs made on estimated wires or after global route.

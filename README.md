@@ -8,23 +8,29 @@ forwarding loop of RFC 8279 on their sets, and the east strip adds port and
 label and drives four 320-bit copy lanes. It has 38 SRAM macros, a March C-
 memory BIST controller behind a register port on its own clock, and full scan.
 
-![Placed partition](runs/bfr_part_place.png)
+![Routed partition](runs/bfr_part_final.png)
 
-The placed partition `bfr_part` (run P2 in runs/): mask macros in two columns
-with their pins facing the centre, map macros beside their pin edges, logic
-in the centre, segment pins on the west edge and copy pins on the east edge.
+The routed partition `bfr_part` (run RT5 in runs/, signal layers M2 to M6):
+mask macros in two columns near the west and east edges with their pins
+facing the centre, map macros beside their pin edges, and the loop logic in
+the centre. Segment pins enter on the west edge and copy pins leave on the
+east edge.
 
-**Status: not signed off.** The RTL and its bench pass at both levels, both
-levels are placed with scan, and the partition is routed to GDS. The routed
-partition meets setup but misses hold by 6 ps and some slew limits, the top is placed only, and the full sign-off runs of each level,
-flat timing, IR drop, DRC and LVS are not done yet.
+**Status: not signed off.** The partition is routed to GDS and its full
+sign-off run passes every check but two, which stand in `signoff/pending`:
+five slew misses of up to 0.350 ns against 0.32 ns at SS, and two gate-level
+fault runs that the sign-off command cannot plant a fault in (a fault of the
+command, listed as `tool:`). The top is not routed yet, so the top's
+sign-off run and flat timing across both levels are still open. The RTL is
+frozen at commit 576ced2.
 
 ## Targets
 
-Each figure names the run that made it. Bench figures come from commit
-86d1759 (`make ci` from a clean clone reproduces them), placement with scan
-from commit 4c768e2 (run S1), and the routed partition from commit f968754
-(run RT2) and the commit that adds run RT3. Runs are described in [runs/](runs/README.rst).
+Bench figures come from commit a648910 (`make ci` from a clean clone of
+commit cd6796e reproduced them and passed in about 12 minutes). Partition
+figures come from run RT5 (commit cbd4ab1 flow, built from the synthesis of
+commit 576ced2) and the sign-off command's full run on it. Runs are
+described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -32,52 +38,56 @@ from commit 4c768e2 (run S1), and the routed partition from commit f968754
 | First copy after accept | at most 12 cycles | 11 | bench `latency` | met |
 | Loop iteration | at most 5 cycles | 5 | bench `latency` | met |
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,175 | bench `mbist` | met |
-| Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; a fault run per macro type, one with every macro faulty | bench `mbist`, `fault` | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 18, partition 30 and 19 | CI | met |
-| Partition setup at SS, placed with scan, ideal clocks | slack at least 0 | +9 ps, hold +7 ps | run S1 | met at placement |
-| Top setup at SS, placed with scan, ideal clocks | slack at least 0 | +50 ps, hold +3 ps | run S1 | met at placement |
-| Partition setup at SS, routed, extracted, 5% OCV | slack at least 0 | +6.7 ps | run RT3 | met |
-| Partition hold at FF, routed | slack at least 0 | -6.1 ps (8 scan endpoints) | run RT3 | open |
-| Partition slew and capacitance | Liberty limits | 34 slew misses at SS, worst 0.419 ns | run RT3 | open |
-| Partition clock-pin slew at TT | at most 60 ps | 36.7 ps | run RT2 | met |
-| Partition DRC by the router's checker | 0 | 0 | run RT2 | met |
-| Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | run RT2 | nearest in range |
-| Top cells, synthesized | about 16,000 | 27,392 | run T1 | above, skid queues |
-| Cells placed in all | about 112,000 | 120,785 | run C1 | near |
+| Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18, partition 30 and 19 | CI, commit cd6796e | met |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +8.9 ps | run RT5, sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +8.3 ps | run RT5, sign-off `slack` | met |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | 5 slew misses at SS, worst 0.350 ns against 0.32 | sign-off `electrical` | open |
+| Partition DRC, LVS, routing | clean | 0 router markers, deck clean on 40 of 200 windows, LVS clean | sign-off `routing`, `drc`, `lvs` | met |
+| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | sign-off `ir`, `power` | met |
+| Partition gate-level simulation | every run from random and all-ones starts | 20 of 24, the 4 misses are fault runs the command plants no fault in | sign-off `gatesim` | tool |
+| Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
+| Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
+| Top cells, synthesized | about 16,000 | 27,695 | synthesis | above, skid queues |
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros, 54.0% with the scan cells swapped in | floorplan check | met |
-| Partition outline | about 2:1 | 189.1 x 96.9 um core | run RT2 | met |
+| Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
-| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351, 35 x 371 and 1 x 84 at the top; flush passes | run S1 | met |
-| SLVT share | at most 32% | 0.0% placed in all (C1), 0.9% in the first routed partition (RT1) | runs C1, RT1 | met |
-| Top timing after routing, flat timing, IR drop, DRC and LVS decks | sign-off | not run | | open |
+| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351, 35 x 371 and 1 x 84 at the top; flush passes on the traced chains | scan flush | met |
+| SLVT share | at most 32% | 0.3% in the routed partition | run RT5 | met |
+| Top timing after routing, flat timing, top IR drop, DRC and LVS | sign-off | not routed yet | | open |
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure or the reason it
-has none: the routed partition's last setup, hold and slew misses, the
-checks not yet run on the routed partition (gate-level simulation,
-equivalence, crossings, power, IR drop, DRC and LVS), and everything after
-placement at the top, including the hand-off views of the routed levels and
-flat timing across them. RTL freeze is not declared.
+has none: the partition's last slew misses and the gate-level fault runs
+that the command cannot plant a fault in, the top's routing and full
+sign-off run, and flat timing across both levels, whose own script
+(`make flat-timing`) waits for the top's final netlist and extraction.
 
 ## Using it
 
 Required tools: the `signoff` sign-off command, Yosys with `read_slang`,
-OpenROAD, Verilator, KLayout and the ASAP7 platform in `$FLOW_HOME`.
+OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform in
+`$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, the partition through global placement, early constraint checks of both levels, floorplan check |
-| `make part` | partition through placement, with its abstract and timing views |
-| `make top` | top through placement on the partition's views |
-| `make bfr_part-final` | partition clock tree, routing, final database, netlist, SPEF and GDS |
+| `make ci` | the test command: bench, coverage, mutants, the partition through global placement, early constraint checks of both levels, floorplan check |
+| `make part` | partition to GDS (clock tree, routing, ECO, final views), then its abstract and one timing view per corner |
+| `make top` | top to GDS on the partition's views |
+| `make signoff` | both levels to GDS, the sign-off command on each, the own checks, and one summary in `build/signoff/summary.txt` |
+| `make flat-timing` | flat timing across both levels' final netlists and extractions, every mode at SS and FF |
+| `make scan-lists-bfr_top` | hand-off scan chain lists traced from both final databases |
 | `make check-floorplan-bfr_part` | floorplan and scan targets on the placed partition |
-| `make scan-part scan-top` | scan shift report and flush simulation through every chain |
+| `make scan-flush-bfr_part scan-flush-bfr_top` | flush simulation through every traced chain |
 | `make check-own` | four-state run after reset, SLVT share, cell and macro counts |
-| `make picture-bfr_part` | layout picture of the placed partition |
+| `make bump-sources` | the top's bump sources for the IR check, from its grid |
+| `make picture-final-bfr_part` | layout picture of the routed partition |
 
 CI runs `.ci/run`, which calls `make ci`. Build results go to `build/`, which
-may be a link to a cache folder.
+may be a link to a cache folder. Each stage reruns when the content of its
+inputs changes.
 
 ## Layout
 
