@@ -272,6 +272,24 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
 - Clock gates use a wrapper around the kit's ICG cell, with its test enable
   on ``test_mode``. Slot, capture, stage and queue registers are gated.
 
+Each level's clock tree is built from BUFx4, BUFx8 and BUFx12 cells in
+leaf clusters of at most 12 sinks within 30 um, to hold the register clock
+pins under the kit's slew limit at SS. The SRAM clock pins leave the tree
+before it is built and each gets a leaf buffer of its own beside the
+nearest register leaf after it, because the tree builder would otherwise
+clock them well ahead of the registers. In the routed partition (run RT5)
+the registers see 162 to 444 ps of insertion delay, the longest behind the
+slot clock gates, and the timing view gives the top 260 to 384 ps at SS
+from the clock pin.
+
+At the top, each partition's clock pin stays on the tree, and the tree
+builder balances it with the insertion delay of the partition's timing
+view. It does so by delaying the top's own registers (a chain of delay
+buffers at the root of the register tree), so the top's registers sit at
+about 800 ps of insertion delay (run T2). Feeding the partitions from the
+root instead left the south partition's pin at 420 ps and its registers
+about 350 ps after the top's, which the copy paths cannot absorb.
+
 Scan
 ----
 
