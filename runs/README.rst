@@ -28,3 +28,9 @@ command's (no fill, decap or tap). Records: ``r1``, ``b1``, ``p2``, ``t1``,
 Pictures: ``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT5),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).
+
+``signoff.csv`` holds the main figures of the partition's full sign-off run,
+written by ``signoff run signoff/bfr_part.toml --record`` on run RT5. Its
+verdict was SIGNOFF OPEN: every check passed but ``electrical`` and
+``gatesim``, both listed in ``signoff/pending``.
+

@@ -17,7 +17,7 @@ the centre. Segment pins enter on the west edge and copy pins leave on the
 east edge.
 
 **Status: not signed off.** The partition is routed to GDS and its full
-sign-off run passes every check but two, which stand in `signoff/pending`:
+sign-off run (verdict SIGNOFF OPEN) passes every check but two, which stand in `signoff/pending`:
 five slew misses of up to 0.350 ns against 0.32 ns at SS, and two gate-level
 fault runs that the sign-off command cannot plant a fault in (a fault of the
 command, listed as `tool:`). The top is not routed yet, so the top's
