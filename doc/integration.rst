@@ -108,7 +108,12 @@ straps rather than as a point. We assume bumps of each rail on a 50 um pitch
 with a 16 um pad. The partition's supply pins are its M6 straps, which the
 top joins from M7.
 
-IR drop has not been analysed yet at either level.
+The partition's static drop, with the workload's power at TT (51.4 mW) and
+the macro loads above, is 0.61% on VDD and 0.64% on VSS (run RT5), both at
+a map macro. The map macros' M5 straps are twice as dense as the mask
+macros' for that reason. The top's drop has not been analysed yet. Its bump
+sources are generated from its grid by ``make bump-sources`` into
+``signoff/bfr_top_sources.toml``, 81 bumps per rail.
 
 Scan
 ----
