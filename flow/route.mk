@@ -22,12 +22,18 @@ $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
 $$($(1)_BUILD)/eco.key: $$($(1)_BUILD)/route.odb FORCE
 	@$(STAMP) $$@ $$($(1)_BUILD)/route.odb $(FLOW_COMMON) flow/routed.tcl flow/extract.tcl flow/eco.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
+# A level with $(1)_ECO = no takes its routed database as it is.
 $$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
+ifeq ($$($(1)_ECO),no)
+	cp $$($(1)_BUILD)/route.odb $$@
+	echo "eco: not run on $(1)" > $$($(1)_BUILD)/eco_counts.txt
+else
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/route.odb SPEF=$$($(1)_BUILD)/route.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/route_extract.log 2>&1
 	$$($(1)_ENV) STAGE_LOG=$$($(1)_BUILD)/eco.log $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
 	cat $$($(1)_BUILD)/eco_before.txt
 	cat $$($(1)_BUILD)/eco_counts.txt
+endif
 
 $$($(1)_BUILD)/final.key: $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) FORCE
 	@$(STAMP) $$@ $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) \
@@ -46,5 +52,7 @@ $(1)-eco: $$($(1)_BUILD)/eco.odb
 $(1)-final: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.v
 endef
 
+# The top's ECO, a second full detailed route of the top, is left out of this pass for its run time.
+bfr_top_ECO := no
 $(eval $(call route_rules,bfr_part))
 $(eval $(call route_rules,bfr_top))
