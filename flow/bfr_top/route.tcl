@@ -58,37 +58,38 @@ foreach mode {func mbist} {
   read_mode $mode
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
 }
-# Scan links and clock gate branches need delays, so hold takes the kit's delay cells, which the
-# platform bars along with every other *xp* cell. At the top the scan links between the lanes'
-# clock-gated queue entries miss hold by up to 84 ps at global route, and a first pass with the two
-# smallest cells alone had not finished its first iteration over 3,358 endpoints in 45 minutes, so
-# all four are free from the start.
-foreach cells {{HB1xp67 HB2xp67 HB3xp67 HB4xp67}} {
-  foreach cell $cells {
-    unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
-  }
-  foreach mode {func mbist shift} {
-    read_mode $mode
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
-  }
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+
+# HOLD
+# At the top the scan links between the lanes' clock-gated queue entries and some short paths miss
+# hold by up to 96 ps at global route (runs T2, T3). Inside the incremental global route the repair
+# had not finished its first iteration over 4,966 endpoints in 45 minutes, so hold is repaired on
+# the global route's estimate alone and the block is routed globally once more afterwards. All four
+# delay cells are free from the start.
+estimate_parasitics -global_routing
+foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
+}
+foreach mode {func mbist shift} {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
 }
 
-# The delay cells drive their loads slowly once extracted, and the estimate at global route missed the
-# slew that sign-off then read, so slew and capacitance are repaired again with a margin.
+# The delay cells drive their loads slowly once extracted, so slew and capacitance are repaired again
+# with a margin, and hold once more after it.
 foreach mode {func mbist shift} {
   read_mode $mode
   lift_case
   repair_design -slew_margin 30 -cap_margin 20
 }
-
-# The slew repair above speeds up some short scan links again (run RT3), so hold is repaired once more
-# with every delay cell now free, ahead of detailed routing.
 foreach mode {func mbist shift} {
   read_mode $mode
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+global_route -congestion_report_file $out/route_congestion_hold.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
 check_placement -verbose
 
 set handle [open $out/route_modes.txt w]
