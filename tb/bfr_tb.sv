@@ -209,37 +209,57 @@ module bfr_tb;
 
   // DESCRIPTOR DRIVER
   // Offers the case's descriptors in order; an offer holds until taken unless the driver is stopped.
+  // While drv_stream is set it offers instead, in every cycle, a descriptor with ttl 0 that the ingress must drop.
+  localparam logic [63:0] TTL_DROP_DESC = {16'hFFFF, 20'h0, 9'h0, 8'd0, 4'(BSL_256), 7'd0};
+
   int drv_next;
   int drv_end;
   int drv_offered;
+  bit drv_offered_stream;
   bit drv_on;
+  bit drv_stream;
   int drv_idle_percent;
+  int stream_accepted;
   longint last_accept_edge;
 
   initial begin
     drv_next = 0;
     drv_end = 0;
     drv_offered = 0;
+    drv_offered_stream = 1'b0;
     drv_on = 1'b0;
+    drv_stream = 1'b0;
     drv_idle_percent = 0;
+    stream_accepted = 0;
     in_valid = 1'b0;
     in_desc = '0;
   end
 
   always @(posedge clk_core) begin
     if (in_valid && in_ready && rst_core_n) begin
-      u_scoreboard.accept(drv_offered, core_edges);
-      last_accept_edge = core_edges;
-      if (drv_offered == drv_next) drv_next = drv_next + 1;
+      if (drv_offered_stream) begin
+        u_scoreboard.accept_dropped(1);
+        stream_accepted++;
+      end else begin
+        u_scoreboard.accept(drv_offered, core_edges);
+        last_accept_edge = core_edges;
+        if (drv_offered == drv_next) drv_next = drv_next + 1;
+      end
     end
-    if (drv_on && drv_next < drv_end
+    if (drv_stream) begin
+      in_valid <= 1'b1;
+      in_desc <= TTL_DROP_DESC;
+      drv_offered_stream <= 1'b1;
+    end else if (drv_on && drv_next < drv_end
         && ((in_valid && !(in_ready && rst_core_n)) || int'($urandom_range(99)) >= drv_idle_percent)) begin
       in_valid <= 1'b1;
       in_desc <= u_scoreboard.desc_word(drv_next);
       drv_offered <= drv_next;
+      drv_offered_stream <= 1'b0;
     end else begin
       in_valid <= 1'b0;
       in_desc <= '0;
+      drv_offered_stream <= 1'b0;
     end
   end
 
@@ -600,6 +620,7 @@ module bfr_tb;
     longint start_edge;
     longint ack_edge;
     int cancelled;
+    logic [31:0] idle_cycles;
     power_on(16, 4);
     phase_writes(0);
 
@@ -673,6 +694,45 @@ module bfr_tb;
     // every slot, and a k that is not cleared or not the lowest set bit stops its segment for good.
     for (int phase = 3; phase < int'(u_scoreboard.sizes[0]); phase++) run_phase(phase, 0, 4000);
     check_counters();
+
+    // reference run from the idle engine
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    bist_result(status, fail_part, fail_top);
+    idle_cycles = bist_cycles;
+    assert (status[2:0] == 3'b010 && fail_part == 0 && fail_top == 0)
+      else fail($sformatf("BIST_STATUS 0x%08h after the run from an idle engine", status));
+    assert (idle_cycles >= MARCH_CYCLES && idle_cycles <= MARCH_CYCLES + IDLE_RUN_EXTRA)
+      else fail($sformatf("BIST run from an idle engine took %0d cycles", idle_cycles));
+
+    // Descriptors that fail their checks stream in at full rate as the run starts, so the ingress still holds
+    // some when it closes. They have no segments, yet the drain must wait for them, so the run takes longer
+    // than from the idle engine.
+    @(negedge clk_core);
+    drv_stream = 1'b1;
+    repeat (20) @(posedge clk_core);
+    if (stream_accepted < 10) fail($sformatf("only %0d descriptors accepted before the run", stream_accepted));
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    @(negedge clk_core);
+    drv_stream = 1'b0;
+    repeat (4) @(posedge clk_core);
+    bist_result(status, fail_part, fail_top);
+    assert (status[2:0] == 3'b010 && fail_part == 0 && fail_top == 0)
+      else fail($sformatf("BIST_STATUS 0x%08h after the run with a full ingress", status));
+    assert (bist_cycles > idle_cycles)
+      else fail($sformatf("run started with descriptors in the ingress took %0d cycles, the idle engine %0d",
+                          bist_cycles, idle_cycles));
+    $display("run with descriptors in the ingress: %0d cycles, idle engine %0d", bist_cycles, idle_cycles);
+    check_counters();
+  endtask
+
+  task automatic wait_bist_done();
+    logic [31:0] status;
+    do begin
+      repeat (50) @(posedge clk_reg);
+      reg_read(REG_BIST_STATUS, status);
+    end while (status[0] && !status[1]);
   endtask
 
   // Fault runs: the plusarg names one macro, whose flag alone must be set, or is * for a fault in every macro,

@@ -160,6 +160,12 @@ module bfr_tb_scoreboard (
     end
   endfunction
 
+  // A descriptor made up by the bench to fail its checks, counted under cause 1 to 4 and never forwarded.
+  function automatic void accept_dropped(int cause);
+    exp_desc_count++;
+    exp_drop[cause - 1]++;
+  endfunction
+
   // TRANSFER CHECK
   function automatic void check(int lane, logic [319:0] word, longint edge_number);
     int index;
