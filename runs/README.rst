@@ -1,29 +1,34 @@
 Runs
 ====
 
-=== ============================================== ===== ====== ======= ========= ======== === ============= ======
-Run What                                           Stage WNS ps TNS ps  Hold ps   Overflow DRC Cell area um2 Cells
-=== ============================================== ===== ====== ======= ========= ======== === ============= ======
-R1  partition C0 and C4 before the fix, rough      place -211   --      --        --       --  --            14,129
-R1  after the fix, 7 slots, rough                  place 0      0       --        --       --  --            17,848
-B1  workload rate, bench                           RTL   --     --      --        --       --  --            --
-P2  bfr_part, 7 slots                              place 0      0       +23       --       --  3,126         24,095
-T1  bfr_top, first                                 place -38    -211    --        --       --  --            --
-T1  bfr_top, counter fixed                         place 0      0       +41       --       --  6,130         46,664
-S1  bfr_part with scan                             place 0      0       +7        --       --  3,490         23,837
-S1  bfr_top with scan                              place 0      0       +3        --       --  7,167         46,805
-RT1 bfr_part, first routed pass                    final -22.2  -523    -5.0 (FF) 0        0   4,084         27,469
-RT2 bfr_part, second routed pass                   final -1.7   -1.8    -0.5 (FF) 0        0   4,015         28,360
-RT3 bfr_part, third routed pass                    final +6.7   0       -6.1 (FF) 0        0   4,062         --
-RT4 bfr_part, ECO with a fanout limit, failed      final -233.2 -36,905 +8.1 (FF) 0        0   --            --
-RT5 bfr_part, fanout limit at route, ECO, map grid final +8.9   0       +8.3 (FF) 0        0   4,213         29,864
-=== ============================================== ===== ====== ======= ========= ======== === ============= ======
+=== ======================================================== ===== ====== ======= ========== ======== === ============= ======
+Run What                                                     Stage WNS ps TNS ps  Hold ps    Overflow DRC Cell area um2 Cells
+=== ======================================================== ===== ====== ======= ========== ======== === ============= ======
+R1  partition C0 and C4 before the fix, rough                place -211   --      --         --       --  --            14,129
+R1  after the fix, 7 slots, rough                            place 0      0       --         --       --  --            17,848
+B1  workload rate, bench                                     RTL   --     --      --         --       --  --            --
+P2  bfr_part, 7 slots                                        place 0      0       +23        --       --  3,126         24,095
+T1  bfr_top, first                                           place -38    -211    --         --       --  --            --
+T1  bfr_top, counter fixed                                   place 0      0       +41        --       --  6,130         46,664
+S1  bfr_part with scan                                       place 0      0       +7         --       --  3,490         23,837
+S1  bfr_top with scan                                        place 0      0       +3         --       --  7,167         46,805
+RT1 bfr_part, first routed pass                              final -22.2  -523    -5.0 (FF)  0        0   4,084         27,469
+RT2 bfr_part, second routed pass                             final -1.7   -1.8    -0.5 (FF)  0        0   4,015         28,360
+RT3 bfr_part, third routed pass                              final +6.7   0       -6.1 (FF)  0        0   4,062         --
+RT4 bfr_part, ECO with a fanout limit, failed                final -233.2 -36,905 +8.1 (FF)  0        0   --            --
+RT5 bfr_part, fanout limit at route, ECO, map grid           final +8.9   0       +8.3 (FF)  0        0   4,213         29,864
+T2  bfr_top trial on RT3 views, tree and route stage         cts   -44.1  -371    -16.6 (FF) --       --  --            --
+T3  bfr_top on RT5 views, stopped in route-stage hold repair route -120.2 -8,434  -94.2 (FF) 0        --  --            54,181
+=== ======================================================== ===== ====== ======= ========== ======== === ============= ======
 
 
 Figures of RT4 and RT5 come from each run's ``final_modes.txt`` (setup at
 SS, hold at FF, every mode); RT5's cell area and count are the sign-off
-command's (no fill, decap or tap). Records: ``r1``, ``b1``, ``p2``, ``t1``,
-``s1``, ``rt1`` to ``rt5`` and ``c1`` (own checks).
+command's (no fill, decap or tap). T2 gives the figures after its clock tree,
+T3 those after the route stage's setup repair at global route, with the
+placed cells of its clock tree database. Records: ``r1``, ``b1``, ``p2``, ``t1``,
+``s1``, ``rt1`` to ``rt5``, ``t2``, ``t3``, ``m1`` (surviving mutants) and
+``c1`` (own checks).
 
 Pictures: ``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT5),
 and the placed levels of run S1, ``bfr_part_place.png`` and

@@ -36,6 +36,14 @@ it. The bad inputs were made in scratch folders and are not kept.
      - 22,065 cells per partition, 32,525 at the top, 120,785 in all, 38 macros
      - one 64x28 macro deleted from the partition
      - FAIL, 34 macros in all
+   * - ``check/flat_timing.tcl`` (second session)
+     - both levels' netlists and extractions in one analysis, every mode at SS and FF
+     - the top netlist without ``u_part3``, and the partition extraction without one net (``make flat-timing-fault``, on the top's placed netlist and the partition of run RT3)
+     - FAIL on each, with its own reason
+   * - ``flow/scan_trace.tcl`` (second session)
+     - 14 partition chains of at most 351 flops and 36 top chains traced in the databases
+     - one SI pin disconnected, a branch to two scan loads, a chain over 400 flops
+     - FAIL on each, naming the chain
 
 The four-state run covers the synthesized netlists before scan with all
 inputs at 0, so it sees no traffic, BIST or scan. Icarus 13 does not take the

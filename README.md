@@ -20,9 +20,12 @@ east edge.
 sign-off run (verdict SIGNOFF OPEN) passes every check but two, which stand in `signoff/pending`:
 five slew misses of up to 0.350 ns against 0.32 ns at SS, and two gate-level
 fault runs that the sign-off command cannot plant a fault in (a fault of the
-command, listed as `tool:`). The top is not routed yet, so the top's
-sign-off run and flat timing across both levels are still open. The RTL is
-frozen at commit 576ced2.
+command, listed as `tool:`). The top is placed with its clock tree on the
+routed partition's views but not routed (run T3): its tree delays every top
+register by about 800 ps to meet the partitions' insertion delay, which
+leaves the lanes' output clock gates 120 ps short of setup and thousands of
+short paths short of hold. The top's sign-off run and flat timing across
+both levels are therefore still open. The RTL is frozen at commit 576ced2.
 
 ## Targets
 
@@ -54,8 +57,11 @@ described in [runs/](runs/README.rst).
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
 | Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351, 35 x 371 and 1 x 84 at the top; flush passes on the traced chains | scan flush | met |
-| SLVT share | at most 32% | 0.3% in the routed partition | run RT5 | met |
-| Top timing after routing, flat timing, top IR drop, DRC and LVS | sign-off | not routed yet | | open |
+| SLVT share | at most 32% | 0.4% in all, partitions routed, top with its tree | SLVT check, runs RT5 and T3 | met |
+| Top setup at SS, global route | slack at least 0 | -120 ps, the lanes' output clock gate enables | run T3 | open |
+| Top hold at FF, global route | slack at least 0 | -94 ps on 4,714 endpoints, repair not finished | run T3 | open |
+| Cells placed in all | about 112,000 | 173,637 (partitions 29,864 each routed, top 54,181 with its tree, 19,270 of them delay cells) | cell check, runs RT5 and T3 | above |
+| Top routing, flat timing, top IR drop, DRC and LVS | sign-off | not routed yet | | open |
 
 ## What is open
 
@@ -64,6 +70,15 @@ has none: the partition's last slew misses and the gate-level fault runs
 that the command cannot plant a fault in, the top's routing and full
 sign-off run, and flat timing across both levels, whose own script
 (`make flat-timing`) waits for the top's final netlist and extraction.
+
+The next work is the top's clock tree (run T3): a tree of smaller latency
+with the partitions' pins fed early enough that their registers meet the
+top's, the lanes' gated branches balanced against each other, and the lanes'
+output enable taken off the clock gate if its path still cannot close. The
+ECO stage is left out at the top for now (`bfr_top_ECO` in `flow/route.mk`).
+Cell counts are well above the estimates because of the lanes' skid queues
+and the top's delay cells, and three mutants of the top and one of the
+partition survive for the reasons in run M1.
 
 ## Using it
 
