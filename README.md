@@ -29,8 +29,8 @@ both levels are therefore still open. The RTL is frozen at commit 576ced2.
 
 ## Targets
 
-Bench figures come from commit a648910 (`make ci` from a clean clone of
-commit cd6796e reproduced them and passed in about 12 minutes). Partition
+Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
+reproduced them and passed in about 9 minutes). Partition
 figures come from run RT5 (commit cbd4ab1 flow, built from the synthesis of
 commit 576ced2) and the sign-off command's full run on it. Runs are
 described in [runs/](runs/README.rst).
@@ -43,7 +43,7 @@ described in [runs/](runs/README.rst).
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,175 | bench `mbist` | met |
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18, partition 30 and 19 | CI, commit cd6796e | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, commit 1cb8792 | met |
 | Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +8.9 ps | run RT5, sign-off `slack` | met |
 | Partition hold at FF, every mode | slack at least 0 | +8.3 ps | run RT5, sign-off `slack` | met |
 | Partition slew, capacitance, fanout | Liberty and SDC limits | 5 slew misses at SS, worst 0.350 ns against 0.32 | sign-off `electrical` | open |
