@@ -7,8 +7,8 @@ stage ahead of its setup repair, and an ECO stage that repairs on the
 extracted routed wires and then routes the whole block again from its
 guides. ``make bfr_part-final`` took 71 minutes at 8 threads from the clock
 tree (tree 7, route 33, extraction and ECO 22, final 7), in a second
-checkout of the same commit whose build folder was then copied into
-``build/``.
+checkout with the flow of commit 75fa1cd, whose build folder was then copied
+into ``build/``.
 
 The fanout limit split 60 nets (349 buffers), among them the two mode nets
 that RT4 had left with 125 loads. It cost setup at global route (+13.2 ps

@@ -17,10 +17,10 @@ the centre. Segment pins enter on the west edge and copy pins leave on the
 east edge.
 
 **Status: not signed off.** The partition is routed to GDS and its full
-sign-off run (verdict SIGNOFF OPEN) passes every check but two, which stand in `signoff/pending`:
-five slew misses of up to 0.350 ns against 0.32 ns at SS, and two gate-level
-fault runs that the sign-off command cannot plant a fault in (a fault of the
-command, listed as `tool:`). The top is placed with its clock tree on the
+sign-off run (verdict SIGNOFF OPEN) passes every check but two, which stand
+in `signoff/pending`: five slew misses of up to 0.350 ns against 0.32 ns at
+SS, and two gate-level fault runs, on both netlists, in which the sign-off
+command cannot plant a fault (a fault of the command, listed as `tool:`). The top is placed with its clock tree on the
 routed partition's views but not routed (run T3): its tree delays every top
 register by about 800 ps to meet the partitions' insertion delay, which
 leaves the lanes' output clock gates 120 ps short of setup and thousands of
@@ -31,8 +31,8 @@ both levels are therefore still open. The RTL is frozen at commit 576ced2.
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
 reproduced them and passed in about 9 minutes). Partition
-figures come from run RT5 (commit cbd4ab1 flow, built from the synthesis of
-commit 576ced2) and the sign-off command's full run on it. Runs are
+figures come from run RT5 (the flow of commit 75fa1cd on the RTL of commit
+576ced2) and the sign-off command's full run on it. Runs are
 described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source | Status |
