@@ -45,7 +45,11 @@ meet the top's, balances the lanes' gated branches against each other, and
 takes the lanes' output enable off the clock gate if its path still cannot
 close.
 
-Not reached: detailed routing, final views, GDS, the sign-off command at the
-top and flat timing. Own checks on the top's clock tree database with the
+The sign-off command's early run on the clock tree database
+(``signoff run signoff/bfr_top.toml --early build/bfr_top/cts.odb``) passes
+its placement, constrained, exceptions and sdc checks in every mode.
+
+Not reached: detailed routing, final views, GDS, the sign-off command's full
+run at the top and flat timing. Own checks on the top's clock tree database with the
 routed partition: SLVT 0.4% in all, 173,637 placed cells in all (estimate
 112,000), 38 macros.
