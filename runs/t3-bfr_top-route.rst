@@ -32,9 +32,10 @@ minutes). Its repairs left two kinds of misses:
   from the port.
 - Hold at FF, 4,714 endpoints down to -94 ps, for example
   ``u_ingress.tail_desc_q[21]$_DFFE_PP_/D``. The hold repair on the global
-  route's estimate had not finished its first iteration after about 40
-  minutes, inside or outside the incremental global route, and the run was
-  stopped there.
+  route's estimate had not finished its first iteration after 45 minutes
+  inside the incremental global route, nor after 30 minutes outside it, and
+  the run was stopped there. A next attempt should bound each pass
+  (``-max_repairs_per_pass``) once the skew behind these paths is smaller.
 
 Both point at the top's clock tree rather than at its logic: with the
 partitions balanced by delaying every top register, the top runs at about
