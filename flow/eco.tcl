@@ -49,15 +49,38 @@ proc report_modes {file} {
 }
 report_modes $out/eco_before.txt
 
-# Locations and masters before the repair, to find the nets whose pins change.
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+# Locations and masters of every cell, to find the cells that a repair adds, moves or resizes.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
+proc legalize_changes {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![dict exists $before [$inst getName]]} continue
+    if {[lindex [dict get $before [$inst getName]] end] ne [$master getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
 
 # REPAIR
 # The margins are small because the parasitics are the routed ones. Hold keeps 12 ps because flat
 # timing reads a partition's hold a few picoseconds worse than the partition alone.
+set before [cell_states]
 set setup_margin 10  ;# ps
 set hold_margin 12   ;# ps
 remove_fillers
@@ -75,26 +98,24 @@ foreach mode {func mbist shift} {
   read_mode $mode
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
 }
-# Unchanged cells stay where they are, so that only new and resized cells move.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![dict exists $before [$inst getName]]} continue
-  if {[lindex [dict get $before [$inst getName]] end] ne [$master getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changes $before
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# Nets on moved, resized or new cells get new guides. Routing only those nets around the old wires
-# stalled at about 1,100 markers (run RT4), so every signal wire is removed and the whole block is
-# routed again from its guides, which keeps the untouched nets on their global routes.
+# The nets that the repair adds have no extracted parasitics, so a buffer that it adds can drive its
+# new net too slowly unseen (run RT5, five pins at 0.33 to 0.35 ns at sign-off). Slew and capacitance
+# are therefore repaired once more on the placement estimate of every net. The global route's estimate
+# stops here on nets whose incremental route does not reach every pin (RSZ-0074).
+set electrical [cell_states]
+estimate_parasitics -placement
+global_route -start_incremental
+foreach mode {func mbist shift} {
+  read_mode $mode
+  lift_case
+  repair_design -slew_margin 10 -cap_margin 10
+}
+legalize_changes $electrical
+global_route -end_incremental -congestion_report_file $out/eco_congestion_electrical.rpt
+
 set touched 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -103,7 +124,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
   incr touched
 }
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+# ROUTING FROM THE GUIDES
+# Routing only the changed nets around the old wires stalled at about 1,100 markers (run RT4), so every
+# signal wire is removed and the whole block is routed again from its guides, which keeps the untouched
+# nets on their global routes.
 set rerouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
