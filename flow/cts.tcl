@@ -23,6 +23,17 @@ foreach inst [get_cells -filter "ref_name =~ fakeram7_*" *] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
+# A level with hardened blocks brings its own steps around the tree in flow/LEVEL/clock.tcl:
+# prepare_tree runs before the tree builder and finish_tree after the macro clock leaves, and tree_args
+# adds to the tree builder's options.
+set tree_args {}
+if {[file exists flow/$level/clock.tcl]} {
+  source flow/$level/clock.tcl
+}
+if {[llength [info procs prepare_tree]]} {
+  prepare_tree
+}
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -33,7 +44,7 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # Leaf clusters are kept small and narrow, to hold every register clock pin under the 60 ps slew limit.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none {*}$tree_args
 set_propagated_clock [all_clocks]
 
 # The tree builder can hang a register on a branch net beside the next level's buffers, where the
@@ -128,6 +139,10 @@ foreach entry $macro_clocks {
     -buffer_name macro_clock_buffer -net_name macro_clock
   puts [format "cts: %s/%s below %s, %.1f um from the leaf %s" [[$term getInst] getName] [[$term getMTerm] getName] \
     [$parent getName] [ord::dbu_to_microns $best_distance] $best]
+}
+
+if {[llength [info procs finish_tree]]} {
+  finish_tree
 }
 
 # PORT BUDGETS

@@ -2,7 +2,8 @@
 # $(1) is the level. Each stage reads the database of the stage before from build/LEVEL/.
 define route_rules
 $$($(1)_BUILD)/cts.key: $$($(1)_BUILD)/place.odb FORCE
-	@$(STAMP) $$@ $$($(1)_BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
+	@$(STAMP) $$@ $$($(1)_BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl $$(wildcard flow/$(1)/clock.tcl) flow/report.tcl \
+	  $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/cts.key
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_BUILD)/cts.log 2>&1
