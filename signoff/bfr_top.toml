@@ -7,8 +7,9 @@ odb = "build/bfr_top/final.odb"
 gds = "build/bfr_top/final.gds"
 
 # PORT BUDGETS IN THE OTHER MODES
-# The SDC keeps every port's delay in every mode: functional ports at their functional budgets in shift, and the
-# scan pins at their shift budget in func and mbist, where case analysis leaves them no path.
+# The SDC keeps every port's delay in every mode: ingress and egress at their functional budgets in shift, the
+# idle register port at the scan pins' 2 ns in shift, and the scan pins at their shift budget in func and mbist,
+# where case analysis leaves them no path.
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
@@ -24,8 +25,8 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name = "reg_*"
 modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_*"

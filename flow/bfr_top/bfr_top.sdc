@@ -55,9 +55,12 @@ set_output_delay {*}$core -max 450 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # REGISTER PORT
-set_input_delay {*}$reg -max 4500 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+# In shift the register clock runs at 5 ns and the port is idle, so its pins take the scan pins' budget
+# there instead of 4.5 ns, which would leave 0.5 ns of a 5 ns cycle.
+set reg_budget [dict get {func 4500 mbist 4500 shift 2000} $mode]
+set_input_delay {*}$reg -max $reg_budget [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$reg -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$reg -max 4500 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg -max $reg_budget [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # TEST PORTS
