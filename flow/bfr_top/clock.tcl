@@ -51,23 +51,27 @@ proc trace_scan_chains {} {
 # Each gate's flops are split by location into groups of at most clock_gate_sinks, about one leaf
 # cluster, and each group gets its own copy of the gate, which drives it directly. The tree is then
 # built over the free flops and the gates alone, so that every gate is one cell ahead of its flops.
+# Copies are ICGx4, since an ICGx2 left 220 clock pins over the 60 ps slew limit at TT (run T4 trial).
 set clock_gate_sinks 12
-set gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_span 24.0  ;# um
+set gate_cell ICGx4_ASAP7_75t_L
 set tree_args [list -clk_nets {clk_core clk_reg}]
 
-proc sink_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Halves a list of {term x y} along its longer side until each part holds at most LIMIT sinks within
+# SPAN microns of width and height together.
+proc sink_groups {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= [ord::microns_to_dbu $span])} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [sink_groups [lrange $sorted $half end] $limit $span]]
 }
 
 proc centre_on {inst group} {
@@ -82,7 +86,7 @@ proc centre_on {inst group} {
 }
 
 proc copy_clock_gates {} {
-  global clock_gate_sinks gate_cell
+  global clock_gate_sinks clock_gate_span gate_cell
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_cell]
   set copies 0
@@ -98,7 +102,7 @@ proc copy_clock_gates {} {
       lassign [$term getAvgXY] found x y
       lappend sinks [list $term $x $y]
     }
-    set groups [sink_groups $sinks $clock_gate_sinks]
+    set groups [sink_groups $sinks $clock_gate_sinks $clock_gate_span]
     centre_on $gate [lindex $groups 0]
     set index 0
     foreach group [lrange $groups 1 end] {
@@ -194,6 +198,62 @@ proc regroup_scan_chains {} {
     after, [remove_idle_buffers] idle buffers removed"
 }
 
+# WIDE LEAVES
+# The register clock's small tree ended in leaf nets of up to 116 um, and the buffers that feed the
+# macros' clock pins stand beside a register leaf up to 53 um away, which put up to 177 ps of slew on
+# clock pins at TT (run T4 trial). Each leaf net whose driver and register clock pins spread over more
+# than twice leaf_span gets a buffer for each group of its pins within leaf_span, and each macro clock
+# buffer moves to its pin.
+set leaf_span 30.0  ;# um
+set split_buffer BUFx4_ASAP7_75t_L
+
+proc split_wide_leaves {} {
+  global leaf_span split_buffer
+  set block [ord::get_db_block]
+  set buffers 0
+  set clock_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set clock_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [$term getAvgXY] found x y
+      lappend sinks [list $term $x $y]
+    }
+    lassign [$driver getAvgXY] found x y
+    set spread [sink_groups [concat $sinks [list [list $driver $x $y]]] 1000000 [expr {2 * $leaf_span}]]
+    if {[llength $spread] < 2} continue
+    set groups [sink_groups $sinks 1000000 $leaf_span]
+    foreach group $groups {
+      set pins [lmap sink $group {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $split_buffer -net [get_nets $name] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name wide_leaf_buffer \
+        -net_name wide_leaf
+      incr buffers
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer* [$inst getName]]} continue
+    set load [[[$inst findITerm Y] getNet] getITerms]
+    foreach term $load {
+      if {[$term isInputSignal]} {
+        lassign [$term getAvgXY] found x y
+        $inst setLocation $x $y
+      }
+    }
+  }
+  puts "clock: $buffers buffers split wide leaf nets"
+}
+
 # BLOCK CLOCK PINS
 # The tree builder balances a block's clock pin against the registers with the insertion delay of the
 # block's view, and did so by delaying every register of the top by about 540 ps (run T3). The block pins
@@ -272,6 +332,7 @@ set repeater_distance 100.0  ;# um
 
 proc finish_tree {} {
   global block_clock_pins blocks trunk_buffer delay_buffer repeater_distance
+  split_wide_leaves
   set block [ord::get_db_block]
   set port [$block findBTerm clk_core]
   set port_net [$port getNet]
