@@ -396,18 +396,32 @@ proc finish_tree {} {
   estimate_parasitics -placement
 
   # BALANCE
-  # Each block's registers lie its view's mean clock tree path behind its pin. The top's tree is delayed
-  # at its root until its registers' mean arrival reaches the latest block's registers, and each earlier
-  # block pin is delayed to the same point.
+  # Each block's registers lie its view's mean clock path behind its pin. The tree's root nets cross
+  # the partitions, whose M1 to M6 are closed, and the global route takes them round the stack, which
+  # put the top's registers about 350 ps later than the placement estimate did (run T4). The gap to
+  # close is therefore measured on a global route, and closed with delay buffers measured on the
+  # estimate, which sees a chain of cells beside each other as the route does: at the root of the
+  # top's tree when the blocks' registers are later, and at each block pin when they are earlier.
   set latency [block_latency [lindex $blocks 0]]
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
+  set_global_routing_layer_adjustment $::min_layer-$::max_layer 0.25
+  # This route only measures the clock, so some overflow may stand in it.
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  set routed_top [mean_register_arrival]
+  set routed_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
+  estimate_parasitics -placement
+  set estimated_top [mean_register_arrival]
+  set estimated_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
+  puts [format "clock: on the global route the top's registers are at %.1f ps and the block pins at %s ps" \
+    $routed_top [join [lmap value $routed_pins {format %.1f $value}] ", "]]
+
+  set block_routed [expr {[tcl::mathfunc::max {*}$routed_pins] + $latency}]
+  set top_target [expr {$estimated_top + max(0.0, $block_routed - $routed_top)}]
   set top_delay 0
-  set top_arrival [mean_register_arrival]
-  set block_arrival 0.0
-  foreach entry $pins {
-    set block_arrival [expr {max($block_arrival, [pin_arrival [lindex $entry 0]] + $latency)}]
-  }
+  set top_arrival $estimated_top
   set step 0.0
-  while {$top_arrival < $block_arrival - $step / 2.0} {
+  while {$top_arrival < $top_target - $step / 2.0} {
     if {$top_delay >= 40} {
       error "clock: the top's registers do not reach the blocks' after 40 delay buffers"
     }
@@ -423,16 +437,18 @@ proc finish_tree {} {
     set top_arrival [mean_register_arrival]
     set step [expr {$top_arrival - $previous}]
   }
-  puts [format "clock: top registers at %.1f ps after %d delay buffers, block registers at %.1f ps (view %.1f ps)" \
-    $top_arrival $top_delay $block_arrival $latency]
+  set top_routed [expr {$routed_top + $top_arrival - $estimated_top}]
+  puts [format "clock: top registers at about %.1f ps on the route after %d delay buffers, block registers at %.1f ps\
+    (view %.1f ps)" $top_routed $top_delay $block_routed $latency]
 
-  foreach entry $pins {
+  foreach entry $pins routed $routed_pins estimated $estimated_pins {
     set pin [lindex $entry 0]
+    set target [expr {$estimated + $top_routed - $latency - $routed}]
     set delays 0
-    set arrival [pin_arrival $pin]
-    while {$arrival + $latency < $top_arrival - 10.0} {
-      if {$delays >= 20} {
-        error "clock: [get_full_name $pin] does not reach the top's registers after 20 delay buffers"
+    set arrival $estimated
+    while {$arrival < $target - 10.0} {
+      if {$delays >= 30} {
+        error "clock: [get_full_name $pin] does not reach the top's registers after 30 delay buffers"
       }
       set net [get_nets [[[sta::sta_to_db_pin $pin] getNet] getName]]
       buffer_loads $delay_buffer $net [list $pin] [expr {[lindex $entry 1] - 3.0}] [lindex $entry 2] block_clock_delay
@@ -440,6 +456,7 @@ proc finish_tree {} {
       sta::worst_slack -max
       set arrival [pin_arrival $pin]
     }
-    puts [format "clock: %s at %.1f ps after %d delay buffers" [get_full_name $pin] $arrival $delays]
+    puts [format "clock: %s at about %.1f ps on the route after %d delay buffers" [get_full_name $pin] \
+      [expr {$routed + $arrival - $estimated}] $delays]
   }
 }
