@@ -22,9 +22,9 @@ report_stage global_route
 # The root nets of the top's tree cross the partitions, whose M1 to M6 are closed, and a global route
 # can take them round the stack: in run T4 this route put the top's registers about 250 ps after the
 # partitions' registers, where the tree stage's own global route had them level. The gap is therefore
-# measured on each full global route of this stage and closed with delay buffers on the earlier side,
-# in an incremental route of its own. The buffers are counted on the placement estimate, which sees a
-# chain of adjacent cells as the route does.
+# measured again on this route and closed with delay buffers on the earlier side, in an incremental
+# route of its own. The buffers are counted on the placement estimate, which sees a chain of adjacent
+# cells as the route does.
 source flow/bfr_top/clock.tcl
 
 proc balance_blocks {stage} {
@@ -128,7 +128,6 @@ proc lift_case {} {
 # Extraction read setup up to 32 ps worse than the global route's estimate (runs RT1, RT2), so setup keeps
 # a margin beyond that.
 set setup_margin 45  ;# ps
-set hold_margin 15   ;# ps
 # The mode nets (bist_en, scan_en) ended in buffers of up to 125 loads spread over the partition,
 # whose far pins missed the slew limit at FF once extracted (run RT4). A fanout limit splits them
 # here, where the setup repair below still sees the new buffers with their estimated wires; the
@@ -144,40 +143,25 @@ foreach mode {func mbist} {
   read_mode $mode
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
-
-# HOLD
-# At the top the scan links between the lanes' clock-gated queue entries and some short paths miss
-# hold by up to 96 ps at global route (runs T2, T3). Inside the incremental global route the repair
-# had not finished its first iteration over 4,966 endpoints in 45 minutes, so hold is repaired on
-# the global route's estimate alone and the block is routed globally once more afterwards. All four
-# delay cells are free from the start.
-estimate_parasitics -global_routing
-foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-  unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
-}
-foreach mode {func mbist shift} {
-  read_mode $mode
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
-}
-
-# The delay cells drive their loads slowly once extracted, so slew and capacitance are repaired again
-# with a margin, and hold once more after it.
+# Slew and capacitance once more with a margin, since the estimate at global route missed the slew that
+# sign-off then read in the partition (run RT3).
 foreach mode {func mbist shift} {
   read_mode $mode
   lift_case
   repair_design -slew_margin 30 -cap_margin 20
 }
-foreach mode {func mbist shift} {
-  read_mode $mode
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
-}
 detailed_placement
-global_route -congestion_report_file $out/route_congestion_hold.rpt -congestion_iterations 100
+global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 estimate_parasitics -global_routing
-balance_blocks "last global route"
 check_placement -verbose
+
+# HOLD
+# Hold is not repaired in this stage for now. On this global route the partitions' copies reach the
+# lanes' registers up to 205 ps early at FF on 4,320 endpoints (run T4): the top's root clock nets,
+# taken round the partitions, are mostly wire and stay slow at FF, while the partitions' clock path is
+# mostly cells and speeds up. The repair had not finished its first iteration after 11 minutes, as in
+# run T3, and delay on the copy paths would cost the adjacency address its setup at SS. The misses stand
+# in signoff/pending until the top's root nets stay off the partitions.
 
 set handle [open $out/route_modes.txt w]
 foreach mode {func mbist shift} {
