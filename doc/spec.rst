@@ -282,19 +282,36 @@ the registers see 162 to 444 ps of insertion delay, the longest behind the
 slot clock gates, and the timing view gives the top 260 to 384 ps at SS
 from the clock pin.
 
-At the top, each partition's clock pin stays on the tree, and the tree
-builder balances it with the insertion delay of the partition's timing
-view. It does so by delaying the top's own registers (a chain of delay
-buffers at the root of the register tree), so the top's registers sit at
-about 800 ps of insertion delay (run T2). Feeding the partitions from the
-root instead left the south partition's pin at 420 ps and its registers
-about 350 ps after the top's, which the copy paths cannot absorb.
+At the top, the tree is built in four steps (run T4):
+
+- Each clock gate is split into ICGx4 copies, one for every group of at most
+  12 of its flops within 24 um, and each copy drives its group directly. The
+  tree builder builds no tree below the copies, so every gate sits one cell
+  ahead of its flops and the enables keep most of the cycle. A single gate
+  over 300 flops had its clock pin about 300 ps ahead of the registers.
+- Each scan chain is reordered so that the flops of one clock net follow one
+  another, which keeps most scan links between flops of equal arrival.
+- The partitions' clock pins leave the tree and are fed afterwards by a trunk
+  of their own: from the port west and south to the middle of the stack with
+  a repeater about every 100 um, a north and a south branch, and a buffer
+  beside each pin. The pins see about 414 ps at SS, and their registers the
+  view's mean clock path (322 ps) later.
+- The top's root is then delayed until the mean arrival at its registers
+  meets that point, about 730 ps at SS. Feeding the partitions from the root
+  without that delay left their registers about 350 ps after the top's
+  (run T2), and balancing them through the tree builder delayed the top's
+  registers to about 900 ps (run T3).
+
+Register leaf nets that spread over 60 um get a buffer for each 30 um group,
+and the SRAM clock buffers stand at their macros' pins, so that every clock
+pin stays under the 60 ps slew limit at TT.
 
 Scan
 ----
 
 Full scan is inserted by the project's own script, which swaps flops for
-SDFH cells and stitches chains by location. Chains hold at most 400 flops,
+SDFH cells and stitches chains by location. At the top the tree stage then
+reorders each chain by clock net (see the clock trees above). Chains hold at most 400 flops,
 stay inside one level and one clock, and never end on a synchroniser's
 first stage. Scan outputs are gated by ``test_mode``.
 

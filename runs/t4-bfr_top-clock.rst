@@ -1,0 +1,124 @@
+T4: the top's clock tree rebuilt around gate copies and a partition trunk
+==========================================================================
+
+Run T3 left the top with about 900 ps of insertion delay at SS, 13,844 hold
+buffers after the tree and the lanes' output clock gate enables 120 ps short
+of setup at global route. Its clock stage showed three causes:
+
+- The tree builder balanced the partitions' clock pins with the insertion
+  delay of their timing view (260 to 384 ps) by putting chains of 14 and 20
+  delay buffers (about 540 ps) above the top's own trees.
+- Each lane clock gate drives 288 to 320 flops through a tree of its own, so
+  the gate's clock pin ran about 300 ps ahead of the registers. The enable
+  from ``out_ready``, whose budget counts from the registers' mean arrival,
+  then had little more than 100 ps.
+- Placement stitches scan chains by location, across the lanes' seven queue
+  entries, so most scan links joined flops under different gates, and the
+  hold repair had thousands of short links to mend.
+
+The top's tree stage now takes its own steps from ``flow/bfr_top/clock.tcl``
+around the shared stage:
+
+- Before the tree, every clock gate is split into ICGx4 copies that drive at
+  most 12 flops within 24 um directly. The tree builder (``-clk_nets``)
+  builds no tree below them, so every copy sits one cell ahead of its flops.
+- Each scan chain is reordered so that the flops of one clock net follow one
+  another, with both ends of the chain kept.
+- The partitions' clock pins leave the tree. After it, they are fed by a
+  trunk of their own (the port, repeaters every 100 um down to the middle of
+  the stack, a north and a south branch, and a buffer beside each pin). The
+  top's root is then delayed until its registers' mean arrival meets the
+  partitions' pins plus the view's mean clock path (322 ps).
+- Leaf nets of the register clock that spread over 60 um get a buffer for
+  each 30 um group, and each macro clock buffer moves to its macro's pin.
+
+Trials
+------
+
+Each trial ran the tree stage on the placement of run T3 in a scratch
+folder; figures are at SS on estimated wires. Trial C was stopped before its
+repairs, and trial D after the tree, for the reason given.
+
+===== ============================================== ============ ======================= ==============
+Trial Tree                                           Hold buffers Setup after repairs ps  Note
+===== ============================================== ============ ======================= ==============
+T3    stock, partitions on the tree                  13,844       -45.5 (TNS -474)        run T3
+A     gate copies of 24 flops with their own trees,  11,048       --                      gate clock pins
+      partition trunk                                                                     560 to 658 ps
+B     A with scan order by clock net                 5,771        -53.6 (TNS -3,076)      a copy 200 ps
+                                                                                          ahead of mean
+C     B with copies split by chain too               --           --                      stopped
+D     gates inserted at the tree's leaves afterwards --           --                      6,339 copies,
+                                                                                          stopped
+E     copies of 12 flops driving them directly,      2,243        -23.0 (TNS -26)         220 pins over
+      no trees below them                                                                 60 ps at TT
+===== ============================================== ============ ======================= ==============
+
+In trial E the gates' clock pins arrived at 672 to 703 ps (10th to 90th
+percentile), their flops at 714 to 746 ps and the free flops at 710 to 760
+ps, against 560 to 658, 651 to 749 and 707 to 757 ps in trial A. The clock
+pin slews at TT (the sign-off limit is 60 ps) then led to ICGx4 copies, a
+24 um bound on each group, and the wide-leaf and macro buffer fixes, after
+which no clock pin was over 60 ps on estimated wires.
+
+Run T4
+------
+
+With these steps in the flow (commit b1d4533), ``make top`` rebuilt the
+top's placement (the SDC now gives the idle register port 2 ns in shift,
+where 4.5 ns of a 5 ns cycle had left reg_req 32 ps short) and its tree
+stage. From ``build/bfr_top/cts.log`` and ``cts_modes.txt``::
+
+    clock: 1343 copies of 44 clock gates
+    clock: 36 chains regrouped, scan links between clock nets 10649 before and 5798 after, 26 idle buffers removed
+    clock: 15 buffers split wide leaf nets
+    clock: top registers at 728.2 ps after 7 delay buffers, block registers at 721.5 ps (view 321.8 ps)
+
+    func   SS setup    -15.7 tns      -16.5 hold     16.7 tns        0.0 ps
+    func   FF setup    159.5 tns        0.0 hold    -42.9 tns     -561.2 ps
+
+The route stage's global route (0 overflow, 844 mm) then read::
+
+    u_part3/cfg_wdata[16] (bfr_part)     1384.19 1636.82 -252.64 (VIOLATED)
+    u_lane2.lane_word[230]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  818.86  526.21 -292.65 (VIOLATED)
+
+Setup into the partitions and hold out of them failed together, so the top's
+registers were about 250 ps later than the partitions' on the route, where
+the estimate had them level. The root nets of the top's tree run from the
+clock port down the die's middle, across the partitions, whose M1 to M6 are
+closed; a global route of the first of them (port to the tree's first wire
+buffer, 130 um apart) took 191 um of M4 and 126 um of M5 round the stack
+and put 215 ps on it at SS. The estimate draws that net straight.
+
+The balance is therefore measured on a global route (commit 1d271e9): once
+in the tree stage, with a global route of its own, and in the route stage
+after each of its full global routes, where the gap is closed with delay
+buffers in an incremental route (``route_clock_balance.txt``). The tree
+stage's route had the top's registers at 736 ps and the route stage's at
+942 ps, so the route stage's own measurement is the one that counts::
+
+    first global route: top registers 941.9 ps on the route, 0 delay buffers at the root
+    first global route: u_part0/clk_core 478.6 ps on the route, 6 delay buffers, registers at about 953.4 ps
+    first global route: u_part3/clk_core 453.6 ps on the route, 7 delay buffers, registers at about 954.2 ps
+
+The tree stage of commit 1d271e9 then gave, from ``cts_modes.txt`` (estimate)::
+
+    func   SS setup     -1.1 tns       -1.1 hold     12.6 tns        0.0 ps
+    func   FF setup    167.1 tns        0.0 hold     -6.1 tns      -49.4 ps
+    shift  SS setup    136.0 tns        0.0 hold     12.7 tns        0.0 ps
+
+===================== ========== ===============
+After the tree        Run T3     Run T4, 1d271e9
+===================== ========== ===============
+Setup at SS, func     -45.5 ps   -1.1 ps
+Setup TNS, func       -473.9 ps  -1.1 ps
+Hold at FF            -8.8 ps    -6.1 ps
+Hold TNS at FF        -939.3 ps  -49.4 ps
+Setup at SS, shift    -32.4 ps   +136.0 ps
+===================== ========== ===============
+
+The top's latency is about 950 ps on the route: the partitions' registers
+sit the trunk and the view's 322 ps behind the clock port, and the top's
+registers behind the detoured root nets. A tree whose root nets stay in the
+west and east strips and the north band, and never cross a partition, would
+take out the detour; it is not built yet.
