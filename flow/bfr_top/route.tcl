@@ -186,7 +186,9 @@ if {$antenna_violations} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The router reached about 200 markers, shorts and spacing on M6, by its 20th iteration and held them
+# over 24 more, which took up to 6 minutes each (run T4), so it stops at the 20th.
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 20 -verbose 1
 set antenna_violations [check_antennas -report_file $out/route_antennas.txt]
 
 # Every marker in the router's report starts with its rule name.
