@@ -294,26 +294,38 @@ At the top, the tree is built in four steps (run T4):
 - The partitions' clock pins leave the tree and are fed afterwards by a trunk
   of their own: from the port west and south to the middle of the stack with
   a repeater about every 100 um, a north and a south branch, and a buffer
-  beside each pin. The pins see about 414 ps at SS, and their registers the
-  view's mean clock path (322 ps) later.
-- The top's root is then delayed until the mean arrival at its registers
-  meets that point, about 730 ps at SS. Feeding the partitions from the root
-  without that delay left their registers about 350 ps after the top's
-  (run T2), and balancing them through the tree builder delayed the top's
-  registers to about 900 ps (run T3).
+  beside each pin. Their registers follow the view's mean clock path
+  (322 ps at SS) later.
+- The gap between the top's registers and the partitions' registers is
+  measured on a global route and closed with delay buffers on the earlier
+  side, at the top's root or at each partition pin. It is measured in the
+  tree stage and again on the route stage's own global route, because the
+  tree's root nets cross the partitions, whose M1 to M6 are closed, and the
+  route takes them round the stack where the estimate draws them straight.
+  In run T4 the route put the top's registers at about 942 ps at SS, and
+  each partition pin got six or seven delay buffers to meet them. Feeding
+  the partitions from the root with no balance left their registers about
+  350 ps after the top's (run T2), and balancing them through the tree
+  builder delayed the top's registers to about 900 ps on the estimate
+  (run T3).
 
 Register leaf nets that spread over 60 um get a buffer for each 30 um group,
 and the SRAM clock buffers stand at their macros' pins, so that every clock
 pin stays under the 60 ps slew limit at TT.
+
+The top's clock path is then mostly wire and the partitions' mostly cells,
+so the two agree at SS but not at FF, where the copy paths into the lanes
+miss hold (run T4). Root nets that stay off the partitions are the next
+step.
 
 Scan
 ----
 
 Full scan is inserted by the project's own script, which swaps flops for
 SDFH cells and stitches chains by location. At the top the tree stage then
-reorders each chain by clock net (see the clock trees above). Chains hold at most 400 flops,
-stay inside one level and one clock, and never end on a synchroniser's
-first stage. Scan outputs are gated by ``test_mode``.
+reorders each chain by clock net (see the clock trees above). Chains hold at
+most 400 flops, stay inside one level and one clock, and never end on a
+synchroniser's first stage. Scan outputs are gated by ``test_mode``.
 
 The chain counts were fixed at the first synthesis with about 10% margin. A
 partition has 4,818 flops, which need 13 chains of 400, so K = 14. The top

@@ -19,6 +19,8 @@ RT4 bfr_part, ECO with a fanout limit, failed                final -233.2 -36,90
 RT5 bfr_part, fanout limit at route, ECO, map grid           final +8.9   0       +8.3 (FF)  0        0   4,213         29,864
 T2  bfr_top trial on RT3 views, tree and route stage         cts   -44.1  -371    -16.6 (FF) --       --  --            --
 T3  bfr_top on RT5 views, stopped in route-stage hold repair route -120.2 -8,434  -94.2 (FF) 0        --  --            54,181
+RT6 bfr_part, ECO with a second slew pass, as RT5          final +8.9   0       +8.3 (FF)  0        0   4,213         29,864
+T4  bfr_top, gate copies, partition trunk, no hold repair    @@T4ROW@@
 === ======================================================== ===== ====== ======= ========== ======== === ============= ======
 
 
@@ -27,8 +29,9 @@ SS, hold at FF, every mode); RT5's cell area and count are the sign-off
 command's (no fill, decap or tap). T2 gives the figures after its clock tree,
 T3 those after the route stage's setup repair at global route, with the
 placed cells of its clock tree database. Records: ``r1``, ``b1``, ``p2``, ``t1``,
-``s1``, ``rt1`` to ``rt5``, ``t2``, ``t3``, ``m1`` (surviving mutants) and
-``c1`` (own checks).
+``s1``, ``rt1`` to ``rt6``, ``t2``, ``t3``, ``t4``, ``m1`` (surviving mutants)
+and ``c1`` (own checks). The ECO's second slew pass of run RT6 found
+nothing, so the partition came out as in RT5.
 
 Pictures: ``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT5),
 and the placed levels of run S1, ``bfr_part_place.png`` and

@@ -122,3 +122,51 @@ sit the trunk and the view's 322 ps behind the clock port, and the top's
 registers behind the detoured root nets. A tree whose root nets stay in the
 west and east strips and the north band, and never cross a partition, would
 take out the detour; it is not built yet.
+
+Route stage
+-----------
+
+After the balance and the setup and slew repairs, from ``route_modes.txt``
+(global route estimate)::
+
+    func   SS setup    -30.7 tns    -1828.9 hold   -110.7 tns    -2165.0 ps
+    func   FF setup    137.0 tns        0.0 hold   -205.2 tns  -105633.2 ps
+    shift  SS setup   -252.1 tns   -51926.0 hold    -22.1 tns     -109.1 ps
+    shift  FF setup    117.7 tns        0.0 hold    -48.7 tns    -1772.5 ps
+
+Three kinds of miss remain, each with its cause:
+
+- Hold from the partitions' copy outputs into the lanes' stage registers
+  (``u_part1`` to ``u_lane1.lane_word[39]``, -105 ps at SS, -205 ps at FF on
+  4,320 endpoints). The balance matches the partitions' mean clock path
+  (322 ps) with the top's mean register arrival; the copy register sits
+  nearer the view's shortest path (260 ps), and at FF the top's detoured root
+  nets, mostly wire, stay slow while the partitions' cells speed up. The
+  repair on this estimate had not finished its first iteration after 11
+  minutes, as in run T3, so this pass leaves hold unrepaired
+  (commit ec9b1bf).
+- Setup in shift from ``rst_core_n`` (-259 ps). In shift ``test_mode`` takes
+  the reset pin past its synchroniser to every register, and the SDC bounds
+  the pin by one core period of 909 ps in every mode, where the shift
+  period is 5 ns. The bound should be one period of the mode's core clock.
+- Setup at SS in func, -30.7 ps, on the lane gate copies' enables.
+
+Detailed routing then fell from 17,715 markers to 198 by its 20th
+iteration and stayed near 200 (shorts, spacing and end-of-line on M6) up to
+its 44th, while each iteration grew to 5 or 6 minutes::
+
+    [INFO DRT-0199]   Number of violations = 198.
+    Viol/Layer          M4     M6
+    Metal Spacing        1     35
+    Short                0    117
+    eolKeepOut           0     45
+
+That run was stopped at its 44th iteration, and the stage now stops the
+router at its 20th (commit 8a46ac3).
+
+Next: keep the root nets of the top's tree off the partitions (buffers at
+waypoints in the strips and channels, where a straight net would cross a
+partition, so that the top's clock path is cells like the partitions'),
+balance against the partitions' copy and segment registers rather than the
+view's mean, repair hold once those two paths agree at both corners, and
+bound the reset pin by the mode's core period.
