@@ -20,7 +20,7 @@ RT5 bfr_part, fanout limit at route, ECO, map grid           final +8.9   0     
 T2  bfr_top trial on RT3 views, tree and route stage         cts   -44.1  -371    -16.6 (FF) --       --  --            --
 T3  bfr_top on RT5 views, stopped in route-stage hold repair route -120.2 -8,434  -94.2 (FF) 0        --  --            54,181
 RT6 bfr_part, ECO with a second slew pass, as RT5          final +8.9   0       +8.3 (FF)  0        0   4,213         29,864
-T4  bfr_top, gate copies, partition trunk, no hold repair    @@T4ROW@@
+T4  bfr_top, gate copies, partition trunk, no hold repair    final -81.1  -1,568  -233.0 (FF) 0        198 --            41,019
 === ======================================================== ===== ====== ======= ========== ======== === ============= ======
 
 
@@ -28,12 +28,15 @@ Figures of RT4 and RT5 come from each run's ``final_modes.txt`` (setup at
 SS, hold at FF, every mode); RT5's cell area and count are the sign-off
 command's (no fill, decap or tap). T2 gives the figures after its clock tree,
 T3 those after the route stage's setup repair at global route, with the
-placed cells of its clock tree database. Records: ``r1``, ``b1``, ``p2``, ``t1``,
+placed cells of its clock tree database. T4's come from its ``final_modes.txt``
+and ``route_counts.txt``, with the placed cells of its final database (cell
+check, no tap or fill). Records: ``r1``, ``b1``, ``p2``, ``t1``,
 ``s1``, ``rt1`` to ``rt6``, ``t2``, ``t3``, ``t4``, ``m1`` (surviving mutants)
 and ``c1`` (own checks). The ECO's second slew pass of run RT6 found
 nothing, so the partition came out as in RT5.
 
-Pictures: ``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT5),
+Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T4),
+``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT5),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).
 

@@ -170,3 +170,34 @@ partition, so that the top's clock path is cells like the partitions'),
 balance against the partitions' copy and segment registers rather than the
 view's mean, repair hold once those two paths agree at both corners, and
 bound the reset pin by the mode's core period.
+
+Final database
+--------------
+
+The rerun with the router stopped at 20 iterations ended with 198 markers
+(shorts, spacing and end-of-line on M6 where the top's wires meet the
+partitions' west pins beside the top's M6 supply straps) and no antenna
+violation. From ``final_modes.txt``, on the extraction::
+
+    func   SS setup    -81.1 tns    -1567.6 hold   -135.9 tns   -14661.2 ps
+    func   FF setup    140.7 tns        0.0 hold   -233.0 tns  -151831.0 ps
+    shift  SS setup   -178.6 tns   -24715.1 hold   -135.9 tns   -11776.6 ps
+
+The worst setup path runs into ``u_part3/cfg_wdata[9]``, the worst hold
+path into ``u_lane2.lane_word[230]``, and the worst slew is 0.648 ns at
+``wire12029/A``, the first root clock buffer, whose input net from the
+port is the one the route takes round the partitions.
+
+Flat timing across both levels (``make flat-timing``) reads setup
+-225.0 ps at SS in func (TNS -98,704), hold -221.7 ps at SS and -285.3 ps
+at FF, 52 to 144 ps worse than the top alone. It also fails on 560 SPEF
+reader warnings and 36 partly annotated drivers: the clock buffers that
+``flow/bfr_top/clock.tcl`` inserts give their nets the buffer's own name
+(``block_clock_delay16578``), so a node such as
+``block_clock_delay16578:18`` reads as a pin of the instance. The nets need
+names of their own.
+
+Own checks on the final databases of RT6 and T4: 160,475 placed cells in
+all (partitions 29,864 each, top 41,019; estimate 112,000), 38 macros,
+SLVT 0.8% in all and 1.7% at the top, 36 top chains of at most 373 flops
+traced from the final database.
