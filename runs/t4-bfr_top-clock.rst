@@ -201,3 +201,35 @@ Own checks on the final databases of RT6 and T4: 160,475 placed cells in
 all (partitions 29,864 each, top 41,019; estimate 112,000), 38 macros,
 SLVT 0.8% in all and 1.7% at the top, 36 top chains of at most 373 flops
 traced from the final database.
+
+Sign-off run
+------------
+
+The sign-off command's run on T4 was started in two parts, everything but
+``drc`` (``build/signoff/bfr_top``) and ``drc`` alone
+(``build/signoff/bfr_top_drc``), and both were ended unfinished after 32
+minutes to land this pass. The checks it had finished by then::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 106 s
+    FAIL  gatesim      7 of 13 items passed, 127 s
+    PASS  mutants      2 of 2 items passed, 305 s
+    PASS  placement    4 of 4 items passed, 734 s
+    FAIL  lvs          6 of 7 items passed, 1253 s
+            fail shorts: 2 shorts: VDD to cfg_ack[1] to cfg_rdata[112] to cfg_rdata[26], net9171 to net9227
+    PASS  grid         7 of 7 items passed, 1470 s
+
+The gate-level misses are the six fault runs, on both netlists, that name a
+macro by path: the top's macros are renamed by the command's flattening as
+the partition's are, and no fault is planted. The two LVS shorts are router
+markers of the M6 kind above. Not finished, so not judged in this pass:
+equiv, rtl, structure, crossings, macros, routing, power, ir, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels,
+goals, faults, record and drc.
+
+The partition's own flush passes on RT6 (14 of 14 chains). The top's flush
+on T4 does not compile, for the same duplicate names that the flat timing
+meets.

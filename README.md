@@ -8,32 +8,35 @@ forwarding loop of RFC 8279 on their sets, and the east strip adds port and
 label and drives four 320-bit copy lanes. It has 38 SRAM macros, a March C-
 memory BIST controller behind a register port on its own clock, and full scan.
 
-![Routed partition](runs/bfr_part_final.png)
+![Routed top](runs/bfr_top_final.png)
 
-The routed partition `bfr_part` (run RT5 in runs/, signal layers M2 to M6):
-mask macros in two columns near the west and east edges with their pins
-facing the centre, map macros beside their pin edges, and the loop logic in
-the centre. Segment pins enter on the west edge and copy pins leave on the
-east edge.
+The routed top `bfr_top` (run T4 in runs/, signal layers M2 to M7): the four
+partitions `u_part0` (north) to `u_part3` stacked in the middle, the west
+strip with the two bit-string store macros, the east strip with the four
+lanes beside their partitions, and the north band with the register port and
+scan pins. The routed partition alone is in `runs/bfr_part_final.png`.
 
-**Status: not signed off.** The partition is routed to GDS and its full
-sign-off run (verdict SIGNOFF OPEN) passes every check but two, which stand
-in `signoff/pending`: five slew misses of up to 0.350 ns against 0.32 ns at
-SS, and two gate-level fault runs, on both netlists, in which the sign-off
-command cannot plant a fault (a fault of the command, listed as `tool:`). The top is placed with its clock tree on the
-routed partition's views but not routed (run T3): its tree delays every top
-register by about 800 ps to meet the partitions' insertion delay, which
-leaves the lanes' output clock gates 120 ps short of setup and thousands of
-short paths short of hold. The top's sign-off run and flat timing across
-both levels are therefore still open. The RTL is frozen at commit 576ced2.
+**Status: not signed off.** Both levels are routed to GDS by `make`. The
+partition's full sign-off run (verdict SIGNOFF OPEN, run RT6) passes every
+check but two, which stand in `signoff/pending`: five slew misses of up to
+0.350 ns against 0.32 ns at SS, and two gate-level fault runs, on both
+netlists, in which the sign-off command cannot plant a fault (a fault of the
+command, listed as `tool:`). The top (run T4) is routed on the partition's
+views with a rebuilt clock tree, but misses hold by up to 233 ps at FF on the
+copy paths from the partitions into the lanes, which this pass leaves
+unrepaired, and setup in shift on the reset pin's bound. Its sign-off run
+was ended unfinished to land this pass, and flat timing across both levels
+fails; both are listed in `signoff/pending` and in run T4.
+The RTL is frozen at commit 576ced2.
 
 ## Targets
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
-reproduced them and passed in about 9 minutes). Partition
-figures come from run RT5 (the flow of commit 75fa1cd on the RTL of commit
-576ced2) and the sign-off command's full run on it. Runs are
-described in [runs/](runs/README.rst).
+reproduced them and passed in about 9 minutes). Partition figures come from
+run RT6 (the flow of commit 48a7ce8 on the RTL of commit 576ced2, identical
+in its results to run RT5) and the sign-off command's full run on it. Top
+figures come from run T4 (the flow of commit 8a46ac3). Runs are described
+in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -44,10 +47,10 @@ described in [runs/](runs/README.rst).
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, commit 1cb8792 | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +8.9 ps | run RT5, sign-off `slack` | met |
-| Partition hold at FF, every mode | slack at least 0 | +8.3 ps | run RT5, sign-off `slack` | met |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +8.9 ps | run RT6, sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +8.3 ps | run RT6, sign-off `slack` | met |
 | Partition slew, capacitance, fanout | Liberty and SDC limits | 5 slew misses at SS, worst 0.350 ns against 0.32 | sign-off `electrical` | open |
-| Partition DRC, LVS, routing | clean | 0 router markers, deck clean on 40 of 200 windows, LVS clean | sign-off `routing`, `drc`, `lvs` | met |
+| Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | sign-off `routing`, `drc`, `lvs` | met |
 | Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | sign-off `ir`, `power` | met |
 | Partition gate-level simulation | every run from random and all-ones starts | 20 of 24, the 4 misses are fault runs the command plants no fault in | sign-off `gatesim` | tool |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
@@ -56,29 +59,43 @@ described in [runs/](runs/README.rst).
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros, 54.0% with the scan cells swapped in | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
-| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351, 35 x 371 and 1 x 84 at the top; flush passes on the traced chains | scan flush | met |
-| SLVT share | at most 32% | 0.4% in all, partitions routed, top with its tree | SLVT check, runs RT5 and T3 | met |
-| Top setup at SS, global route | slack at least 0 | -120 ps, the lanes' output clock gate enables | run T3 | open |
-| Top hold at FF, global route | slack at least 0 | -94 ps on 4,714 endpoints, repair not finished | run T3 | open |
-| Cells placed in all | about 112,000 | 173,637 (partitions 29,864 each routed, top 54,181 with its tree, 19,270 of them delay cells) | cell check, runs RT5 and T3 | above |
-| Top routing, flat timing, top IR drop, DRC and LVS | sign-off | not routed yet | | open |
+| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in T4's final database (reordered by clock net at the tree stage) | scan chain lists | met |
+| SLVT share | at most 32% | 0.8% in all, 1.7% at the top, 0.4% in the partition | SLVT check on the final databases of RT6 and T4 | met |
+| Top setup at SS, extracted, every mode | slack at least 0 | -81.1 ps (TNS -1,568) into the partitions' table ports; -178.6 ps in shift on the reset pin's bound | run T4, `final_modes.txt` | open |
+| Top hold at FF, every mode | slack at least 0 | -233.0 ps (TNS -151,831), the partitions' copies into the lanes; not repaired in this pass | run T4, `final_modes.txt` | open |
+| Top slew | 0.32 ns at SS | 0.648 ns at the first root clock buffer, whose input net the route takes round the partitions | run T4, `final_func_timing.txt` | open |
+| Top routing | clean | 198 router markers (shorts and spacing on M6 at the partitions' west pins), 0 antenna violations | run T4, `route_counts.txt` | open |
+| Cells placed in all | about 112,000 | 160,475 (partitions 29,864 each, top 41,019), 38 macros | cell check on the final databases | above |
+| Flat timing across both levels, extracted | slack at least 0 | setup -225.0 ps at SS (func), hold -285.3 ps at FF, and 560 SPEF reader warnings from duplicate net and instance names | `make flat-timing`, runs RT6 and T4 | open |
+| Top sign-off run | SIGNOFF PASS | 8 checks passed and 2 failed (gatesim fault runs, tool; LVS, 2 shorts at M6) before the run was ended unfinished; timing, IR, DRC and the rest not judged in this pass | run T4, `signoff run` | open |
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure or the reason it
-has none: the partition's last slew misses and the gate-level fault runs
-that the command cannot plant a fault in, the top's routing and full
-sign-off run, and flat timing across both levels, whose own script
-(`make flat-timing`) waits for the top's final netlist and extraction.
+has none. The partition keeps its five slew misses (an ECO pass on
+estimated wires in run RT6 did not see them: their nets estimate at 142 to
+217 ps and extract at 323 to 350 ps) and the gate-level fault runs that the
+command cannot plant a fault in (tried again in this pass with the same
+result).
 
-The next work is the top's clock tree (run T3): a tree of smaller latency
-with the partitions' pins fed early enough that their registers meet the
-top's, the lanes' gated branches balanced against each other, and the lanes'
-output enable taken off the clock gate if its path still cannot close. The
-ECO stage is left out at the top for now (`bfr_top_ECO` in `flow/route.mk`).
-Cell counts are well above the estimates because of the lanes' skid queues
-and the top's delay cells, and three mutants of the top and one of the
-partition survive for the reasons in run M1.
+The top's next work is its clock tree (run T4): the tree's root nets cross
+the partitions, whose M1 to M6 are closed, and the global route takes them
+round the stack, so the top's clock path is mostly wire while the
+partitions' is mostly cells. The two then agree at SS but not at FF. Root
+nets that stay in the strips and channels, a balance against the
+partitions' copy and segment registers rather than their mean clock path,
+and then hold repair, should close the copy paths. The SDC should bound
+the reset pin by the mode's core period, since in shift the pin reaches the
+registers directly. The clock buffers that the top's tree stage inserts must
+give their nets names of their own: they now share the instance's name,
+which breaks the top's scan flush (Icarus) and leaves 36 drivers partly
+unannotated in flat timing. The top's M6 supply straps must stop short of the
+partitions' west pins, where the router leaves 198 markers and LVS two
+shorts. `make signoff` has not yet run end to end in one go; its steps ran
+separately on runs RT6 and T4. The top's ECO stage is left out for now (`bfr_top_ECO`
+in `flow/route.mk`). Cell counts are well above the estimates because of
+the lanes' skid queues and their gate copies, and three mutants of the top
+and one of the partition survive for the reasons in run M1.
 
 ## Using it
 
