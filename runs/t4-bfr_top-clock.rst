@@ -207,8 +207,17 @@ Sign-off run
 
 The sign-off command's run on T4 was started in two parts, everything but
 ``drc`` (``build/signoff/bfr_top``) and ``drc`` alone
-(``build/signoff/bfr_top_drc``), and both were ended unfinished after 32
-minutes to land this pass. The checks it had finished by then::
+(``build/signoff/bfr_top_drc``). The ``drc`` part finished (34 minutes, the
+deck on 405 of 2,025 windows)::
+
+    FAIL  drc          3 of 5 items passed, 2015 s
+            fail rule/M6.AUX.3: 118 of 'M6 may not bend' at (126.19, 219.58) in bfr_top, ... and 115 more
+            fail rule/M6.S.1: 20 of 'Min. vertical spacing between M6 : 32nm' at (126.16, 193.86) in bfr_top, ... and 17 more
+
+Every marker lies at x = 126.2 um, the partitions' west edge, where the
+top's wires meet the partitions' M6 pins. The other part was ended
+unfinished after 32 minutes to land this pass. The checks it had finished
+by then::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 62 s
@@ -228,7 +237,7 @@ the partition's are, and no fault is planted. The two LVS shorts are router
 markers of the M6 kind above. Not finished, so not judged in this pass:
 equiv, rtl, structure, crossings, macros, routing, power, ir, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels,
-goals, faults, record and drc.
+goals, faults and record.
 
 The partition's own flush passes on RT6 (14 of 14 chains). The top's flush
 on T4 does not compile, for the same duplicate names that the flat timing

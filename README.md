@@ -67,7 +67,7 @@ in [runs/](runs/README.rst).
 | Top routing | clean | 198 router markers (shorts and spacing on M6 at the partitions' west pins), 0 antenna violations | run T4, `route_counts.txt` | open |
 | Cells placed in all | about 112,000 | 160,475 (partitions 29,864 each, top 41,019), 38 macros | cell check on the final databases | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup -225.0 ps at SS (func), hold -285.3 ps at FF, and 560 SPEF reader warnings from duplicate net and instance names | `make flat-timing`, runs RT6 and T4 | open |
-| Top sign-off run | SIGNOFF PASS | 8 checks passed and 2 failed (gatesim fault runs, tool; LVS, 2 shorts at M6) before the run was ended unfinished; timing, IR, DRC and the rest not judged in this pass | run T4, `signoff run` | open |
+| Top sign-off run | SIGNOFF PASS | 8 checks passed; gatesim (fault runs, tool), LVS (2 shorts) and DRC (138 M6 markers at the partitions' west edge) failed; the run was ended unfinished, and timing, IR and the rest are not judged in this pass | run T4, `signoff run` | open |
 
 ## What is open
 
