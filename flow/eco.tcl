@@ -2,8 +2,17 @@ source flow/load.tcl
 source flow/report.tcl
 source flow/routed.tcl
 
+# The first round repairs timing and electrical rules on the routed block's extraction. The second
+# repairs only slew and capacitance on the extraction of the first round's route, since the nets that
+# the first round adds have no extracted wires while it runs (run RT6: five pins at 0.32 to 0.35 ns
+# at sign-off, which the placement estimate read at 142 to 217 ps).
+set round $::env(ECO_ROUND)
+set source [dict get {1 route 2 eco_round1} $round]
+set target [dict get {1 eco_round1 2 eco} $round]
+set prefix [dict get {1 eco 2 eco_round2} $round]
+
 read_timing {SS FF}
-read_db $out/route.odb
+read_db $out/$source.odb
 set ::clock_tree_built 1
 read_constraints func
 set_wire_models
@@ -16,7 +25,7 @@ foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
 # The repairs before detailed routing work on estimates, which missed slew on long hold-buffer nets and
 # hold on short scan links (run RT3), so this stage repairs on the routed wires themselves.
 foreach corner {SS FF} {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $out/$source.spef
 }
 
 proc read_mode {mode} {
@@ -47,7 +56,7 @@ proc report_modes {file} {
   }
   close $handle
 }
-report_modes $out/eco_before.txt
+report_modes $out/${prefix}_before.txt
 
 # Locations and masters of every cell, to find the cells that a repair adds, moves or resizes.
 proc cell_states {} {
@@ -90,31 +99,18 @@ foreach mode {func mbist shift} {
   lift_case
   repair_design -slew_margin 10 -cap_margin 10
 }
-foreach mode {func mbist} {
-  read_mode $mode
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
-}
-foreach mode {func mbist shift} {
-  read_mode $mode
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+if {$round == 1} {
+  foreach mode {func mbist} {
+    read_mode $mode
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+  }
+  foreach mode {func mbist shift} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  }
 }
 legalize_changes $before
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-
-# The nets that the repair adds have no extracted parasitics, so a buffer that it adds can drive its
-# new net too slowly unseen (run RT5, five pins at 0.33 to 0.35 ns at sign-off). Slew and capacitance
-# are therefore repaired once more on the placement estimate of every net. The global route's estimate
-# stops here on nets whose incremental route does not reach every pin (RSZ-0074).
-set electrical [cell_states]
-estimate_parasitics -placement
-global_route -start_incremental
-foreach mode {func mbist shift} {
-  read_mode $mode
-  lift_case
-  repair_design -slew_margin 10 -cap_margin 10
-}
-legalize_changes $electrical
-global_route -end_incremental -congestion_report_file $out/eco_congestion_electrical.rpt
+global_route -end_incremental -congestion_report_file $out/${prefix}_congestion.rpt
 
 set touched 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -128,20 +124,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ROUTING FROM THE GUIDES
 # Routing only the changed nets around the old wires stalled at about 1,100 markers (run RT4), so every
 # signal wire is removed and the whole block is routed again from its guides, which keeps the untouched
-# nets on their global routes.
+# nets on their global routes. A round that changes nothing keeps its wires and the last round's report.
 set rerouted 0
+set drc_report $out/${prefix}_drc.rpt
+if {$touched == 0} {
+  set drc_report $out/eco_drc.rpt
+}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {$touched == 0 || [$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "eco: $touched cells moved, resized or added, $rerouted wires removed for rerouting"
+puts "eco: round $round, $touched cells moved, resized or added, $rerouted wires removed for rerouting"
 
 # DETAILED ROUTE
 # The router can stop on a pin of an untouched net that has lost its access points beside a new
 # cell (DRT-1231). That net's wire is removed too and the route runs again.
 set attempt 1
-while {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while {$rerouted && [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
   set handle [open $::env(STAGE_LOG)]
   set log [read $handle]
   close $handle
@@ -163,17 +163,18 @@ while {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -
   puts "eco: route attempt $attempt stopped on pins without access; wires removed from [join [lsort -unique $blocked]]"
   incr attempt
 }
-set antenna_violations [check_antennas -report_file $out/eco_antennas.txt]
-set drc_count 0
-if {[file exists $out/eco_drc.rpt]} {
-  set handle [open $out/eco_drc.rpt]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc_count
-    }
-  }
-  close $handle
+set antenna_violations [check_antennas -report_file $out/${prefix}_antennas.txt]
+if {![file exists $drc_report]} {
+  error "eco: no router report $drc_report"
 }
+set drc_count 0
+set handle [open $drc_report]
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr drc_count
+  }
+}
+close $handle
 puts "eco: $drc_count DRC markers, $antenna_violations antenna violations"
 
 # FILL
@@ -185,9 +186,10 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-set handle [open $out/eco_counts.txt w]
+set handle [open $out/${prefix}_counts.txt w]
+puts $handle "cells_changed $touched"
 puts $handle "nets_rerouted $rerouted"
 puts $handle "drc_markers $drc_count"
 puts $handle "antenna_violations $antenna_violations"
 close $handle
-write_db $out/eco.odb
+write_db $out/$target.odb

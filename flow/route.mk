@@ -31,9 +31,15 @@ ifeq ($$($(1)_ECO),no)
 else
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/route.odb SPEF=$$($(1)_BUILD)/route.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/route_extract.log 2>&1
-	$$($(1)_ENV) STAGE_LOG=$$($(1)_BUILD)/eco.log $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
+	$$($(1)_ENV) ECO_ROUND=1 STAGE_LOG=$$($(1)_BUILD)/eco.log $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
 	cat $$($(1)_BUILD)/eco_before.txt
 	cat $$($(1)_BUILD)/eco_counts.txt
+	$$($(1)_ENV) DB=$$($(1)_BUILD)/eco_round1.odb SPEF=$$($(1)_BUILD)/eco_round1.spef $(OPENROAD) flow/extract.tcl \
+	  > $$($(1)_BUILD)/eco_round1_extract.log 2>&1
+	$$($(1)_ENV) ECO_ROUND=2 STAGE_LOG=$$($(1)_BUILD)/eco_round2.log $(OPENROAD) flow/eco.tcl \
+	  > $$($(1)_BUILD)/eco_round2.log 2>&1
+	cat $$($(1)_BUILD)/eco_round2_before.txt
+	cat $$($(1)_BUILD)/eco_round2_counts.txt
 endif
 
 $$($(1)_BUILD)/final.key: $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) FORCE
