@@ -55,7 +55,6 @@ proc trace_scan_chains {} {
 set clock_gate_sinks 12
 set clock_gate_span 24.0  ;# um
 set gate_cell ICGx4_ASAP7_75t_L
-set tree_args [list -clk_nets {clk_core clk_reg}]
 
 # Halves a list of {term x y} along its longer side until each part holds at most LIMIT sinks within
 # SPAN microns of width and height together.
@@ -254,15 +253,79 @@ proc split_wide_leaves {} {
   puts "clock: $buffers buffers split wide leaf nets"
 }
 
-# BLOCK CLOCK PINS
+# BLOCK CLOCK PINS AND REGION ROOTS
 # The tree builder balances a block's clock pin against the registers with the insertion delay of the
 # block's view, and did so by delaying every register of the top by about 540 ps (run T3). The block pins
-# are therefore left out of the tree and fed afterwards by a trunk of their own, and the top's tree is
-# delayed at its root until its registers meet the blocks' registers.
+# are therefore left out of the tree and fed afterwards by a trunk of their own.
+# One tree over the whole die put its root nets across the partitions, whose M1 to M6 are closed, and the
+# global route took them round the stack (run T4). The top's clock path was then mostly wire, level with
+# the partitions' at SS and about 200 ps later at FF. The core clock's loads are therefore split into a
+# west and an east tree, each rooted in its own strip, and every net from the port to a root runs along
+# the north band and down a strip through repeaters.
 set block_clock_pins {}
+set trunk_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set repeater_distance 100.0  ;# um
+set feed_offset 12.0         ;# um, between a strip's feed and the partitions
+# The tree builder skips a net whose driver is one of its own buffer cells, taking the tree as built, so
+# each region root is a cell outside its list.
+set region_root_buffer BUFx12f_ASAP7_75t_L
+
+proc stack_box {} {
+  global blocks
+  set boxes [lmap inst [get_cells -filter "ref_name == [lindex $blocks 0]" *] {[sta::sta_to_db_inst $inst] getBBox}]
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [lmap value [list $left $bottom $right $top] {ord::dbu_to_microns $value}]
+}
+
+# Inserts a buffer between NET and the LOADS, at X Y in microns, and returns the new buffer. The new net
+# takes a name of its own, since a net named like its driver is declared twice in the written netlist.
+proc buffer_loads {cell net loads x y name} {
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] -buffer_name $name \
+    -net_name ${name}_net
+  set term [sta::sta_to_db_pin [lindex $loads 0]]
+  return [[[$term getNet] getFirstOutput] getInst]
+}
+
+proc input_pin {inst} {
+  return [get_pins [$inst getName]/A]
+}
+
+# FEEDS FROM THE PORT
+# Repeaters about every repeater_distance from HEAD back to the clock port, up HEAD's own column and then
+# along the north band, and a buffer below the port.
+proc feed_from_port {head name} {
+  global trunk_buffer repeater_distance
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk_core]
+  set port_net [[$port getNet] getName]
+  set box [$port getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set port_y [expr {[ord::dbu_to_microns [$box yMin]] - 5.0}]
+  lassign [lmap value [$head getLocation] {ord::dbu_to_microns $value}] head_x head_y
+  set along [expr {abs($port_x - $head_x)}]
+  set up [expr {abs($port_y - $head_y)}]
+  set length [expr {$along + $up}]
+  set count [expr {int($length / $repeater_distance)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set back [expr {$index * $length / ($count + 1)}]
+    if {$back <= $up} {
+      set x $head_x
+      set y [expr {$head_y + $back}]
+    } else {
+      set x [expr {$head_x + ($back - $up) * ($port_x > $head_x ? 1 : -1)}]
+      set y $port_y
+    }
+    set head [buffer_loads $trunk_buffer [get_nets $port_net] [list [input_pin $head]] $x $y ${name}_repeater]
+  }
+  return [buffer_loads $trunk_buffer [get_nets $port_net] [list [input_pin $head]] $port_x $port_y ${name}_port]
+}
 
 proc prepare_tree {} {
-  global blocks block_clock_pins
+  global blocks block_clock_pins tree_args region_root_buffer feed_offset
   copy_clock_gates
   regroup_scan_chains
   foreach inst [get_cells -quiet -filter "ref_name == [join $blocks { || ref_name == }]" *] {
@@ -274,6 +337,42 @@ proc prepare_tree {} {
     }
   }
   puts "clock: [llength $block_clock_pins] block clock pins taken off the tree"
+
+  # Each load of the core clock joins the tree of its side of the stack, and each root stands beside
+  # the stack at its loads' mean height.
+  lassign [stack_box] left bottom right top
+  set middle [expr {($left + $right) / 2.0}]
+  set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  set loads [dict create west {} east {}]
+  foreach term [$port_net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    set side [expr {[ord::dbu_to_microns $x] < $middle ? "west" : "east"}]
+    dict lappend loads $side [list [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] \
+      [ord::dbu_to_microns $y]]
+  }
+  set clock_nets {}
+  foreach side {west east} {
+    set entries [dict get $loads $side]
+    if {![llength $entries]} {
+      error "clock: no core clock loads on the $side side"
+    }
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set x [expr {$side eq "west" ? $left - $feed_offset : $right + $feed_offset}]
+    set root [buffer_loads $region_root_buffer [get_nets [$port_net getName]] [lmap entry $entries {lindex $entry 0}] \
+      $x $y clock_${side}_root]
+    lappend clock_nets [[[$root findITerm Y] getNet] getName]
+    puts [format "clock: %d core clock loads on the %s tree, root at %.1f %.1f um" [llength $entries] $side $x $y]
+  }
+
+  # Each root's feed is built before the tree, so that the net left on the port is short. Left long, it
+  # took the tree builder's wire buffers straight across the partitions.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(west|east)_root} [$inst getName] -> side]} {
+      feed_from_port $inst clock_$side
+    }
+  }
+  set tree_args [list -clk_nets [concat $clock_nets clk_reg]]
 }
 
 # Latest rising arrival at a pin over the corners loaded, in ps.
@@ -301,47 +400,13 @@ proc block_latency {name} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Inserts a buffer between NET and the LOADS, at X Y in microns, and returns the new buffer.
-proc buffer_loads {cell net loads x y name} {
-  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] -buffer_name $name \
-    -net_name $name
-  set term [sta::sta_to_db_pin [lindex $loads 0]]
-  return [[[$term getNet] getFirstOutput] getInst]
-}
-
-proc input_pin {inst} {
-  return [get_pins [$inst getName]/A]
-}
-
-proc mean_register_arrival {} {
-  global blocks
-  sta::worst_slack -max
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} continue
-    set sum [expr {$sum + [pin_arrival $pin]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-set trunk_buffer BUFx12_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
-set repeater_distance 100.0  ;# um
-
 proc finish_tree {} {
-  global block_clock_pins blocks trunk_buffer delay_buffer repeater_distance
+  global block_clock_pins trunk_buffer out
   split_wide_leaves
-  set block [ord::get_db_block]
-  set port [$block findBTerm clk_core]
-  set port_net [$port getNet]
+  set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
   set port_name [$port_net getName]
-  set box [$port getBBox]
-  set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set port_y [expr {[ord::dbu_to_microns [$box yMin]] - 5.0}]
 
-  # TRUNK
+  # BLOCK TRUNK
   # The block pins lie on the blocks' west edges, one above the other. The trunk runs from the port to a
   # buffer level with the middle of the stack and splits there north and south, and each half feeds two
   # pins, so that every pin is reached through the same buffers over about the same length.
@@ -373,82 +438,117 @@ proc finish_tree {} {
   }
   set head [buffer_loads $trunk_buffer [get_nets $port_name] [lmap inst $branches {input_pin $inst}] \
     $trunk_x $middle_y block_clock_middle]
-
-  # Repeaters about every 100 um back from the middle of the stack to the port, south beside the blocks
-  # and then west along the north edge.
-  set west [expr {abs($port_x - $trunk_x)}]
-  set south [expr {abs($port_y - $middle_y)}]
-  set length [expr {$west + $south}]
-  set count [expr {int($length / $repeater_distance)}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set back [expr {$index * $length / ($count + 1)}]
-    if {$back <= $south} {
-      set x $trunk_x
-      set y [expr {$middle_y + $back}]
-    } else {
-      set x [expr {$trunk_x + ($back - $south) * ($port_x > $trunk_x ? 1 : -1)}]
-      set y $port_y
-    }
-    set head [buffer_loads $trunk_buffer [get_nets $port_name] [list [input_pin $head]] $x $y block_clock_trunk]
-  }
-  set root [buffer_loads $trunk_buffer [get_nets $port_name] [list [input_pin $head]] $port_x $port_y \
-    block_clock_root]
+  feed_from_port $head block_clock
   estimate_parasitics -placement
 
   # BALANCE
-  # Each block's registers lie its view's mean clock path behind its pin. The tree's root nets cross
-  # the partitions, whose M1 to M6 are closed, and the global route takes them round the stack, which
-  # put the top's registers about 350 ps later than the placement estimate did (run T4). The gap to
-  # close is therefore measured on a global route, and closed with delay buffers measured on the
-  # estimate, which sees a chain of cells beside each other as the route does: at the root of the
-  # top's tree when the blocks' registers are later, and at each block pin when they are earlier.
-  set latency [block_latency [lindex $blocks 0]]
+  # This route only measures the clock, so some overflow may stand in it.
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
   set_global_routing_layer_adjustment $::min_layer-$::max_layer 0.25
-  # This route only measures the clock, so some overflow may stand in it.
   global_route -congestion_iterations 30 -allow_congestion
   estimate_parasitics -global_routing
-  set routed_top [mean_register_arrival]
-  set routed_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
-  estimate_parasitics -placement
-  set estimated_top [mean_register_arrival]
-  set estimated_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
-  puts [format "clock: on the global route the top's registers are at %.1f ps and the block pins at %s ps" \
-    $routed_top [join [lmap value $routed_pins {format %.1f $value}] ", "]]
+  file delete $out/cts_clock_balance.txt
+  balance_clock "tree stage" 0 $out/cts_clock_balance.txt
+}
 
-  set block_routed [expr {[tcl::mathfunc::max {*}$routed_pins] + $latency}]
-  set top_target [expr {$estimated_top + max(0.0, $block_routed - $routed_top)}]
-  set top_delay 0
-  set top_arrival $estimated_top
-  set step 0.0
-  while {$top_arrival < $top_target - $step / 2.0} {
-    if {$top_delay >= 40} {
-      error "clock: the top's registers do not reach the blocks' after 40 delay buffers"
-    }
-    set loads {}
-    foreach term [$port_net getITerms] {
-      if {[$term getInst] ne $root && [$term isInputSignal]} {
-        lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+# CLOCK BALANCE
+# Registers of the core clock below a region root, found by following the tree down through its
+# buffers and clock gates.
+proc region_registers {root} {
+  set nets [list [[$root findITerm Y] getNet]]
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    # The tree builder's dummy loads are buffers without an output net.
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
       }
     }
-    buffer_loads $delay_buffer [get_nets $port_name] $loads [expr {$port_x + 2.0}] $port_y top_clock_delay
-    incr top_delay
-    set previous $top_arrival
-    set top_arrival [mean_register_arrival]
-    set step [expr {$top_arrival - $previous}]
   }
-  set top_routed [expr {$routed_top + $top_arrival - $estimated_top}]
-  puts [format "clock: top registers at about %.1f ps on the route after %d delay buffers, block registers at %.1f ps\
-    (view %.1f ps)" $top_routed $top_delay $block_routed $latency]
+  return $pins
+}
 
-  foreach entry $pins routed $routed_pins estimated $estimated_pins {
-    set pin [lindex $entry 0]
-    set target [expr {$estimated + $top_routed - $latency - $routed}]
+proc mean_arrival {pins} {
+  sta::worst_slack -max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Every block's registers lie its view's mean clock path behind its pin, and each tree's registers
+# should meet them. The gap is measured on the global route whose parasitics are loaded, because the
+# estimate can draw a net straight that the route takes round the stack. It is closed with delay buffers
+# counted on the placement estimate, which sees a chain of adjacent cells as the route does: at a tree's
+# root when its registers are earlier than the latest group, and at a block pin when the block's are.
+proc balance_clock {stage incremental report} {
+  global blocks delay_buffer
+  set latency [block_latency [lindex $blocks 0]]
+  set roots [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(west|east)_root} [$inst getName] -> side]} {
+      dict set roots $side $inst
+    }
+  }
+  set registers [dict map {side root} $roots {region_registers $root}]
+  set pins {}
+  foreach inst [get_cells -filter "ref_name == [lindex $blocks 0]" *] {
+    set pin [get_pins [get_name $inst]/clk_core]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend pins [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+
+  set routed [dict map {side list} $registers {mean_arrival $list}]
+  set routed_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
+  set target [tcl::mathfunc::max {*}[dict values $routed] {*}[lmap value $routed_pins {expr {$value + $latency}}]]
+  if {$incremental} {
+    global_route -start_incremental
+  }
+  estimate_parasitics -placement
+  set handle [open $report a]
+
+  dict for {side root} $roots {
+    set list [dict get $registers $side]
+    set arrival [mean_arrival $list]
+    set goal [expr {$arrival + $target - [dict get $routed $side]}]
     set delays 0
-    set arrival $estimated
-    while {$arrival < $target - 10.0} {
+    set step 0.0
+    while {$arrival < $goal - $step / 2.0} {
+      if {$delays >= 40} {
+        error "clock: the $side tree does not reach the latest registers after 40 delay buffers"
+      }
+      lassign [lmap value [$root getLocation] {ord::dbu_to_microns $value}] x y
+      set input [get_nets [[[$root findITerm A] getNet] getName]]
+      buffer_loads $delay_buffer $input [list [input_pin $root]] $x [expr {$y + 2.0}] clock_${side}_delay
+      incr delays
+      set previous $arrival
+      set arrival [mean_arrival $list]
+      set step [expr {$arrival - $previous}]
+    }
+    puts $handle [format "%s: %s tree, %d registers at %.1f ps on the route, %d delay buffers, about %.1f ps after" \
+      $stage $side [llength $list] [dict get $routed $side] $delays \
+      [expr {$target + $arrival - $goal}]]
+  }
+
+  foreach entry $pins routed_pin $routed_pins {
+    set pin [lindex $entry 0]
+    set arrival [pin_arrival $pin]
+    set goal [expr {$arrival + $target - $latency - $routed_pin}]
+    set delays 0
+    while {$arrival < $goal - 10.0} {
       if {$delays >= 30} {
-        error "clock: [get_full_name $pin] does not reach the top's registers after 30 delay buffers"
+        error "clock: [get_full_name $pin] does not reach the latest registers after 30 delay buffers"
       }
       set net [get_nets [[[sta::sta_to_db_pin $pin] getNet] getName]]
       buffer_loads $delay_buffer $net [list $pin] [expr {[lindex $entry 1] - 3.0}] [lindex $entry 2] block_clock_delay
@@ -456,7 +556,8 @@ proc finish_tree {} {
       sta::worst_slack -max
       set arrival [pin_arrival $pin]
     }
-    puts [format "clock: %s at about %.1f ps on the route after %d delay buffers" [get_full_name $pin] \
-      [expr {$routed + $arrival - $estimated}] $delays]
+    puts $handle [format "%s: %s %.1f ps on the route, %d delay buffers, registers at about %.1f ps" $stage \
+      [get_full_name $pin] $routed_pin $delays [expr {$target + $arrival - $goal}]]
   }
+  close $handle
 }

@@ -19,90 +19,15 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # CLOCK BALANCE ON THE ROUTE
-# The root nets of the top's tree cross the partitions, whose M1 to M6 are closed, and a global route
-# can take them round the stack: in run T4 this route put the top's registers about 250 ps after the
-# partitions' registers, where the tree stage's own global route had them level. The gap is therefore
-# measured again on this route and closed with delay buffers on the earlier side, in an incremental
-# route of its own. The buffers are counted on the placement estimate, which sees a chain of adjacent
-# cells as the route does.
+# The tree stage balanced the trees and the partitions on a global route of its own. The balance is
+# measured again on this route, which is the one the detailed router follows, and closed with delay
+# buffers in an incremental route of its own.
 source flow/bfr_top/clock.tcl
-
-proc balance_blocks {stage} {
-  global delay_buffer blocks out
-  set block [ord::get_db_block]
-  set latency [block_latency [lindex $blocks 0]]
-  set pins {}
-  foreach inst [get_cells -filter "ref_name == [lindex $blocks 0]" *] {
-    set pin [get_pins [get_name $inst]/clk_core]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend pins [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
-  set routed_top [mean_register_arrival]
-  set routed_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
-  set block_routed [expr {[tcl::mathfunc::max {*}$routed_pins] + $latency}]
-
-  global_route -start_incremental
-  estimate_parasitics -placement
-  set estimated_top [mean_register_arrival]
-  set estimated_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
-
-  # The top's root: every load of the clock port but the partitions' trunk.
-  set port [$block findBTerm clk_core]
-  set port_net [$port getNet]
-  set box [$port getBBox]
-  set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set port_y [expr {[ord::dbu_to_microns [$box yMin]] - 5.0}]
-  set top_delay 0
-  set top_arrival $estimated_top
-  set top_target [expr {$estimated_top + $block_routed - $routed_top}]
-  set step 0.0
-  while {$top_arrival < $top_target - $step / 2.0} {
-    if {$top_delay >= 30} {
-      error "route: the top's registers do not reach the blocks' after 30 delay buffers"
-    }
-    set loads {}
-    foreach term [$port_net getITerms] {
-      if {[$term isInputSignal] && ![string match block_clock_root* [[$term getInst] getName]]} {
-        lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-      }
-    }
-    buffer_loads $delay_buffer [get_nets [$port_net getName]] $loads [expr {$port_x + 2.0}] $port_y top_clock_delay
-    incr top_delay
-    set previous $top_arrival
-    set top_arrival [mean_register_arrival]
-    set step [expr {$top_arrival - $previous}]
-  }
-  set top_routed [expr {$routed_top + $top_arrival - $estimated_top}]
-
-  set handle [open $out/route_clock_balance.txt a]
-  puts $handle [format "%s: top registers %.1f ps on the route, %d delay buffers at the root" $stage $routed_top \
-    $top_delay]
-  foreach entry $pins routed $routed_pins estimated $estimated_pins {
-    set pin [lindex $entry 0]
-    set target [expr {$estimated + $top_routed - $latency - $routed}]
-    set delays 0
-    set arrival $estimated
-    while {$arrival < $target - 10.0} {
-      if {$delays >= 30} {
-        error "route: [get_full_name $pin] does not reach the top's registers after 30 delay buffers"
-      }
-      set net [get_nets [[[sta::sta_to_db_pin $pin] getNet] getName]]
-      buffer_loads $delay_buffer $net [list $pin] [expr {[lindex $entry 1] - 3.0}] [lindex $entry 2] \
-        block_clock_delay
-      incr delays
-      sta::worst_slack -max
-      set arrival [pin_arrival $pin]
-    }
-    puts $handle [format "%s: %s %.1f ps on the route, %d delay buffers, registers at about %.1f ps" $stage \
-      [get_full_name $pin] $routed $delays [expr {$routed + $arrival - $estimated + $latency}]]
-  }
-  close $handle
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
 file delete $out/route_clock_balance.txt
-balance_blocks "first global route"
+balance_clock "first global route" 1 $out/route_clock_balance.txt
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
 # Each mode is read in turn, as after the tree, now with the global route's parasitics.
@@ -156,12 +81,21 @@ estimate_parasitics -global_routing
 check_placement -verbose
 
 # HOLD
-# Hold is not repaired in this stage for now. On this global route the partitions' copies reach the
-# lanes' registers up to 205 ps early at FF on 4,320 endpoints (run T4): the top's root clock nets,
-# taken round the partitions, are mostly wire and stay slow at FF, while the partitions' clock path is
-# mostly cells and speeds up. The repair had not finished its first iteration after 11 minutes, as in
-# run T3, and delay on the copy paths would cost the adjacency address its setup at SS. The misses stand
-# in signoff/pending until the top's root nets stay off the partitions.
+# Hold is repaired here on the global route, as after the tree, with the kit's delay cells and the
+# mbist mode first. Setup keeps the route stage's margin.
+foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
+}
+set hold_margin 10  ;# ps
+global_route -start_incremental
+foreach mode {mbist func shift} {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/route_congestion_hold.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
 
 set handle [open $out/route_modes.txt w]
 foreach mode {func mbist shift} {
