@@ -26,7 +26,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $blocks
+# The core grid's M5 and M6 straps stop a halo short of each partition, as the rows do. Straps that ran
+# up to the edge sat beside the partitions' M6 signal pins and broke M6 spacing there (run T4: 138
+# markers and two supply shorts at the west edge).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $blocks \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # MEMORY GRID
