@@ -282,7 +282,7 @@ the registers see 162 to 444 ps of insertion delay, the longest behind the
 slot clock gates, and the timing view gives the top 260 to 384 ps at SS
 from the clock pin.
 
-At the top, the tree is built in four steps (run T4):
+At the top, the tree is built in these steps (runs T4 and T5):
 
 - Each clock gate is split into ICGx4 copies, one for every group of at most
   12 of its flops within 24 um, and each copy drives its group directly. The
@@ -291,32 +291,25 @@ At the top, the tree is built in four steps (run T4):
   over 300 flops had its clock pin about 300 ps ahead of the registers.
 - Each scan chain is reordered so that the flops of one clock net follow one
   another, which keeps most scan links between flops of equal arrival.
+- The core clock's loads are split by the side of the stack they lie on. Each
+  side gets a tree of its own, rooted beside the partitions in its strip and
+  fed from the port by BUFx12 repeaters about every 100 um, along the north
+  band and down the strip. No clock net then crosses a partition. A single
+  tree over the die had its root nets across the partitions, whose M1 to M6
+  are closed, and the route took them round the stack (run T4).
 - The partitions' clock pins leave the tree and are fed afterwards by a trunk
   of their own: from the port west and south to the middle of the stack with
   a repeater about every 100 um, a north and a south branch, and a buffer
   beside each pin. Their registers follow the view's mean clock path
-  (322 ps at SS) later.
-- The gap between the top's registers and the partitions' registers is
-  measured on a global route and closed with delay buffers on the earlier
-  side, at the top's root or at each partition pin. It is measured in the
-  tree stage and again on the route stage's own global route, because the
-  tree's root nets cross the partitions, whose M1 to M6 are closed, and the
-  route takes them round the stack where the estimate draws them straight.
-  In run T4 the route put the top's registers at about 942 ps at SS, and
-  each partition pin got six or seven delay buffers to meet them. Feeding
-  the partitions from the root with no balance left their registers about
-  350 ps after the top's (run T2), and balancing them through the tree
-  builder delayed the top's registers to about 900 ps on the estimate
-  (run T3).
+  (323 ps at SS in run RT7) later.
+- The two trees and the partitions are balanced on a global route, in the
+  tree stage and again on the route stage's own global route, with delay
+  buffers at each tree's root or at each partition pin, whichever side is
+  earlier.
 
 Register leaf nets that spread over 60 um get a buffer for each 30 um group,
 and the SRAM clock buffers stand at their macros' pins, so that every clock
 pin stays under the 60 ps slew limit at TT.
-
-The top's clock path is then mostly wire and the partitions' mostly cells,
-so the two agree at SS but not at FF, where the copy paths into the lanes
-miss hold (run T4). Root nets that stay off the partitions are the next
-step.
 
 Scan
 ----
