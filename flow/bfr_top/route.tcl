@@ -82,15 +82,19 @@ check_placement -verbose
 
 # HOLD
 # Hold is repaired here on the global route, as after the tree, with the kit's delay cells and the
-# mbist mode first. Setup keeps the route stage's margin.
-foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-  unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
-}
+# mbist mode first. The two smallest go first: with all four at once, misses of under 20 ps at FF on
+# the ingress inputs took HB4 cells at the port buffers, about 110 ps each at SS, and the ingress
+# paths behind them lost 151 ps of setup (run T5).
 set hold_margin 10  ;# ps
 global_route -start_incremental
-foreach mode {mbist func shift} {
-  read_mode $mode
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+foreach cells {{HB1xp67 HB2xp67} {HB3xp67 HB4xp67}} {
+  foreach cell $cells {
+    unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
+  }
+  foreach mode {mbist func shift} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_hold.rpt
