@@ -455,7 +455,8 @@ proc finish_tree {} {
 # Registers of the core clock below a region root, found by following the tree down through its
 # buffers and clock gates.
 proc region_registers {root} {
-  set nets [list [[$root findITerm Y] getNet]]
+  set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
+  set nets [list [[$root findITerm $output] getNet]]
   set pins {}
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -487,13 +488,43 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Every block's registers lie its view's mean clock path behind its pin, and each tree's registers
-# should meet them. The gap is measured on the global route whose parasitics are loaded, because the
-# estimate can draw a net straight that the route takes round the stack. It is closed with delay buffers
-# counted on the placement estimate, which sees a chain of adjacent cells as the route does: at a tree's
-# root when its registers are earlier than the latest group, and at a block pin when the block's are.
+# The tree builder gives the free flops below a root a tree of their own beside the clock gates' tree,
+# and the two came out up to 250 ps apart (run T5). Each root's branches are therefore balanced first,
+# with delay buffers ahead of the earlier ones. Every block's registers then lie its view's mean clock
+# path behind its pin, and each tree's registers should meet them. The gaps are measured on the global
+# route whose parasitics are loaded, because the estimate can draw a net straight that the route takes
+# round the stack. They are closed with delay buffers counted on the placement estimate, which sees a
+# chain of adjacent cells as the route does: at a branch, at a tree's root or at a block pin, wherever
+# the registers are earlier than the latest group by more than half a buffer's delay.
+set delay_step 25.0  ;# ps, one delay buffer at SS
+
+proc delay_input {inst} {
+  set term [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [get_pins [$inst getName]/$term]
+}
+
+# Delays INST's input by buffers at its side until the mean arrival of PINS reaches GOAL on the
+# estimate, and returns the number of buffers and the arrival reached.
+proc delay_until {inst pins goal name} {
+  global delay_buffer delay_step
+  set arrival [mean_arrival $pins]
+  set delays 0
+  while {$arrival < $goal - $delay_step / 2.0} {
+    if {$delays >= 40} {
+      error "clock: [$inst getName] does not reach the latest registers after 40 delay buffers"
+    }
+    set input [delay_input $inst]
+    lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] x y
+    set net [get_nets [[[sta::sta_to_db_pin $input] getNet] getName]]
+    buffer_loads $delay_buffer $net [list $input] $x [expr {$y + 2.0}] $name
+    incr delays
+    set arrival [mean_arrival $pins]
+  }
+  return [list $delays $arrival]
+}
+
 proc balance_clock {stage incremental report} {
-  global blocks delay_buffer
+  global blocks delay_buffer delay_step
   set latency [block_latency [lindex $blocks 0]]
   set roots [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -502,6 +533,17 @@ proc balance_clock {stage incremental report} {
     }
   }
   set registers [dict map {side root} $roots {region_registers $root}]
+  set branches [dict create]
+  dict for {side root} $roots {
+    foreach term [[[$root findITerm Y] getNet] getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || !([is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]])} continue
+      set list [region_registers $inst]
+      if {[llength $list]} {
+        dict lappend branches $side [list $inst $list]
+      }
+    }
+  }
   set pins {}
   foreach inst [get_cells -filter "ref_name == [lindex $blocks 0]" *] {
     set pin [get_pins [get_name $inst]/clk_core]
@@ -510,35 +552,36 @@ proc balance_clock {stage incremental report} {
   }
 
   set routed [dict map {side list} $registers {mean_arrival $list}]
+  set routed_branches [dict map {side list} $branches {lmap entry $list {mean_arrival [lindex $entry 1]}}]
   set routed_pins [lmap entry $pins {pin_arrival [lindex $entry 0]}]
-  set target [tcl::mathfunc::max {*}[dict values $routed] {*}[lmap value $routed_pins {expr {$value + $latency}}]]
   if {$incremental} {
     global_route -start_incremental
   }
   estimate_parasitics -placement
   set handle [open $report a]
 
+  # BRANCHES
+  dict for {side list} $branches {
+    set estimated [mean_arrival [dict get $registers $side]]
+    set latest [tcl::mathfunc::max {*}[dict get $routed_branches $side]]
+    foreach entry $list routed_branch [dict get $routed_branches $side] {
+      lassign $entry inst branch_pins
+      set goal [expr {[mean_arrival $branch_pins] + $latest - $routed_branch}]
+      lassign [delay_until $inst $branch_pins $goal clock_${side}_branch_delay] delays arrival
+      puts $handle [format "%s: %s branch %s, %d registers at %.1f ps on the route, %d delay buffers, about %.1f ps after" \
+        $stage $side [$inst getName] [llength $branch_pins] $routed_branch $delays [expr {$latest + $arrival - $goal}]]
+    }
+    dict set routed $side [expr {[dict get $routed $side] + [mean_arrival [dict get $registers $side]] - $estimated}]
+  }
+
+  # TREES AND BLOCKS
+  set target [tcl::mathfunc::max {*}[dict values $routed] {*}[lmap value $routed_pins {expr {$value + $latency}}]]
   dict for {side root} $roots {
     set list [dict get $registers $side]
-    set arrival [mean_arrival $list]
-    set goal [expr {$arrival + $target - [dict get $routed $side]}]
-    set delays 0
-    set step 0.0
-    while {$arrival < $goal - $step / 2.0} {
-      if {$delays >= 40} {
-        error "clock: the $side tree does not reach the latest registers after 40 delay buffers"
-      }
-      lassign [lmap value [$root getLocation] {ord::dbu_to_microns $value}] x y
-      set input [get_nets [[[$root findITerm A] getNet] getName]]
-      buffer_loads $delay_buffer $input [list [input_pin $root]] $x [expr {$y + 2.0}] clock_${side}_delay
-      incr delays
-      set previous $arrival
-      set arrival [mean_arrival $list]
-      set step [expr {$arrival - $previous}]
-    }
+    set goal [expr {[mean_arrival $list] + $target - [dict get $routed $side]}]
+    lassign [delay_until $root $list $goal clock_${side}_delay] delays arrival
     puts $handle [format "%s: %s tree, %d registers at %.1f ps on the route, %d delay buffers, about %.1f ps after" \
-      $stage $side [llength $list] [dict get $routed $side] $delays \
-      [expr {$target + $arrival - $goal}]]
+      $stage $side [llength $list] [dict get $routed $side] $delays [expr {$target + $arrival - $goal}]]
   }
 
   foreach entry $pins routed_pin $routed_pins {
@@ -546,7 +589,7 @@ proc balance_clock {stage incremental report} {
     set arrival [pin_arrival $pin]
     set goal [expr {$arrival + $target - $latency - $routed_pin}]
     set delays 0
-    while {$arrival < $goal - 10.0} {
+    while {$arrival < $goal - $delay_step / 2.0} {
       if {$delays >= 30} {
         error "clock: [get_full_name $pin] does not reach the latest registers after 30 delay buffers"
       }
