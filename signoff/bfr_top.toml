@@ -74,6 +74,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low"
 
+[[allow]]
+what = "unread_input"
+names = ["in_desc[11]"]
+reason = "ttl[0]: the only use of ttl is the drop check ttl <= 1 (interface document, Descriptor checks), which ttl[7:1] decides alone, so synthesis reads no gate from this bit"
+
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "other"
