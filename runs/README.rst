@@ -1,47 +1,51 @@
 Runs
 ====
 
-=== ======================================================== ===== ====== ======= ========== ======== === ============= ======
-Run What                                                     Stage WNS ps TNS ps  Hold ps    Overflow DRC Cell area um2 Cells
-=== ======================================================== ===== ====== ======= ========== ======== === ============= ======
-R1  partition C0 and C4 before the fix, rough                place -211   --      --         --       --  --            14,129
-R1  after the fix, 7 slots, rough                            place 0      0       --         --       --  --            17,848
-B1  workload rate, bench                                     RTL   --     --      --         --       --  --            --
-P2  bfr_part, 7 slots                                        place 0      0       +23        --       --  3,126         24,095
-T1  bfr_top, first                                           place -38    -211    --         --       --  --            --
-T1  bfr_top, counter fixed                                   place 0      0       +41        --       --  6,130         46,664
-S1  bfr_part with scan                                       place 0      0       +7         --       --  3,490         23,837
-S1  bfr_top with scan                                        place 0      0       +3         --       --  7,167         46,805
-RT1 bfr_part, first routed pass                              final -22.2  -523    -5.0 (FF)  0        0   4,084         27,469
-RT2 bfr_part, second routed pass                             final -1.7   -1.8    -0.5 (FF)  0        0   4,015         28,360
-RT3 bfr_part, third routed pass                              final +6.7   0       -6.1 (FF)  0        0   4,062         --
-RT4 bfr_part, ECO with a fanout limit, failed                final -233.2 -36,905 +8.1 (FF)  0        0   --            --
-RT5 bfr_part, fanout limit at route, ECO, map grid           final +8.9   0       +8.3 (FF)  0        0   4,213         29,864
-T2  bfr_top trial on RT3 views, tree and route stage         cts   -44.1  -371    -16.6 (FF) --       --  --            --
-T3  bfr_top on RT5 views, stopped in route-stage hold repair route -120.2 -8,434  -94.2 (FF) 0        --  --            54,181
-RT6 bfr_part, ECO with a second slew pass, as RT5          final +8.9   0       +8.3 (FF)  0        0   4,213         29,864
+=== ======================================================== ===== ====== ======= =========== ======== === ============= ======
+Run What                                                     Stage WNS ps TNS ps  Hold ps     Overflow DRC Cell area um2 Cells
+=== ======================================================== ===== ====== ======= =========== ======== === ============= ======
+R1  partition C0 and C4 before the fix, rough                place -211   --      --          --       --  --            14,129
+R1  after the fix, 7 slots, rough                            place 0      0       --          --       --  --            17,848
+B1  workload rate, bench                                     RTL   --     --      --          --       --  --            --
+P2  bfr_part, 7 slots                                        place 0      0       +23         --       --  3,126         24,095
+T1  bfr_top, first                                           place -38    -211    --          --       --  --            --
+T1  bfr_top, counter fixed                                   place 0      0       +41         --       --  6,130         46,664
+S1  bfr_part with scan                                       place 0      0       +7          --       --  3,490         23,837
+S1  bfr_top with scan                                        place 0      0       +3          --       --  7,167         46,805
+RT1 bfr_part, first routed pass                              final -22.2  -523    -5.0 (FF)   0        0   4,084         27,469
+RT2 bfr_part, second routed pass                             final -1.7   -1.8    -0.5 (FF)   0        0   4,015         28,360
+RT3 bfr_part, third routed pass                              final +6.7   0       -6.1 (FF)   0        0   4,062         --
+RT4 bfr_part, ECO with a fanout limit, failed                final -233.2 -36,905 +8.1 (FF)   0        0   --            --
+RT5 bfr_part, fanout limit at route, ECO, map grid           final +8.9   0       +8.3 (FF)   0        0   4,213         29,864
+T2  bfr_top trial on RT3 views, tree and route stage         cts   -44.1  -371    -16.6 (FF)  --       --  --            --
+T3  bfr_top on RT5 views, stopped in route hold repair       route -120.2 -8,434  -94.2 (FF)  0        --  --            54,181
+RT6 bfr_part, ECO with a second slew pass, as RT5            final +8.9   0       +8.3 (FF)   0        0   4,213         29,864
 T4  bfr_top, gate copies, partition trunk, no hold repair    final -81.1  -1,568  -233.0 (FF) 0        198 --            41,019
-=== ======================================================== ===== ====== ======= ========== ======== === ============= ======
+RT7 bfr_part, ECO in two rounds                              final +18.5  0       +8.9 (FF)   0        0   4,213         29,867
+T5  bfr_top, west and east trees, hold repair at route       final -0.4   -0.4    -42.3 (SS)  0        1   --            41,838
+T6  bfr_top, T5 with each root's branches balanced first     final +31.8  0       -21.7 (SS)  0        1   --            41,428
+=== ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
-Figures of RT4 and RT5 come from each run's ``final_modes.txt`` (setup at
-SS, hold at FF, every mode); RT5's cell area and count are the sign-off
-command's (no fill, decap or tap). T2 gives the figures after its clock tree,
-T3 those after the route stage's setup repair at global route, with the
-placed cells of its clock tree database. T4's come from its ``final_modes.txt``
-and ``route_counts.txt``, with the placed cells of its final database (cell
-check, no tap or fill). Records: ``r1``, ``b1``, ``p2``, ``t1``,
-``s1``, ``rt1`` to ``rt6``, ``t2``, ``t3``, ``t4``, ``m1`` (surviving mutants)
-and ``c1`` (own checks). The ECO's second slew pass of run RT6 found
-nothing, so the partition came out as in RT5.
+Figures of RT4 to RT7 come from each run's ``final_modes.txt`` (setup at
+SS, hold at FF unless marked, every mode); RT5's cell area and count are the
+sign-off command's (no fill, decap or tap), and RT7's count is the cell
+check's. T2 gives the figures after its clock tree, T3 those after the route
+stage's setup repair at global route, with the placed cells of its clock
+tree database. T4 to T6 come from their ``final_modes.txt`` and
+``route_counts.txt``, with the placed cells of the final database (cell
+check, no tap or fill). Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``,
+``rt1`` to ``rt7``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``m1`` (surviving
+mutants) and ``c1`` (own checks). The ECO's second slew pass of run RT6
+found nothing, so the partition came out as in RT5.
 
-Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T4),
-``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT5),
+Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T6),
+``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT7),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).
 
 ``signoff.csv`` holds the main figures of the partition's full sign-off run,
 written by ``signoff run signoff/bfr_part.toml --record`` on run RT5. Its
 verdict was SIGNOFF OPEN: every check passed but ``electrical`` and
-``gatesim``, both listed in ``signoff/pending``.
-
+``gatesim``, both listed in ``signoff/pending``. The full run on RT7 passed
+its ``record`` check against these figures, with the same two checks open.

@@ -114,9 +114,10 @@ reason = "read data are held in the core while done is high, and the register do
 
 [[crossing]]
 scheme = "static"
-from = ["u_part*.scan_out"]
-to = ["scan_out"]
-reason = "in func and mbist test_mode holds each partition's scan outputs low inside the partition, whose timing view has no logic function, so the hold is not seen here and rests on the scan flush check"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "mbist"]
+reason = "in func and mbist scan_en holds every scan flop on D at both levels, so the scan inputs passed on to the partitions are never captured there; the SDC times them against core_clk in shift alone"
 
 # POWER
 # The macro loads at full rate stand in the limits. Each partition counts with its own run's power.

@@ -47,11 +47,11 @@ in [runs/](runs/README.rst).
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, commit 1cb8792 | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +8.9 ps | run RT6, sign-off `slack` | met |
-| Partition hold at FF, every mode | slack at least 0 | +8.3 ps | run RT6, sign-off `slack` | met |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | 5 slew misses at SS, worst 0.350 ns against 0.32 | sign-off `electrical` | open |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +18.5 ps | run RT7, sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +8.9 ps | run RT7, sign-off `slack` | met |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | 1 slew miss at SS, 0.325 ns against 0.32 at `_21615_/A` | run RT7, sign-off `electrical` | open |
 | Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | sign-off `routing`, `drc`, `lvs` | met |
-| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | sign-off `ir`, `power` | met |
+| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | run RT7, sign-off `ir`, `power` | met |
 | Partition gate-level simulation | every run from random and all-ones starts | 20 of 24, the 4 misses are fault runs the command plants no fault in | sign-off `gatesim` | tool |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
 | Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
