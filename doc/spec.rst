@@ -302,10 +302,13 @@ At the top, the tree is built in these steps (runs T4 and T5):
   a repeater about every 100 um, a north and a south branch, and a buffer
   beside each pin. Their registers follow the view's mean clock path
   (323 ps at SS in run RT7) later.
-- The two trees and the partitions are balanced on a global route, in the
-  tree stage and again on the route stage's own global route, with delay
-  buffers at each tree's root or at each partition pin, whichever side is
-  earlier.
+- The tree builder gives the free flops below each root a tree of their own
+  beside the clock gates' tree. These two branches are balanced first, then
+  the two trees and the partitions, on a global route, in the tree stage
+  and again on the route stage's own global route. Delay buffers go ahead
+  of each branch, tree root or partition pin that is more than half a
+  buffer's delay early. In run T6 every group lay between 704 and 737 ps at
+  SS on the route.
 
 Register leaf nets that spread over 60 um get a buffer for each 30 um group,
 and the SRAM clock buffers stand at their macros' pins, so that every clock

@@ -10,33 +10,33 @@ memory BIST controller behind a register port on its own clock, and full scan.
 
 ![Routed top](runs/bfr_top_final.png)
 
-The routed top `bfr_top` (run T4 in runs/, signal layers M2 to M7): the four
+The routed top `bfr_top` (run T6 in runs/, signal layers M2 to M7): the four
 partitions `u_part0` (north) to `u_part3` stacked in the middle, the west
 strip with the two bit-string store macros, the east strip with the four
 lanes beside their partitions, and the north band with the register port and
 scan pins. The routed partition alone is in `runs/bfr_part_final.png`.
 
 **Status: not signed off.** Both levels are routed to GDS by `make`. The
-partition's full sign-off run (verdict SIGNOFF OPEN, run RT6) passes every
-check but two, which stand in `signoff/pending`: five slew misses of up to
-0.350 ns against 0.32 ns at SS, and two gate-level fault runs, on both
-netlists, in which the sign-off command cannot plant a fault (a fault of the
-command, listed as `tool:`). The top (run T4) is routed on the partition's
-views with a rebuilt clock tree, but misses hold by up to 233 ps at FF on the
-copy paths from the partitions into the lanes, which this pass leaves
-unrepaired, and setup in shift on the reset pin's bound. Its sign-off run
-was ended unfinished to land this pass, and flat timing across both levels
-fails; both are listed in `signoff/pending` and in run T4.
+partition's full sign-off run (verdict SIGNOFF OPEN, run RT7) passes every
+check but two, which stand in `signoff/pending`: one slew miss of 0.325 ns
+against 0.32 ns at SS, and two gate-level fault runs, on both netlists, in
+which the sign-off command cannot plant a fault (a fault of the command,
+listed as `tool:`). The top (run T6) is routed on the partition's views with
+a west and an east clock tree that stay off the partitions. It meets setup
+(+31.8 ps at SS, extracted) but misses hold by up to 21.7 ps on its ingress
+inputs, has nine slew misses of up to 0.357 ns and one router marker. Its
+ECO stage, which would repair these on the extracted wires, is not run yet.
+Each miss is listed in `signoff/pending` and in run T6.
 The RTL is frozen at commit 576ced2.
 
 ## Targets
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
 reproduced them and passed in about 9 minutes). Partition figures come from
-run RT6 (the flow of commit 48a7ce8 on the RTL of commit 576ced2, identical
-in its results to run RT5) and the sign-off command's full run on it. Top
-figures come from run T4 (the flow of commit 8a46ac3). Runs are described
-in [runs/](runs/README.rst).
+run RT7 (the flow of commit 1ca4272 on the RTL of commit 576ced2) and the
+sign-off command's full run on it. Top figures come from run T6 (the flow of
+commit 02c26a7) and the sign-off command's run on it. Runs are described in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -59,43 +59,42 @@ in [runs/](runs/README.rst).
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros, 54.0% with the scan cells swapped in | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
-| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in T4's final database (reordered by clock net at the tree stage) | scan chain lists | met |
-| SLVT share | at most 32% | 0.8% in all, 1.7% at the top, 0.4% in the partition | SLVT check on the final databases of RT6 and T4 | met |
-| Top setup at SS, extracted, every mode | slack at least 0 | -81.1 ps (TNS -1,568) into the partitions' table ports; -178.6 ps in shift on the reset pin's bound | run T4, `final_modes.txt` | open |
-| Top hold at FF, every mode | slack at least 0 | -233.0 ps (TNS -151,831), the partitions' copies into the lanes; not repaired in this pass | run T4, `final_modes.txt` | open |
-| Top slew | 0.32 ns at SS | 0.648 ns at the first root clock buffer, whose input net the route takes round the partitions | run T4, `final_func_timing.txt` | open |
-| Top routing | clean | 198 router markers (shorts and spacing on M6 at the partitions' west pins), 0 antenna violations | run T4, `route_counts.txt` | open |
-| Cells placed in all | about 112,000 | 160,475 (partitions 29,864 each, top 41,019), 38 macros | cell check on the final databases | above |
-| Flat timing across both levels, extracted | slack at least 0 | setup -225.0 ps at SS (func), hold -285.3 ps at FF, and 560 SPEF reader warnings from duplicate net and instance names | `make flat-timing`, runs RT6 and T4 | open |
+| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage) | scan chain trace, runs RT7 and T6 | met |
+| SLVT share | at most 32% | 0.6% in all, 1.1% at the top, 0.4% in the partition | SLVT check on the final databases of RT7 and T6 | met |
+| Top setup at SS, extracted, every mode | slack at least 0 | +31.8 ps (func and mbist), +664.9 ps in shift | run T6, `final_modes.txt` | met |
+| Top hold at SS and FF, every mode | slack at least 0 | -21.7 ps at SS, -17.6 ps at FF (TNS -641), ingress inputs into `u_ingress.tail_desc_q` and `head_ptr`; -10.2 ps in shift on one scan link | run T6, `final_modes.txt` | open |
+| Top slew | 0.32 ns at SS | 9 pins over, worst 0.357 ns at `place9154/Y` | run T6, sign-off `electrical` | open |
+| Top routing | clean | 1 router marker (M4 spacing where the two store macros abut), 0 antenna violations | run T6, `route_counts.txt` | open |
+| Cells placed in all | about 112,000 | 160,896 (partitions 29,867 each, top 41,428), 38 macros | cell check on the final databases | above |
+| Flat timing across both levels, extracted | slack at least 0 | setup -10.4 ps at SS (func and mbist), hold -10.2 ps at SS and -13.2 ps at FF; no SPEF reader warning | flat timing script, runs RT7 and T6 | open |
 | Top sign-off run | SIGNOFF PASS | 8 checks passed; gatesim (fault runs, tool), LVS (2 shorts) and DRC (138 M6 markers at the partitions' west edge) failed; the run was ended unfinished, and timing, IR and the rest are not judged in this pass | run T4, `signoff run` | open |
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure or the reason it
-has none. The partition keeps its five slew misses (an ECO pass on
-estimated wires in run RT6 did not see them: their nets estimate at 142 to
-217 ps and extract at 323 to 350 ps) and the gate-level fault runs that the
+has none. The partition keeps one slew miss (0.325 ns on a net that a BUFx6f
+drives over about 140 um, which the ECO's second round, on the first
+round's extraction, left unchanged) and the gate-level fault runs that the
 command cannot plant a fault in (tried again in this pass with the same
 result).
 
-The top's next work is its clock tree (run T4): the tree's root nets cross
-the partitions, whose M1 to M6 are closed, and the global route takes them
-round the stack, so the top's clock path is mostly wire while the
-partitions' is mostly cells. The two then agree at SS but not at FF. Root
-nets that stay in the strips and channels, a balance against the
-partitions' copy and segment registers rather than their mean clock path,
-and then hold repair, should close the copy paths. The SDC should bound
-the reset pin by the mode's core period, since in shift the pin reaches the
-registers directly. The clock buffers that the top's tree stage inserts must
-give their nets names of their own: they now share the instance's name,
-which breaks the top's scan flush (Icarus) and leaves 36 drivers partly
-unannotated in flat timing. The top's M6 supply straps must stop short of the
-partitions' west pins, where the router leaves 198 markers and LVS two
-shorts. `make signoff` has not yet run end to end in one go; its steps ran
-separately on runs RT6 and T4. The top's ECO stage is left out for now (`bfr_top_ECO`
-in `flow/route.mk`). Cell counts are well above the estimates because of
-the lanes' skid queues and their gate copies, and three mutants of the top
-and one of the partition survive for the reasons in run M1.
+The top's clock now runs in a west and an east tree fed along the north
+band and the strips, each root's free-flop and gate branches are balanced,
+and the trees meet the partitions' registers within about 30 ps on the
+route (runs T5 and T6). LVS now passes at the top. What remains there
+needs a pass on the extracted wires: hold on the ingress inputs, whose budgets count from the
+mean register arrival and lose about 70 ps of hold to the derates on some
+700 ps of clock path that no other register shares, and nine slew misses.
+The top's ECO stage (`bfr_top_ECO` in `flow/route.mk`) is the place for
+it; it is not run in this pass. A shorter partition trunk would cut the
+latency, and with it those derate losses. The router's one marker lies where
+the two store macros abut, and a gap between them should clear it. Flat
+timing misses by about 10 ps on a lane clock gate's enable and on the same
+kind of input hold. `make signoff` in one go from a clean checkout has not
+been run; its steps ran separately on runs RT7 and T6. Cell counts are well above the
+estimates because of the lanes' skid queues and their gate copies, and
+three mutants of the top and one of the partition survive for the reasons
+in run M1.
 
 ## Using it
 
