@@ -170,3 +170,36 @@ killer (one of its processes at 29 GB) while T6's route stage ran beside it,
 after 13 checks; its structure and crossings findings (``in_desc[11]``, ttl
 bit 0, unread, and the scan inputs passed to the partitions) were answered
 in ``signoff/bfr_top.toml``. The run on T6 ran alone.
+
+Sign-off run on T6
+------------------
+
+``signoff run signoff/bfr_top.toml -j 6`` ran on T6 with nothing else
+beside it (``build/signoff/bfr_top``). The layout checks that failed on T4
+pass: DRC on the whole GDS (405 windows), LVS, grid, placement and macros.
+Setup passes in every mode at every corner. The failures, each in
+``signoff/pending``:
+
+- ``slack``: hold -22.4 ps at SS, -19.5 ps at TT and -17.7 ps at FF, on 29,
+  52 and 81 endpoints, all ingress inputs (``in_valid``, ``in_desc``) into
+  ``u_ingress.tail_desc_q`` and ``head_ptr``.
+- ``electrical``: 9 slew misses at SS, worst 0.357 ns at ``place9154/Y``.
+- ``clocks``: port skew 54.1 ps at SS against 45.5 ps, 117 of 1,472 port
+  registers over.
+- ``sdc``: the reset pins' 5 ns bound in shift (commit 9f0307f) is over the
+  command's 0.909 ns for every ``set_max_delay``. The bound must go back to
+  0.909 ns, and the route stage must then repair setup in shift too, where
+  T4 missed it by 178.6 ps on the reset paths.
+- ``gatesim``: the fault runs in which the command plants no fault
+  (``tool:``).
+
+Flat timing
+-----------
+
+The flat timing script on RT7 and T6, with its six sessions run one after
+another to stay clear of the sign-off run's memory, read setup -10.4 ps at
+SS in func and mbist (``out_ready[1]`` into a lane clock gate copy), hold
+-10.2 ps at SS and -13.2 ps at FF (``adj_rdata[31]`` to ``lanes_fail[1]``,
+and ingress inputs). With the inserted clock buffers' nets now named apart,
+the SPEF reader gave no warning and every driver was annotated (T4: 560
+warnings and 36 partly unannotated drivers).
