@@ -190,6 +190,10 @@ Setup passes in every mode at every corner. The failures, each in
   command's 0.909 ns for every ``set_max_delay``. The bound must go back to
   0.909 ns, and the route stage must then repair setup in shift too, where
   T4 missed it by 178.6 ps on the reset paths.
+- ``ir``: static drop 3.44% on VDD and 4.54% on VSS against the top's
+  2.25% share, worst at the partitions' centres, where the top's M7 straps
+  feed the partitions' M6 pins. Its cause is not analysed yet, and T4's run
+  never reached this check.
 - ``gatesim``: the fault runs in which the command plants no fault
   (``tool:``).
 

@@ -22,12 +22,14 @@ check but two, which stand in `signoff/pending`: one slew miss of 0.325 ns
 against 0.32 ns at SS, and two gate-level fault runs, on both netlists, in
 which the sign-off command cannot plant a fault (a fault of the command,
 listed as `tool:`). The top (run T6) is routed on the partition's views with
-a west and an east clock tree that stay off the partitions. It meets setup
-(+31.8 ps at SS, extracted) but misses hold by up to 21.7 ps on its ingress
-inputs, has nine slew misses of up to 0.357 ns, 54 ps of port skew against 45 ps
-and one router marker, and its SDC bounds the reset pins by 5 ns in shift,
-over the sign-off command's 0.909 ns. DRC and LVS pass. Its ECO stage, which
-would repair hold and slew on the extracted wires, is not run yet.
+a west and an east clock tree that stay off the partitions, and its DRC and
+LVS pass. It meets setup (+31.8 ps at SS, extracted) but misses hold by up
+to 21.7 ps on its ingress inputs, and has nine slew misses of up to
+0.357 ns, 54 ps of port skew against 45 ps, one router marker, and a static
+IR drop of 3.44% (VDD) and 4.54% (VSS) against its 2.25% share, worst where
+its straps feed the partitions. Its SDC bounds the reset pins by 5 ns in
+shift, over the sign-off command's 0.909 ns. Its ECO stage, which would
+repair hold and slew on the extracted wires, is not run yet.
 Each miss is listed in `signoff/pending` and in run T6.
 The RTL is frozen at commit 576ced2.
 
@@ -69,7 +71,7 @@ commit 02c26a7) and the sign-off command's run on it. Runs are described in
 | Top routing | clean | 1 router marker (M4 spacing where the two store macros abut), 0 antenna violations | run T6, `route_counts.txt` | open |
 | Cells placed in all | about 112,000 | 160,896 (partitions 29,867 each, top 41,428), 38 macros | cell check on the final databases | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup -10.4 ps at SS (func and mbist), hold -10.2 ps at SS and -13.2 ps at FF; no SPEF reader warning | flat timing script, runs RT7 and T6 | open |
-| Top sign-off run | SIGNOFF PASS | DRC, LVS, grid, placement, macros, power, equivalence, structure, bench, coverage and mutants pass, and setup in every mode; slack (hold), electrical (slew), clocks (port skew 54.1 ps against 45.5), sdc (the reset bound in shift) and gatesim (fault runs, tool) fail | run T6, `signoff run` | open |
+| Top sign-off run | SIGNOFF PASS | DRC, LVS, crossings, grid, placement, macros, power, equivalence, structure, bench, coverage and mutants pass, and setup in every mode; slack (hold), electrical (slew), clocks (port skew 54.1 ps against 45.5), ir (3.44% VDD, 4.54% VSS against the top's 2.25%), sdc (the reset bound in shift) and gatesim (fault runs, tool) fail | run T6, `signoff run` | open |
 
 ## What is open
 
@@ -91,7 +93,8 @@ The top's ECO stage (`bfr_top_ECO` in `flow/route.mk`) is the place for
 it; it is not run in this pass. A shorter partition trunk would cut the
 latency, and with it those derate losses. The reset pins' bound in shift
 must go back to 0.909 ns, with the route stage repairing setup in shift as
-well, and the port registers need a balance of their own. The router's one marker lies where
+well, and the port registers need a balance of their own. The top's IR drop,
+worst at the partitions' centres, has not been analysed yet. The router's one marker lies where
 the two store macros abut, and a gap between them should clear it. Flat
 timing misses by about 10 ps on a lane clock gate's enable and on the same
 kind of input hold. `make signoff` in one go from a clean checkout has not
