@@ -175,7 +175,9 @@ Sign-off run on T6
 ------------------
 
 ``signoff run signoff/bfr_top.toml -j 6`` ran on T6 with nothing else
-beside it (``build/signoff/bfr_top``). The layout checks that failed on T4
+beside it (``build/signoff/bfr_top``). After 100 minutes its routing,
+levels, goals, faults and record checks had not yet reported, and this
+record was written without them, so the run gives no verdict here. The layout checks that failed on T4
 pass: DRC on the whole GDS (405 windows), LVS, grid, placement and macros.
 Setup passes in every mode at every corner. The failures, each in
 ``signoff/pending``:

@@ -71,7 +71,7 @@ commit 02c26a7) and the sign-off command's run on it. Runs are described in
 | Top routing | clean | 1 router marker (M4 spacing where the two store macros abut), 0 antenna violations | run T6, `route_counts.txt` | open |
 | Cells placed in all | about 112,000 | 160,896 (partitions 29,867 each, top 41,428), 38 macros | cell check on the final databases | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup -10.4 ps at SS (func and mbist), hold -10.2 ps at SS and -13.2 ps at FF; no SPEF reader warning | flat timing script, runs RT7 and T6 | open |
-| Top sign-off run | SIGNOFF PASS | DRC, LVS, crossings, grid, placement, macros, power, equivalence, structure, bench, coverage and mutants pass, and setup in every mode; slack (hold), electrical (slew), clocks (port skew 54.1 ps against 45.5), ir (3.44% VDD, 4.54% VSS against the top's 2.25%), sdc (the reset bound in shift) and gatesim (fault runs, tool) fail | run T6, `signoff run` | open |
+| Top sign-off run | SIGNOFF PASS | DRC, LVS, crossings, grid, placement, macros, power, equivalence, structure, bench, coverage and mutants pass, and setup in every mode; slack (hold), electrical (slew), clocks (port skew 54.1 ps against 45.5), ir (3.44% VDD, 4.54% VSS against the top's 2.25%), sdc (the reset bound in shift) and gatesim (fault runs, tool) fail; routing, levels, goals, faults and record had not reported when this was written | run T6, `signoff run` | open |
 
 ## What is open
 
