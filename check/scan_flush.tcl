@@ -157,7 +157,7 @@ puts $handle [join [dict values $block_netlists] "\n"]
 close $handle
 
 # TESTBENCH
-# Every clock runs at once; test_mode and scan_en are high and every other input is low.
+# Every clock runs at once; test_mode, scan_en and the resets are high and every other input is low.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -188,7 +188,9 @@ puts $handle "`timescale 1ns/1ps"
 puts $handle "module scan_flush_bench;"
 dict for {base width} $widths {
   set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
-  if {[dict get $directions $base] eq "INPUT" && $base ni $clock_ports} {
+  if {[dict get $directions $base] eq "INPUT" && [string match rst_* $base]} {
+    puts $handle "  logic $range$base = '1;"
+  } elseif {[dict get $directions $base] eq "INPUT" && $base ni $clock_ports} {
     puts $handle "  logic $range$base = '0;"
   } else {
     puts $handle "  wire $range$base;"

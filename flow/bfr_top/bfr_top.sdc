@@ -95,12 +95,18 @@ if {$mode ne "shift"} {
 
 # RESETS
 # Both resets are asynchronous pins that only their synchronisers sample, so each is bounded by
-# one core period from the pin instead of an input delay, and has no hold check. In shift, test_mode
-# takes each pin past its synchroniser to every register, so the bound is the shift period there.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_reg_n]
-set_false_path -hold -from [get_ports rst_reg_n]
+# one core period from the pin instead of an input delay, and has no hold check.
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency 909 -from [get_ports rst_core_n]
+  set_false_path -hold -from [get_ports rst_core_n]
+  set_max_delay -ignore_clock_latency 909 -from [get_ports rst_reg_n]
+  set_false_path -hold -from [get_ports rst_reg_n]
+} else {
+  # Scan shift runs with both resets deasserted. test_mode takes each pin past its synchroniser,
+  # and the reset then reaches only the functional inputs of scan flops that shift ignores.
+  set_case_analysis 1 [get_ports rst_core_n]
+  set_case_analysis 1 [get_ports rst_reg_n]
+}
 
 # CLOCK CROSSINGS
 # The register port crosses to the core through synchronisers and held qualified data, and back

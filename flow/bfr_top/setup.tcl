@@ -12,4 +12,4 @@ set clock_min_layer M4
 # PLACEMENT
 set place_density 0.60
 set repair_passes 3
-set case_ports {test_mode scan_en}
+set case_ports {test_mode scan_en rst_core_n rst_reg_n}
