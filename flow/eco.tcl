@@ -7,8 +7,9 @@ source flow/routed.tcl
 # the first round adds have no extracted wires while it runs (run RT6: five pins at 0.32 to 0.35 ns
 # at sign-off, which the placement estimate read at 142 to 217 ps).
 set round $::env(ECO_ROUND)
+set last [expr {$round == $::env(ECO_ROUNDS)}]
 set source [dict get {1 route 2 eco_round1} $round]
-set target [dict get {1 eco_round1 2 eco} $round]
+set target [expr {$last ? "eco" : "eco_round$round"}]
 set prefix [dict get {1 eco 2 eco_round2} $round]
 
 read_timing {SS FF}
@@ -94,6 +95,14 @@ set setup_margin 10  ;# ps
 set hold_margin 12   ;# ps
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BALANCE
+# A level that builds its own clock tree balances it again on the extracted wires in the first round.
+if {$round == 1 && [file exists flow/$level/clock.tcl]} {
+  read_mode func
+  source flow/$level/clock.tcl
+  balance_routed_clock $out/eco_clock_balance.txt
+}
 foreach mode {func mbist shift} {
   read_mode $mode
   lift_case
@@ -108,6 +117,44 @@ if {$round == 1} {
     read_mode $mode
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
   }
+}
+
+# SLEW FROM WIRE RESISTANCE
+# repair_design leaves a pin whose slew comes from the wire itself rather than its driver (run RT7:
+# 0.325 ns at the far end of 140 um from a BUFx6f whose own output slew was 45 ps). In the last round
+# each such load, still over the limit less the margin, gets a buffer of its own halfway between
+# driver and load.
+if {$last} {
+  read_mode func
+  set_max_transition [expr {0.9 * 320}] [current_design]
+  report_check_types -max_slew -violators -corner SS > $out/${prefix}_wire_slew.txt
+  set split_loads [dict create]
+  set handle [open $out/${prefix}_wire_slew.txt]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    dict lappend split_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  close $handle
+  set split 0
+  dict for {name loads} $split_loads {
+    set driver [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set x [expr {$driver_x / 2.0}]
+    set y [expr {$driver_y / 2.0}]
+    foreach load $loads {
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x / (2.0 * [llength $loads])}]
+      set y [expr {$y + $load_y / (2.0 * [llength $loads])}]
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $name] -load_pins $loads \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name wire_slew_buffer -net_name wire_slew
+    incr split
+  }
+  puts "eco: $split nets split for slew along the wire"
 }
 legalize_changes $before
 global_route -end_incremental -congestion_report_file $out/${prefix}_congestion.rpt
@@ -141,7 +188,7 @@ puts "eco: round $round, $touched cells moved, resized or added, $rerouted wires
 # The router can stop on a pin of an untouched net that has lost its access points beside a new
 # cell (DRT-1231). That net's wire is removed too and the route runs again.
 set attempt 1
-while {$rerouted && [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+while {$rerouted && [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1} message]} {
   set handle [open $::env(STAGE_LOG)]
   set log [read $handle]
   close $handle

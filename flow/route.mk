@@ -21,9 +21,13 @@ $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
 	cat $$($(1)_BUILD)/route_counts.txt
 
 $$($(1)_BUILD)/eco.key: $$($(1)_BUILD)/route.odb FORCE
-	@$(STAMP) $$@ $$($(1)_BUILD)/route.odb $(FLOW_COMMON) flow/routed.tcl flow/extract.tcl flow/eco.tcl $$($(1)_SETUP) $$($(1)_SDC)
+	@STAMP_SETTINGS="$(STAMP_SETTINGS) eco_rounds=$$($(1)_ECO_ROUNDS) eco_iterations=$$($(1)_ECO_ITERATIONS)" \
+	  $(STAMP) $$@ $$($(1)_BUILD)/route.odb $(FLOW_COMMON) flow/routed.tcl flow/extract.tcl flow/eco.tcl \
+	  $$(wildcard flow/$(1)/clock.tcl) $$($(1)_SETUP) $$($(1)_SDC)
 
-# A level with $(1)_ECO = no takes its routed database as it is.
+# A level with $(1)_ECO = no takes its routed database as it is. The ECO runs in $(1)_ECO_ROUNDS rounds,
+# each on the extraction of the last, with $(1)_ECO_ITERATIONS detailed routing iterations.
+$(1)_ECO_ENV = $$($(1)_ENV) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) ECO_ITERATIONS=$$($(1)_ECO_ITERATIONS)
 $$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
 ifeq ($$($(1)_ECO),no)
 	cp $$($(1)_BUILD)/route.odb $$@
@@ -31,15 +35,17 @@ ifeq ($$($(1)_ECO),no)
 else
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/route.odb SPEF=$$($(1)_BUILD)/route.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/route_extract.log 2>&1
-	$$($(1)_ENV) ECO_ROUND=1 STAGE_LOG=$$($(1)_BUILD)/eco.log $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
+	$$($(1)_ECO_ENV) ECO_ROUND=1 STAGE_LOG=$$($(1)_BUILD)/eco.log $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
 	cat $$($(1)_BUILD)/eco_before.txt
 	cat $$($(1)_BUILD)/eco_counts.txt
+ifeq ($$($(1)_ECO_ROUNDS),2)
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/eco_round1.odb SPEF=$$($(1)_BUILD)/eco_round1.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/eco_round1_extract.log 2>&1
-	$$($(1)_ENV) ECO_ROUND=2 STAGE_LOG=$$($(1)_BUILD)/eco_round2.log $(OPENROAD) flow/eco.tcl \
+	$$($(1)_ECO_ENV) ECO_ROUND=2 STAGE_LOG=$$($(1)_BUILD)/eco_round2.log $(OPENROAD) flow/eco.tcl \
 	  > $$($(1)_BUILD)/eco_round2.log 2>&1
 	cat $$($(1)_BUILD)/eco_round2_before.txt
 	cat $$($(1)_BUILD)/eco_round2_counts.txt
+endif
 endif
 
 $$($(1)_BUILD)/final.key: $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) FORCE
@@ -59,7 +65,12 @@ $(1)-eco: $$($(1)_BUILD)/eco.odb
 $(1)-final: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.v
 endef
 
-# The top's ECO, a second full detailed route of the top, is left out of this pass for its run time.
-bfr_top_ECO := no
+# At both levels the second round repairs slew on the wires of the first round's route, where the
+# first round's hold buffers have wires of their own. The top's detailed router stops at the iteration
+# where its route stage stops too.
+bfr_part_ECO_ROUNDS := 2
+bfr_part_ECO_ITERATIONS := 64
+bfr_top_ECO_ROUNDS := 2
+bfr_top_ECO_ITERATIONS := 20
 $(eval $(call route_rules,bfr_part))
 $(eval $(call route_rules,bfr_top))
