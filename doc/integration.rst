@@ -111,9 +111,19 @@ top joins from M7.
 The partition's static drop, with the workload's power at TT (51.4 mW) and
 the macro loads above, is 0.61% on VDD and 0.64% on VSS (run RT5), both at
 a map macro. The map macros' M5 straps are twice as dense as the mask
-macros' for that reason. The top's drop has not been analysed yet. Its bump
-sources are generated from its grid by ``make bump-sources`` into
-``signoff/bfr_top_sources.toml``, 81 bumps per rail.
+macros' for that reason. The top's bump sources are generated from its grid
+by ``make bump-sources`` into ``signoff/bfr_top_sources.toml``, 81 bumps per
+rail.
+
+At the top, M9 is 0.4 ohm a square, so the drop is set by how many straps of
+each rail a pad covers and how far current runs on M8 to reach a pad column.
+With each rail on M8 every 21.6 um and on M9 every 10.8 um, a 16 um pad
+covered one or two straps of its rail, and run T6 read 3.44% on VDD and
+4.54% on VSS at the partitions' centres, where 51.4 mW each enters through
+their M6 pins. Both layers now repeat each rail every 5.4 um, so a pad covers
+three straps. A trial analysis of T6's layout with only the grid replaced,
+in OpenROAD's static solver with the same loads and pad sources, read 1.17%
+on VDD and 1.37% on VSS.
 
 Scan
 ----

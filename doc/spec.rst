@@ -264,6 +264,11 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
   a wrapper with asynchronous assertion. Only the synchronised core reset
   enters the partitions, where it acts synchronously. Under ``test_mode``
   the synchronisers pass the pin straight through.
+- Both reset pins are bounded by 909 ps from the pin in ``func`` and
+  ``mbist``. Scan shift runs with both resets deasserted, so ``shift`` holds
+  them at 1 and leaves their paths to the scan flops' functional inputs
+  untimed. Timed there, those paths missed 909 ps by up to 231 ps on run
+  T6's layout.
 - Minimum reset lengths are 4 ``clk_core`` edges and 3 ``clk_reg`` edges.
   The core reset must clear the two-stage synchroniser and one synchronous
   reset edge in every register. The register-domain reset must clear the

@@ -604,3 +604,56 @@ proc balance_clock {stage incremental report} {
   }
   close $handle
 }
+
+# The global route's estimate put the east tree 77 ps later than its extraction did, and the west
+# tree 33 ps later, so on the routed T6 the west strip's port registers sat 48 ps behind the east's
+# and the ingress inputs missed hold. The ECO therefore measures the trees and the blocks again on
+# the extracted wires and closes the gaps with delay buffers, at the roots and the block pins only,
+# since the branches of each root came out within 10 ps. A block pin takes a buffer only when it is
+# a whole buffer's delay early: on T6, one buffer at u_part2's pin read 44 ps, and took the partition
+# from 18 ps early to 26 ps late.
+proc balance_routed_clock {report} {
+  global blocks delay_buffer delay_step
+  set latency [block_latency [lindex $blocks 0]]
+  set roots [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(west|east)_root} [$inst getName] -> side]} {
+      dict set roots $side $inst
+    }
+  }
+  if {[dict size $roots] != 2} {
+    error "clock: [dict size $roots] region roots found, two expected"
+  }
+  set registers [dict map {side root} $roots {region_registers $root}]
+  set pins [lmap inst [get_cells -filter "ref_name == [lindex $blocks 0]" *] {get_pins [get_name $inst]/clk_core}]
+  set arrivals [dict map {side list} $registers {mean_arrival $list}]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals] {*}[lmap pin $pins {expr {[pin_arrival $pin] + $latency}}]]
+  set handle [open $report w]
+  dict for {side root} $roots {
+    set list [dict get $registers $side]
+    set before [dict get $arrivals $side]
+    lassign [delay_until $root $list $target clock_${side}_routed_delay] delays arrival
+    puts $handle [format "extracted route: %s tree, %d registers at %.1f ps, %d delay buffers, %.1f ps after" \
+      $side [llength $list] $before $delays $arrival]
+  }
+  foreach pin $pins {
+    set before [expr {[pin_arrival $pin] + $latency}]
+    set arrival $before
+    set delays 0
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    while {$arrival < $target - $delay_step} {
+      if {$delays >= 10} {
+        error "clock: [get_full_name $pin] does not reach the latest registers after 10 delay buffers"
+      }
+      set net [get_nets [[[sta::sta_to_db_pin $pin] getNet] getName]]
+      buffer_loads $delay_buffer $net [list $pin] [expr {[ord::dbu_to_microns $x] - 3.0}] [ord::dbu_to_microns $y] \
+        block_clock_routed_delay
+      incr delays
+      sta::worst_slack -max
+      set arrival [expr {[pin_arrival $pin] + $latency}]
+    }
+    puts $handle [format "extracted route: %s, registers at %.1f ps, %d delay buffers, %.1f ps after" \
+      [get_full_name $pin] $before $delays $arrival]
+  }
+  close $handle
+}

@@ -38,8 +38,11 @@ set stack_centre [expr {$core_y + $stack_height / 2}]
 # STORE
 # Both store macros stand against the west core edge, mirrored so that their pins face east, and
 # centred on the stack so that the segment register reaches every partition in about two heights.
-place_instance u_store.u_mem0.u_macro $core_x [expr {$stack_centre}] MY
-place_instance u_store.u_mem1.u_macro $core_x [expr {$stack_centre - $store_height}] MY
+# Abutted, their pin shapes met the router's M4 wires at the shared edge (one marker in run T6), so
+# they stand two halos apart.
+set store_gap [expr {2 * $macro_halo}]
+place_instance u_store.u_mem0.u_macro $core_x [expr {$stack_centre + $store_gap / 2}] MY
+place_instance u_store.u_mem1.u_macro $core_x [expr {$stack_centre - $store_gap / 2 - $store_height}] MY
 
 # ADJACENCY
 # Each lane's macro faces west, a third of the way across the east strip, so that the lane stage
