@@ -81,12 +81,6 @@ reason = "ttl[0]: the only use of ttl is the drop check ttl <= 1 (interface docu
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift test_mode bypasses both reset synchronisers, so the tester drives every register's reset from the pin and holds it during the shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
