@@ -314,6 +314,13 @@ At the top, the tree is built in these steps (runs T4 and T5):
   of each branch, tree root or partition pin that is more than half a
   buffer's delay early. In run T6 every group lay between 704 and 737 ps at
   SS on the route.
+- The global route's estimate does not hold once the wires are extracted:
+  on T6 the east tree came out 77 ps earlier than estimated and the west
+  33 ps. The ECO's first round therefore measures the two trees and the
+  partition pins again on the extracted wires and adds delay buffers at a
+  tree's root, or at a partition pin that is a whole buffer's delay early.
+  In run T7 both trees and all four partitions then lay between 769 and
+  778 ps at SS.
 
 Register leaf nets that spread over 60 um get a buffer for each 30 um group,
 and the SRAM clock buffers stand at their macros' pins, so that every clock

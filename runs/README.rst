@@ -24,6 +24,8 @@ T4  bfr_top, gate copies, partition trunk, no hold repair    final -81.1  -1,568
 RT7 bfr_part, ECO in two rounds                              final +18.5  0       +8.9 (FF)   0        0   4,213         29,867
 T5  bfr_top, west and east trees, hold repair at route       final -0.4   -0.4    -42.3 (SS)  0        1   --            41,838
 T6  bfr_top, T5 with each root's branches balanced first     final +31.8  0       -21.7 (SS)  0        1   --            41,428
+RT8 bfr_part, ECO buffers along wire-bound nets              final +15.3  0       +10.6 (FF)  0        0   4,213         29,868
+T7  bfr_top, ECO on extracted wires, denser M8 and M9        final -20.9  -58.7   +4.2 (FF)   0        0   --            43,260
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -34,13 +36,15 @@ check's. T2 gives the figures after its clock tree, T3 those after the route
 stage's setup repair at global route, with the placed cells of its clock
 tree database. T4 to T6 come from their ``final_modes.txt`` and
 ``route_counts.txt``, with the placed cells of the final database (cell
-check, no tap or fill). Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``,
-``rt1`` to ``rt7``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``m1`` (surviving
+check, no tap or fill). RT8 and T7 come from their ``final_modes.txt``, with
+T7's hold the worst of every mode (FF, shift) and RT8's area from the
+sign-off command. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
+to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``m1`` (surviving
 mutants) and ``c1`` (own checks). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
-Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T6),
-``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT7),
+Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T7),
+``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT8),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).
 

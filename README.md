@@ -10,36 +10,34 @@ memory BIST controller behind a register port on its own clock, and full scan.
 
 ![Routed top](runs/bfr_top_final.png)
 
-The routed top `bfr_top` (run T6 in runs/, signal layers M2 to M7): the four
+The routed top `bfr_top` (run T7 in runs/, signal layers M2 to M7): the four
 partitions `u_part0` (north) to `u_part3` stacked in the middle, the west
 strip with the two bit-string store macros, the east strip with the four
 lanes beside their partitions, and the north band with the register port and
 scan pins. The routed partition alone is in `runs/bfr_part_final.png`.
 
 **Status: not signed off.** Both levels are routed to GDS by `make`. The
-partition's full sign-off run (verdict SIGNOFF OPEN, run RT7) passes every
-check but two, which stand in `signoff/pending`: one slew miss of 0.325 ns
-against 0.32 ns at SS, and two gate-level fault runs, on both netlists, in
-which the sign-off command cannot plant a fault (a fault of the command,
-listed as `tool:`). The top (run T6) is routed on the partition's views with
-a west and an east clock tree that stay off the partitions, and its DRC and
-LVS pass. It meets setup (+31.8 ps at SS, extracted) but misses hold by up
-to 21.7 ps on its ingress inputs, and has nine slew misses of up to
-0.357 ns, 54 ps of port skew against 45 ps, one router marker, and a static
-IR drop of 3.44% (VDD) and 4.54% (VSS) against its 2.25% share, worst where
-its straps feed the partitions. Its SDC bounds the reset pins by 5 ns in
-shift, over the sign-off command's 0.909 ns. Its ECO stage, which would
-repair hold and slew on the extracted wires, is not run yet.
-Each miss is listed in `signoff/pending` and in run T6.
-The RTL is frozen at commit 576ced2.
+partition's full sign-off run (run RT8) passes every check but the gate-level
+fault runs, in which the sign-off command cannot plant a fault (a fault of
+the command, listed as `tool:` in `signoff/pending`). The top (run T7) now
+runs its ECO on the extracted wires, where it balances its two clock trees
+against the partitions and repairs hold and slew, and its SDC keeps the
+reset bound at 0.909 ns. It meets hold in every mode (+4.2 ps at FF) but
+misses setup by 20.9 ps at SS on the ingress inputs, whose port nets carry
+delay cells for the short paths behind them. Flat timing misses by 25.6 ps
+(setup) and 3.1 ps (hold at FF). The figures of the top's sign-off run on T7
+are in the table below. Each miss is listed in `signoff/pending` and in run
+T7. The RTL is frozen at commit 576ced2.
 
 ## Targets
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
-reproduced them and passed in about 9 minutes). Partition figures come from
-run RT7 (the flow of commit 1ca4272 on the RTL of commit 576ced2) and the
-sign-off command's full run on it. Top figures come from run T6 (the flow of
-commit 02c26a7) and the sign-off command's run on it. Runs are described in
+reproduced them and passed in about 9 minutes); `.ci/run` from a clean clone
+of commit 13b38c1, which brought the reset bound back to 0.909 ns, passed in
+about 10 minutes. Partition figures come from
+run RT8 (the flow of commit 651cfc9 on the RTL of commit 576ced2) and the
+sign-off command's full run on it. Top figures come from run T7 (the flow of
+commit 555a4dd) and the sign-off command's run on it. Runs are described in
 [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source | Status |
@@ -51,11 +49,11 @@ commit 02c26a7) and the sign-off command's run on it. Runs are described in
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, commit 1cb8792 | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +18.5 ps | run RT7, sign-off `slack` | met |
-| Partition hold at FF, every mode | slack at least 0 | +8.9 ps | run RT7, sign-off `slack` | met |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | 1 slew miss at SS, 0.325 ns against 0.32 at `_21615_/A` | run RT7, sign-off `electrical` | open |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +15.3 ps | run RT8, sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +10.6 ps | run RT8, sign-off `slack` | met |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | none over | run RT8, sign-off `electrical` | met |
 | Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | sign-off `routing`, `drc`, `lvs` | met |
-| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | run RT7, sign-off `ir`, `power` | met |
+| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | run RT8, sign-off `ir`, `power` | met |
 | Partition gate-level simulation | every run from random and all-ones starts | 20 of 24, the 4 misses are fault runs the command plants no fault in | sign-off `gatesim` | tool |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
 | Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
@@ -63,45 +61,45 @@ commit 02c26a7) and the sign-off command's run on it. Runs are described in
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros, 54.0% with the scan cells swapped in | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
-| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage) | scan chain trace, runs RT7 and T6 | met |
-| SLVT share | at most 32% | 0.6% in all, 1.1% at the top, 0.4% in the partition | SLVT check on the final databases of RT7 and T6 | met |
-| Top setup at SS, extracted, every mode | slack at least 0 | +31.8 ps (func and mbist), +664.9 ps in shift | run T6, `final_modes.txt` | met |
-| Top hold at SS and FF, every mode | slack at least 0 | -21.7 ps at SS, -17.6 ps at FF (TNS -641), ingress inputs into `u_ingress.tail_desc_q` and `head_ptr`; -10.2 ps in shift on one scan link | run T6, `final_modes.txt` | open |
-| Top slew | 0.32 ns at SS | 9 pins over, worst 0.357 ns at `place9154/Y` | run T6, sign-off `electrical` | open |
-| Top routing | clean | 1 router marker (M4 spacing where the two store macros abut), 0 antenna violations | run T6, `route_counts.txt` | open |
-| Cells placed in all | about 112,000 | 160,896 (partitions 29,867 each, top 41,428), 38 macros | cell check on the final databases | above |
-| Flat timing across both levels, extracted | slack at least 0 | setup -10.4 ps at SS (func and mbist), hold -10.2 ps at SS and -13.2 ps at FF; no SPEF reader warning | flat timing script, runs RT7 and T6 | open |
-| Top sign-off run | SIGNOFF PASS | DRC, LVS, crossings, grid, placement, macros, power, equivalence, structure, bench, coverage and mutants pass, and setup in every mode; slack (hold), electrical (slew), clocks (port skew 54.1 ps against 45.5), ir (3.44% VDD, 4.54% VSS against the top's 2.25%), sdc (the reset bound in shift) and gatesim (fault runs, tool) fail; routing, levels, goals, faults and record had not reported when this was written | run T6, `signoff run` | open |
+| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage); flush passes 14 of 14 and 92 of 92 | scan chain trace and flush, runs RT8 and T7 | met |
+| SLVT share | at most 32% | 0.7% in all, 1.4% at the top, 0.4% in the partition | SLVT check on the final databases of RT8 and T7 | met |
+| Top setup at SS, extracted, every mode | slack at least 0 | -20.9 ps (func and mbist, TNS -58.7), ingress inputs into `u_ingress.head_drop_q`; +544.4 ps in shift | run T7, `final_modes.txt` | open |
+| Top hold at SS and FF, every mode | slack at least 0 | +27.3 ps at SS, +9.3 ps at FF; +4.2 ps at FF in shift | run T7, `final_modes.txt` | met |
+| Top slew | 0.32 ns at SS | 55 pins over at SS, worst 1.036 ns at `wire_slew_buffer19753/A`, behind the ECO's split buffers (T6: 9, worst 0.357 ns) | run T7, sign-off `electrical` | open |
+| Top routing | clean | 0 router markers in the route stage and both ECO rounds, 0 antenna violations | run T7, `route_counts.txt`, `eco_round2_counts.txt` | met |
+| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.37% VSS, each rail every 5.4 um on M8 and M9 (T6: 3.44% and 4.54%) | run T7, sign-off `ir` | met |
+| Top port skew | 5% of the period (45.5 ps) | within the limit in func and mbist (T6: 54.1 ps) | run T7, sign-off `clocks` | met |
+| Cells placed in all | about 112,000 | 162,732 (partitions 29,868 each, top 43,260), 38 macros | cell check on the final databases of RT8 and T7 | above |
+| Flat timing across both levels, extracted | slack at least 0 | setup -25.6 ps at SS (func and mbist, the ingress inputs), hold -3.1 ps at FF (a partition copy bit into a lane); no SPEF reader warning | flat timing script, runs RT8 and T7 | open |
+| Top sign-off run | SIGNOFF PASS | LVS, grid, placement, macros, power, parasitics, corners, equivalence, structure, bench, coverage, mutants, sdc, constrained and exceptions pass, hold in every mode and corner, port skew (clocks) and static IR drop (1.17% VDD, 1.37% VSS); slack (setup -20.6 ps at SS on 5 ingress endpoints), electrical (55 slew misses) and gatesim (fault runs, tool) fail; crossings failed on a stale entry for the resets in shift, since removed, and a run of crossings alone then passed; DRC on 405 windows, routing, goals and faults pass too. The verdict was SIGNOFF FAIL: beside the three open checks, clocks and ir failed only on their pending rows from T6 (removed), levels on the partition's report of that time, which still carried its stale electrical row (removed, see run RT8), and record because `runs/signoff.csv` has no row for the top yet, since no top run has taken `--record` | run T7, `signoff run` | open |
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure or the reason it
-has none. The partition keeps one slew miss (0.325 ns on a net that a BUFx6f
-drives over about 140 um, which the ECO's second round, on the first
-round's extraction, left unchanged) and the gate-level fault runs that the
-command cannot plant a fault in (tried again in this pass with the same
+has none. The partition's only open item is the gate-level fault runs that
+the command cannot plant a fault in (tried again on RT8 with the same
 result).
 
-The top's clock now runs in a west and an east tree fed along the north
-band and the strips, each root's free-flop and gate branches are balanced,
-and the trees meet the partitions' registers within about 30 ps on the
-route (runs T5 and T6). LVS now passes at the top. What remains there
-needs a pass on the extracted wires: hold on the ingress inputs, whose budgets count from the
-mean register arrival and lose about 70 ps of hold to the derates on some
-700 ps of clock path that no other register shares, and nine slew misses.
-The top's ECO stage (`bfr_top_ECO` in `flow/route.mk`) is the place for
-it; it is not run in this pass. A shorter partition trunk would cut the
-latency, and with it those derate losses. The reset pins' bound in shift
-must go back to 0.909 ns, with the route stage repairing setup in shift as
-well, and the port registers need a balance of their own. The top's IR drop,
-worst at the partitions' centres, has not been analysed yet. The router's one marker lies where
-the two store macros abut, and a gap between them should clear it. Flat
-timing misses by about 10 ps on a lane clock gate's enable and on the same
-kind of input hold. `make signoff` in one go from a clean checkout has not
-been run; its steps ran separately on runs RT7 and T6. Cell counts are well above the
-estimates because of the lanes' skid queues and their gate copies, and
-three mutants of the top and one of the partition survive for the reasons
-in run M1.
+At the top, the ECO's clock balance on the extracted wires brought both trees
+and the partitions within 10 ps of each other (run T7), which cleared the
+ingress hold misses. It also took away the slack that the late west tree had
+given the ingress inputs' setup: their port nets still carry the delay cells
+that hold repair put there for the short paths into `u_ingress.tail_desc_q`,
+up to 129 ps each, and the long paths into `u_ingress.head_drop_q` behind
+them miss by 20.9 ps. Those delays belong on the short branches only. Flat
+timing reads the same setup miss 4.7 ps worse, and 3.1 ps of hold at FF on a
+partition copy bit into its lane, which the top alone reads at +9.3 ps with
+the partition's view. The ECO's split of wire-bound nets also buffered 492
+nets into the partitions' pins (`seg_data`, `cfg_*`, `scan_in`), whose slew
+at the pins read up to 3 ns after the first round; the views give those
+pins no limit of their own. The split buffers landed in the channels in the
+middle of the stack, and their own inputs now break the slew limit: 55
+pins over 0.32 ns at SS on the final extraction, worst 1.04 ns (T6: 9 pins).
+Those nets need buffers along their route before the tree is built.
+`make signoff` in one go from a clean checkout has not been run; its steps
+ran separately on runs RT8 and T7. Cell counts are well above the estimates
+because of the lanes' skid queues and their gate copies, and three mutants
+of the top and one of the partition survive for the reasons in run M1.
 
 ## Using it
 
