@@ -24,7 +24,8 @@ runs its ECO on the extracted wires, where it balances its two clock trees
 against the partitions and repairs hold and slew, and its SDC keeps the
 reset bound at 0.909 ns. It meets hold in every mode (+4.2 ps at FF) but
 misses setup by 20.9 ps at SS on the ingress inputs, whose port nets carry
-delay cells for the short paths behind them. Flat timing misses by 25.6 ps
+delay cells for the short paths behind them, and 55 pins break the slew
+limit behind buffers that its ECO added (T6: 9). Flat timing misses by 25.6 ps
 (setup) and 3.1 ps (hold at FF). The figures of the top's sign-off run on T7
 are in the table below. Each miss is listed in `signoff/pending` and in run
 T7. The RTL is frozen at commit 576ced2.
