@@ -41,7 +41,8 @@ Open checks                electrical,    gatesim
 The sign-off command's full run on RT8 (``build/signoff/bfr_part_rt8``)
 failed electrical only on its pending row, which no longer had anything to
 cover. With the row removed, a run of ``electrical`` alone passed 19 of 19
-items. The other 27 checks passed, ``record`` among them against
+items, and a second full run (``build/signoff/bfr_part``) gave SIGNOFF OPEN
+with 28 checks passed and gatesim alone open. The other 27 checks passed, ``record`` among them against
 ``runs/signoff.csv`` of run RT5. The gate-level fault runs that name a
 partition macro still plant no fault (``tool:``, tried again on signoff
 1.6d). The scan flush on RT8's final database passed 14 of 14 chains.

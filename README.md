@@ -17,7 +17,7 @@ lanes beside their partitions, and the north band with the register port and
 scan pins. The routed partition alone is in `runs/bfr_part_final.png`.
 
 **Status: not signed off.** Both levels are routed to GDS by `make`. The
-partition's full sign-off run (run RT8) passes every check but the gate-level
+partition's full sign-off run (run RT8, SIGNOFF OPEN, 28 checks passed) passes every check but the gate-level
 fault runs, in which the sign-off command cannot plant a fault (a fault of
 the command, listed as `tool:` in `signoff/pending`). The top (run T7) now
 runs its ECO on the extracted wires, where it balances its two clock trees
