@@ -400,9 +400,40 @@ proc block_latency {name} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
+# PORT NETS
+# The hold repairs take the first driver on a failing path that has room for a delay, and on an input
+# that is the port itself. In shift, where the core clock runs at 5 ns, every port net has room, so on
+# run T7 a 129 ps HB4 went on in_desc[15] ahead of its input buffer, whose other branch is the ingress
+# setup path, for a hold miss on the branch into tail_desc_q alone; func then missed setup by 20.9 ps.
+# Each functional input's net from its port to its input buffer is therefore kept from the repairs
+# (dont_touch, stored in the database for the later stages), and a hold delay goes below the buffer,
+# on the branch that needs it. The scan inputs stay free, since their long nets into the partitions
+# need repeaters.
+proc keep_port_nets {} {
+  set kept 0
+  set free {}
+  foreach port [get_ports {in_valid in_desc[*] out_ready[*] reg_req reg_we reg_addr[*] reg_wdata[*]}] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set_dont_touch [get_nets [$net getName]]
+      incr kept
+    } else {
+      lappend free [get_full_name $port]
+    }
+  }
+  puts "clock: $kept port nets kept from repair; left free, not ending in one buffer: [llength $free] $free"
+}
+
 proc finish_tree {} {
   global block_clock_pins trunk_buffer out
   split_wide_leaves
+  keep_port_nets
   set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
   set port_name [$port_net getName]
 
@@ -654,6 +685,60 @@ proc balance_routed_clock {report} {
     }
     puts $handle [format "extracted route: %s, registers at %.1f ps, %d delay buffers, %.1f ps after" \
       [get_full_name $pin] $before $delays $arrival]
+  }
+  close $handle
+  pad_block_output_hold $report
+}
+
+# HOLD BEHIND THE BLOCKS
+# A partition's timing view gave hold on its outputs about 25 ps more than flat timing of both netlists
+# read on the same layout (run T7: cp_data[22] into u_lane0.lane_word[22], +21.8 ps at the top and
+# -3.1 ps flat at FF). Each register or macro pin of this level that a block output reaches with less
+# than block_hold_margin of hold at FF therefore gets delay cells at the pin itself, one at a time, while
+# its own setup slack at SS keeps block_hold_setup_floor. The repairs that follow keep their own margins.
+set block_hold_margin 30.0       ;# ps at FF, in func
+set block_hold_setup_floor 60.0  ;# ps at SS, in func
+proc pad_block_output_hold {report} {
+  global blocks block_hold_margin block_hold_setup_floor
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == [lindex $blocks 0]" *] -filter "direction == output"]
+  set paths [find_timing_paths -through $outputs -path_delay min -corner FF -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $block_hold_margin]
+  # The paths are read out before any edit, which invalidates them.
+  set ends [lmap path $paths {list [get_full_name [get_property $path endpoint]] [get_property $path slack]}]
+  set handle [open $report a]
+  set padded 0
+  set cells 0
+  set short {}
+  foreach end $ends {
+    lassign $end name slack
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend short [format "%s %.1f (a port)" $name $slack]
+      continue
+    }
+    set delays 0
+    while {$slack < $block_hold_margin && $delays < 4} {
+      set setup [get_property $pin slack_max]
+      if {$setup < $block_hold_setup_floor} break
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set net [get_nets [[[sta::sta_to_db_pin $pin] getNet] getName]]
+      buffer_loads HB1xp67_ASAP7_75t_R $net [list $pin] [expr {[ord::dbu_to_microns $x] - 1.0}] \
+        [ord::dbu_to_microns $y] block_hold_delay
+      incr delays
+      incr cells
+      set slack [get_property $pin slack_min]
+    }
+    if {$delays} {
+      incr padded
+    }
+    if {$slack < $block_hold_margin} {
+      lappend short [format "%s %.1f" $name $slack]
+    }
+  }
+  puts $handle [format "extracted route: %d pins behind block outputs under %.0f ps of hold at FF, %d padded with %d delay cells" \
+    [llength $ends] $block_hold_margin $padded $cells]
+  foreach entry $short {
+    puts $handle "extracted route: still under the block hold margin: $entry"
   }
   close $handle
 }
