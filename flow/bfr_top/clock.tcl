@@ -690,55 +690,89 @@ proc balance_routed_clock {report} {
   pad_block_output_hold $report
 }
 
-# HOLD BEHIND THE BLOCKS
+# HOLD BEHIND THE BLOCKS AND THE INPUTS
 # A partition's timing view gave hold on its outputs about 25 ps more than flat timing of both netlists
 # read on the same layout (run T7: cp_data[22] into u_lane0.lane_word[22], +21.8 ps at the top and
-# -3.1 ps flat at FF). Each register or macro pin of this level that a block output reaches with less
-# than block_hold_margin of hold at FF therefore gets delay cells at the pin itself, one at a time, while
-# its own setup slack at SS keeps block_hold_setup_floor. The repairs that follow keep their own margins.
-set block_hold_margin 30.0       ;# ps at FF, in func
-set block_hold_setup_floor 60.0  ;# ps at SS, in func
-proc pad_block_output_hold {report} {
-  global blocks block_hold_margin block_hold_setup_floor
-  set outputs [get_pins -of_objects [get_cells -filter "ref_name == [lindex $blocks 0]" *] -filter "direction == output"]
-  set paths [find_timing_paths -through $outputs -path_delay min -corner FF -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $block_hold_margin]
+# -3.1 ps flat at FF), so every path from a block output keeps block_hold_margin of hold here.
+# The functional inputs' short paths into u_ingress.tail_desc_q keep port_hold_margin. Their port nets
+# are kept from repair, and hold repair, which backs out any delay that slows the design's worst setup
+# path at all, left them at -16.3 ps after the tree on run T8: the next place it tries is the input
+# buffer's output, shared with the ingress setup paths. Their endpoints have setup paths of their own
+# through the same gate (u_ingress.tail_desc_q[45], +17.0 ps on T7), so the delay goes on the hold
+# path's first cell input whose own setup slack keeps hold_setup_floor, one cell at a time.
+# The repairs that follow keep their own margins.
+set block_hold_margin 30.0  ;# ps
+set port_hold_margin 20.0   ;# ps
+set hold_setup_floor 60.0   ;# ps
+
+# The first cell input on PATH, after its start, with setup slack to spare, or nothing.
+proc hold_pad_pin {path} {
+  global hold_setup_floor
+  # The pins are read out first, since a slack query can update the timing and invalidate the path.
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  foreach name $pins {
+    set pin [get_pins $name]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[$db_pin getNet] isDoNotTouch]} continue
+    if {[get_property $pin slack_max] >= $hold_setup_floor} {
+      return [get_full_name $pin]
+    }
+  }
+  return {}
+}
+
+# SELECTION is find_timing_paths' -from or -through with its pins.
+proc pad_hold_behind {selection margin report} {
+  set paths [find_timing_paths {*}$selection -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]
   # The paths are read out before any edit, which invalidates them.
   set ends [lmap path $paths {list [get_full_name [get_property $path endpoint]] [get_property $path slack]}]
-  set handle [open $report a]
   set padded 0
   set cells 0
   set short {}
   foreach end $ends {
     lassign $end name slack
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      lappend short [format "%s %.1f (a port)" $name $slack]
-      continue
-    }
     set delays 0
-    while {$slack < $block_hold_margin && $delays < 4} {
-      set setup [get_property $pin slack_max]
-      if {$setup < $block_hold_setup_floor} break
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set net [get_nets [[[sta::sta_to_db_pin $pin] getNet] getName]]
-      buffer_loads HB1xp67_ASAP7_75t_R $net [list $pin] [expr {[ord::dbu_to_microns $x] - 1.0}] \
-        [ord::dbu_to_microns $y] block_hold_delay
+    while {$slack < $margin && $delays < 4} {
+      set path [find_timing_paths {*}$selection -to $name -path_delay min]
+      set slack [get_property $path slack]
+      if {$slack >= $margin} break
+      set pin [hold_pad_pin $path]
+      if {$pin eq ""} break
+      set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+      lassign [$db_pin getAvgXY] found x y
+      buffer_loads HB1xp67_ASAP7_75t_R [get_nets [[$db_pin getNet] getName]] [get_pins $pin] \
+        [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y] hold_pad
       incr delays
       incr cells
-      set slack [get_property $pin slack_min]
+      set slack [get_property [find_timing_paths {*}$selection -to $name -path_delay min] slack]
     }
     if {$delays} {
       incr padded
     }
-    if {$slack < $block_hold_margin} {
+    if {$slack < $margin} {
       lappend short [format "%s %.1f" $name $slack]
     }
   }
-  puts $handle [format "extracted route: %d pins behind block outputs under %.0f ps of hold at FF, %d padded with %d delay cells" \
-    [llength $ends] $block_hold_margin $padded $cells]
+  set handle [open $report a]
+  puts $handle [format "extracted route: %d endpoints under %.0f ps of hold, %d padded with %d delay cells" \
+    [llength $ends] $margin $padded $cells]
   foreach entry $short {
-    puts $handle "extracted route: still under the block hold margin: $entry"
+    puts $handle "extracted route: still under the margin: $entry"
   }
   close $handle
+}
+
+proc pad_block_output_hold {report} {
+  global blocks block_hold_margin port_hold_margin
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == [lindex $blocks 0]" *] -filter "direction == output"]
+  pad_hold_behind [list -through $outputs] $block_hold_margin $report
+  set inputs [get_ports {in_valid in_desc[*] out_ready[*] reg_req reg_we reg_addr[*] reg_wdata[*]}]
+  pad_hold_behind [list -from $inputs] $port_hold_margin $report
 }
