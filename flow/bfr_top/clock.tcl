@@ -700,10 +700,14 @@ proc balance_routed_clock {report} {
 # buffer's output, shared with the ingress setup paths. Their endpoints have setup paths of their own
 # through the same gate (u_ingress.tail_desc_q[45], +17.0 ps on T7), so the delay goes on the hold
 # path's first cell input whose own setup slack keeps hold_setup_floor, one cell at a time.
+# The new cells' nets have no extracted wire while the ECO runs, so their delay reads short: with a
+# floor of 60 ps, T8's first ECO put three HB1 cells on a NAND2 input of the ingress setup path
+# (in_desc[63] into u_ingress.head_drop_q[3]), which cost 156 ps once extracted, and setup missed by
+# 18.3 ps. The floor is therefore 150 ps, more than two such cells.
 # The repairs that follow keep their own margins.
 set block_hold_margin 30.0  ;# ps
 set port_hold_margin 20.0   ;# ps
-set hold_setup_floor 60.0   ;# ps
+set hold_setup_floor 150.0  ;# ps
 
 # The first cell input on PATH, after its start, with setup slack to spare, or nothing.
 proc hold_pad_pin {path} {
