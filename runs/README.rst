@@ -26,6 +26,7 @@ T5  bfr_top, west and east trees, hold repair at route       final -0.4   -0.4  
 T6  bfr_top, T5 with each root's branches balanced first     final +31.8  0       -21.7 (SS)  0        1   --            41,428
 RT8 bfr_part, ECO buffers along wire-bound nets              final +15.3  0       +10.6 (FF)  0        0   4,213         29,868
 T7  bfr_top, ECO on extracted wires, denser M8 and M9        final -20.9  -58.7   +4.2 (FF)   0        0   --            43,260
+T8  bfr_top, slew limit on the design, hold padding in ECO   final -3.5   -3.5    +7.7 (FF)   0        0   --            43,773
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -36,14 +37,14 @@ check's. T2 gives the figures after its clock tree, T3 those after the route
 stage's setup repair at global route, with the placed cells of its clock
 tree database. T4 to T6 come from their ``final_modes.txt`` and
 ``route_counts.txt``, with the placed cells of the final database (cell
-check, no tap or fill). RT8 and T7 come from their ``final_modes.txt``, with
-T7's hold the worst of every mode (FF, shift) and RT8's area from the
+check, no tap or fill). RT8, T7 and T8 come from their ``final_modes.txt``, with
+T7's and T8's hold the worst of every mode (FF) and RT8's area from the
 sign-off command. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
-to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``m1`` (surviving
+to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``m1`` (surviving
 mutants) and ``c1`` (own checks). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
-Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T7),
+Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T8),
 ``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT8),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).

@@ -10,7 +10,7 @@ memory BIST controller behind a register port on its own clock, and full scan.
 
 ![Routed top](runs/bfr_top_final.png)
 
-The routed top `bfr_top` (run T7 in runs/, signal layers M2 to M7): the four
+The routed top `bfr_top` (run T8 in runs/, signal layers M2 to M7): the four
 partitions `u_part0` (north) to `u_part3` stacked in the middle, the west
 strip with the two bit-string store macros, the east strip with the four
 lanes beside their partitions, and the north band with the register port and
@@ -19,16 +19,17 @@ scan pins. The routed partition alone is in `runs/bfr_part_final.png`.
 **Status: not signed off.** Both levels are routed to GDS by `make`. The
 partition's full sign-off run (run RT8, SIGNOFF OPEN, 28 checks passed) passes every check but the gate-level
 fault runs, in which the sign-off command cannot plant a fault (a fault of
-the command, listed as `tool:` in `signoff/pending`). The top (run T7) now
-runs its ECO on the extracted wires, where it balances its two clock trees
-against the partitions and repairs hold and slew, and its SDC keeps the
-reset bound at 0.909 ns. It meets hold in every mode (+4.2 ps at FF) but
-misses setup by 20.9 ps at SS on the ingress inputs, whose port nets carry
-delay cells for the short paths behind them, and 55 pins break the slew
-limit behind buffers that its ECO added (T6: 9). Flat timing misses by 25.6 ps
-(setup) and 3.1 ps (hold at FF). The figures of the top's sign-off run on T7
-are in the table below. Each miss is listed in `signoff/pending` and in run
-T7. The RTL is frozen at commit 576ced2.
+the command, listed as `tool:` in `signoff/pending`). The top (run T8) holds
+the nets into the partitions to the kit's 320 ps slew limit from placement
+on, keeps its functional input port nets out of hold repair, and pads hold
+behind the partitions' outputs and the inputs in its ECO. It meets hold in
+every mode (+7.7 ps at FF) and misses setup by 3.5 ps at SS on one ingress
+endpoint, behind a delay cell that the ECO's hold repair put ahead of both
+branches of an input buffer; six pins break the slew limit behind delay
+cells that the ECO's slew repair used as repeaters (T7: 55). Flat timing meets setup and misses hold by 4.2 ps at FF in shift.
+The top's sign-off run on T8 was still running when these lines were written. Each
+miss is listed in `signoff/pending` and in run T8. The RTL is frozen at
+commit 576ced2.
 
 ## Targets
 
@@ -37,8 +38,8 @@ reproduced them and passed in about 9 minutes); `.ci/run` from a clean clone
 of commit 13b38c1, which brought the reset bound back to 0.909 ns, passed in
 about 10 minutes. Partition figures come from
 run RT8 (the flow of commit 651cfc9 on the RTL of commit 576ced2) and the
-sign-off command's full run on it. Top figures come from run T7 (the flow of
-commit 555a4dd) and the sign-off command's run on it. Runs are described in
+sign-off command's full run on it. Top figures come from run T8 (the flow of
+commits 5749489, 231e65b and d697746) and the sign-off command's run on it. Runs are described in
 [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source | Status |
@@ -62,15 +63,15 @@ commit 555a4dd) and the sign-off command's run on it. Runs are described in
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros, 54.0% with the scan cells swapped in | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
-| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage); flush passes 14 of 14 and 92 of 92 | scan chain trace and flush, runs RT8 and T7 | met |
-| SLVT share | at most 32% | 0.7% in all, 1.4% at the top, 0.4% in the partition | SLVT check on the final databases of RT8 and T7 | met |
-| Top setup at SS, extracted, every mode | slack at least 0 | -20.9 ps (func and mbist, TNS -58.7), ingress inputs into `u_ingress.head_drop_q`; +544.4 ps in shift | run T7, `final_modes.txt` | open |
-| Top hold at SS and FF, every mode | slack at least 0 | +27.3 ps at SS, +9.3 ps at FF; +4.2 ps at FF in shift | run T7, `final_modes.txt` | met |
-| Top slew | 0.32 ns at SS | 55 pins over at SS, worst 1.036 ns at `wire_slew_buffer19753/A`, behind the ECO's split buffers (T6: 9, worst 0.357 ns) | run T7, sign-off `electrical` | open |
-| Top routing | clean | 0 router markers in the route stage and both ECO rounds, 0 antenna violations | run T7, `route_counts.txt`, `eco_round2_counts.txt` | met |
+| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage); flush passes 14 of 14 and 92 of 92 | scan chain trace and flush, runs RT8 and T8 | met |
+| SLVT share | at most 32% | 0.7% in all, 1.2% at the top, 0.4% in the partition | SLVT check on the final databases of RT8 and T8 | met |
+| Top setup at SS, extracted, every mode | slack at least 0 | -3.5 ps (func and mbist, one endpoint), `in_desc[54]` into `u_ingress.head_drop_q[3]`; +626.4 ps in shift | run T8, `final_modes.txt` | open |
+| Top hold at SS and FF, every mode | slack at least 0 | +11.5 ps at SS, +7.7 ps at FF; +7.7 ps at FF in shift | run T8, `final_modes.txt` | met |
+| Top slew | 0.32 ns at SS | 6 pins over at SS, worst 0.452 ns at `wire20879/A`, delay cells that the ECO's slew repair used as repeaters (T7: 55, worst 1.036 ns) | run T8, `final_func_timing.txt` | open |
+| Top routing | clean | 0 router markers in the route stage and both ECO rounds, 0 antenna violations | run T8, `route_counts.txt`, `eco_counts.txt`, `eco_round2_counts.txt` | met |
 | Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.37% VSS, each rail every 5.4 um on M8 and M9 (T6: 3.44% and 4.54%) | run T7, sign-off `ir` | met |
 | Top port skew | 5% of the period (45.5 ps) | within the limit in func and mbist (T6: 54.1 ps) | run T7, sign-off `clocks` | met |
-| Cells placed in all | about 112,000 | 162,732 (partitions 29,868 each, top 43,260), 38 macros | cell check on the final databases of RT8 and T7 | above |
+| Cells placed in all | about 112,000 | 163,245 (partitions 29,868 each, top 43,773), 38 macros | cell check on the final databases of RT8 and T8 | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup -25.6 ps at SS (func and mbist, the ingress inputs), hold -3.1 ps at FF (a partition copy bit into a lane); no SPEF reader warning | flat timing script, runs RT8 and T7 | open |
 | Top sign-off run | SIGNOFF PASS | LVS, grid, placement, macros, power, parasitics, corners, equivalence, structure, bench, coverage, mutants, sdc, constrained and exceptions pass, hold in every mode and corner, port skew (clocks) and static IR drop (1.17% VDD, 1.37% VSS); slack (setup -20.6 ps at SS on 5 ingress endpoints), electrical (55 slew misses) and gatesim (fault runs, tool) fail; crossings failed on a stale entry for the resets in shift, since removed, and a run of crossings alone then passed; DRC on 405 windows, routing, goals and faults pass too. The verdict was SIGNOFF FAIL: beside the three open checks, clocks and ir failed only on their pending rows from T6 (removed), levels on the partition's report of that time, which still carried its stale electrical row (removed, see run RT8), and record because `runs/signoff.csv` has no row for the top yet, since no top run has taken `--record` | run T7, `signoff run` | open |
 
@@ -78,27 +79,29 @@ commit 555a4dd) and the sign-off command's run on it. Runs are described in
 
 Every open item stands in `signoff/pending` with its figure or the reason it
 has none. The partition's only open item is the gate-level fault runs that
-the command cannot plant a fault in (tried again on RT8 with the same
-result).
+the command cannot plant a fault in (tried again on RT8, twice, with the
+same result).
 
-At the top, the ECO's clock balance on the extracted wires brought both trees
-and the partitions within 10 ps of each other (run T7), which cleared the
-ingress hold misses. It also took away the slack that the late west tree had
-given the ingress inputs' setup: their port nets still carry the delay cells
-that hold repair put there for the short paths into `u_ingress.tail_desc_q`,
-up to 129 ps each, and the long paths into `u_ingress.head_drop_q` behind
-them miss by 20.9 ps. Those delays belong on the short branches only. Flat
-timing reads the same setup miss 4.7 ps worse, and 3.1 ps of hold at FF on a
-partition copy bit into its lane, which the top alone reads at +9.3 ps with
-the partition's view. The ECO's split of wire-bound nets also buffered 492
-nets into the partitions' pins (`seg_data`, `cfg_*`, `scan_in`), whose slew
-at the pins read up to 3 ns after the first round; the views give those
-pins no limit of their own. The split buffers landed in the channels in the
-middle of the stack, and their own inputs now break the slew limit: 55
-pins over 0.32 ns at SS on the final extraction, worst 1.04 ns (T6: 9 pins).
-Those nets need buffers along their route before the tree is built.
+At the top (run T8), one ingress endpoint misses setup by 3.5 ps at SS:
+`in_desc[54]` into `u_ingress.head_drop_q[3]` through an HB2 that the ECO's
+first-round hold repair put below the input buffer, ahead of both of its
+branches. Hold repair's setup test takes the best setup slack among the
+loads it moves, so the short branch's room let the delay onto the long one.
+The ECO's second round repairs neither setup nor hold, so the miss stands.
+Six pins break the slew limit (worst 0.452 ns): the ECO frees the kit's
+delay cells for hold repair from its start, and its slew repair then used
+HB1 cells as repeaters over about 80 um. Both need the last ECO round to
+repair timing as well and the delay cells to be free only during hold
+repair, a change to `flow/eco.tcl`, which the partition shares. Flat timing
+meets setup (+1.6 ps) and hold in func and mbist, and misses hold by 4.2 ps
+at FF in shift on the BIST enable register into a store macro, a path of
+the top alone that its own report reads 11.9 ps better; that gap is not
+explained yet. Run T8's ECO ran on a newer `flow/bfr_top/clock.tcl` than
+its tree stage (the change touches only procedures that the ECO calls), so
+the next `make top` runs the top again from its tree stage.
+
 `make signoff` in one go from a clean checkout has not been run; its steps
-ran separately on runs RT8 and T7. Cell counts are well above the estimates
+ran separately on runs RT8 and T8. Cell counts are well above the estimates
 because of the lanes' skid queues and their gate copies, and three mutants
 of the top and one of the partition survive for the reasons in run M1.
 
