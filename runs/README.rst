@@ -54,3 +54,5 @@ written by ``signoff run signoff/bfr_part.toml --record`` on run RT5. Its
 verdict was SIGNOFF OPEN: every check passed but ``electrical`` and
 ``gatesim``, both listed in ``signoff/pending``. The full run on RT7 passed
 its ``record`` check against these figures, with the same two checks open.
+The top's rows were written by ``signoff run signoff/bfr_top.toml
+--record`` on run T8 (SIGNOFF FAIL, see ``t8-bfr_top-slew-hold.rst``).

@@ -200,5 +200,30 @@ Sign-off run
 ------------
 
 ``signoff run signoff/bfr_top.toml --record`` on T8
-(``build/signoff/bfr_top_t8``) was still running when this record was
-first written; its result follows in the next commit.
+(``build/signoff/bfr_top_t8``, about 100 minutes), alone on the machine
+apart from the own checks, a picture and a CI run from a clean clone:
+
+- Passed: lock, size, structure, equiv, design, bench, rtl, coverage,
+  mutants, lvs, placement, grid, crossings, drc, macros, power, ir,
+  parasitics, corners, exceptions, constrained and sdc (33 of 33, with the
+  new slew limit).
+  routing (6 of 6), goals and faults (4 of 4) pass too.
+- slack: setup -3.7 ps at SS in func and mbist on the one ingress endpoint
+  above, and hold -4.2 ps at FF in shift on ``bist_en$_SDFFE_PN0P_/QN`` into
+  ``u_store.u_mem1.u_macro/we_in``. The flow's final report read hold in
+  shift at +7.7 ps at worst, and flat timing read this very path at
+  -4.2 ps, so the flow's report of the top is the one that differs; why is
+  not found yet. Open under the slack row.
+- electrical: the six slew misses above, at SS in every mode; open.
+- clocks failed on port skew, which had no pending row: 55.5 ps at SS in
+  func and mbist against 45.45 ps, 33 of 1,472 port registers over, the
+  latest ``out_copy3[318]`` at 0.737 ns against a mean of 0.681 ns (TT
+  51.0 ps, FF 47.6 ps). T7 passed it. The row is added now.
+- gatesim: the fault runs that name a macro, as before (``tool:``).
+- levels is open, since the partition's run on RT8 is SIGNOFF OPEN
+  (gatesim, ``tool:``), under its row.
+- record wrote 19 figures, the top's first row in ``runs/signoff.csv``.
+
+The verdict was SIGNOFF FAIL with 25 checks passed: failed clocks (port
+skew, without a pending row at the time; the row is now in
+``signoff/pending``); open gatesim, slack, electrical and levels.

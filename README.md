@@ -22,12 +22,12 @@ fault runs, in which the sign-off command cannot plant a fault (a fault of
 the command, listed as `tool:` in `signoff/pending`). The top (run T8) holds
 the nets into the partitions to the kit's 320 ps slew limit from placement
 on, keeps its functional input port nets out of hold repair, and pads hold
-behind the partitions' outputs and the inputs in its ECO. It meets hold in
-every mode (+7.7 ps at FF) and misses setup by 3.5 ps at SS on one ingress
+behind the partitions' outputs and the inputs in its ECO. Its own final
+report meets hold in every mode (+7.7 ps at FF) and misses setup by 3.5 ps at SS on one ingress
 endpoint, behind a delay cell that the ECO's hold repair put ahead of both
 branches of an input buffer; six pins break the slew limit behind delay
-cells that the ECO's slew repair used as repeaters (T7: 55). Flat timing meets setup and misses hold by 4.2 ps at FF in shift.
-The top's sign-off run on T8 was still running when these lines were written. Each
+cells that the ECO's slew repair used as repeaters (T7: 55). Flat timing meets setup and misses hold by 4.2 ps at FF in shift, as the sign-off command does.
+The top's sign-off run on T8 gave SIGNOFF FAIL with 25 checks passed: port skew (55.5 ps against 45.45 ps) failed, and the command reads the same shift hold miss as flat timing. Each
 miss is listed in `signoff/pending` and in run T8. The RTL is frozen at
 commit 576ced2.
 
@@ -69,11 +69,11 @@ commits 5749489, 231e65b and d697746) and the sign-off command's run on it. Runs
 | Top hold at SS and FF, every mode | slack at least 0 | +11.5 ps at SS, +7.7 ps at FF; +7.7 ps at FF in shift | run T8, `final_modes.txt` | met |
 | Top slew | 0.32 ns at SS | 6 pins over at SS, worst 0.452 ns at `wire20879/A`, delay cells that the ECO's slew repair used as repeaters (T7: 55, worst 1.036 ns) | run T8, `final_func_timing.txt` | open |
 | Top routing | clean | 0 router markers in the route stage and both ECO rounds, 0 antenna violations | run T8, `route_counts.txt`, `eco_counts.txt`, `eco_round2_counts.txt` | met |
-| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.37% VSS, each rail every 5.4 um on M8 and M9 (T6: 3.44% and 4.54%) | run T7, sign-off `ir` | met |
-| Top port skew | 5% of the period (45.5 ps) | within the limit in func and mbist (T6: 54.1 ps) | run T7, sign-off `clocks` | met |
+| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.37% VSS, each rail every 5.4 um on M8 and M9 | run T8, sign-off `ir` | met |
+| Top port skew | 5% of the period (45.45 ps) | 55.5 ps at SS in func and mbist, 33 of 1,472 port registers over, latest `out_copy3[318]` (T7: within the limit) | run T8, sign-off `clocks` | open |
 | Cells placed in all | about 112,000 | 163,245 (partitions 29,868 each, top 43,773), 38 macros | cell check on the final databases of RT8 and T8 | above |
-| Flat timing across both levels, extracted | slack at least 0 | setup -25.6 ps at SS (func and mbist, the ingress inputs), hold -3.1 ps at FF (a partition copy bit into a lane); no SPEF reader warning | flat timing script, runs RT8 and T7 | open |
-| Top sign-off run | SIGNOFF PASS | LVS, grid, placement, macros, power, parasitics, corners, equivalence, structure, bench, coverage, mutants, sdc, constrained and exceptions pass, hold in every mode and corner, port skew (clocks) and static IR drop (1.17% VDD, 1.37% VSS); slack (setup -20.6 ps at SS on 5 ingress endpoints), electrical (55 slew misses) and gatesim (fault runs, tool) fail; crossings failed on a stale entry for the resets in shift, since removed, and a run of crossings alone then passed; DRC on 405 windows, routing, goals and faults pass too. The verdict was SIGNOFF FAIL: beside the three open checks, clocks and ir failed only on their pending rows from T6 (removed), levels on the partition's report of that time, which still carried its stale electrical row (removed, see run RT8), and record because `runs/signoff.csv` has no row for the top yet, since no top run has taken `--record` | run T7, `signoff run` | open |
+| Flat timing across both levels, extracted | slack at least 0 | setup +1.6 ps at SS; hold +3.3 ps at FF in func and mbist, -4.2 ps at FF in shift (`bist_en` into a store macro, as the sign-off command reads it); no SPEF reader warning | flat timing script, runs RT8 and T8 | open |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: LVS, DRC, routing, grid, placement, macros, power, IR, parasitics, corners, equivalence, structure, bench, coverage, mutants, crossings, sdc, constrained, exceptions, goals and faults among them; clocks failed on port skew (55.5 ps against 45.45, no pending row at the time, now listed); open: slack (setup -3.7 ps at SS on one ingress endpoint, hold -4.2 ps at FF in shift on `bist_en` into a store macro), electrical (6 slew misses), gatesim (fault runs, tool) and levels (the partition's run is OPEN); record wrote the top's first row in `runs/signoff.csv` | run T8, `signoff run --record` | open |
 
 ## What is open
 
@@ -95,8 +95,11 @@ repair timing as well and the delay cells to be free only during hold
 repair, a change to `flow/eco.tcl`, which the partition shares. Flat timing
 meets setup (+1.6 ps) and hold in func and mbist, and misses hold by 4.2 ps
 at FF in shift on the BIST enable register into a store macro, a path of
-the top alone that its own report reads 11.9 ps better; that gap is not
-explained yet. Run T8's ECO ran on a newer `flow/bfr_top/clock.tcl` than
+the top alone; the sign-off command reads it the same, and the flow's own
+final report 11.9 ps better, which is not explained yet. Port skew is
+55.5 ps at SS against 45.45 ps: the ECO's balance delayed the east tree by
+two buffers, and the latest egress registers (`out_copy3`) now lie 55 ps
+behind the mean. Run T8's ECO ran on a newer `flow/bfr_top/clock.tcl` than
 its tree stage (the change touches only procedures that the ECO calls), so
 the next `make top` runs the top again from its tree stage.
 
