@@ -35,8 +35,8 @@ commit 576ced2.
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
 reproduced them and passed in about 9 minutes); `.ci/run` from a clean clone
-of commit 13b38c1, which brought the reset bound back to 0.909 ns, passed in
-about 10 minutes. Partition figures come from
+of commit d697746 (the top's new slew limit in its SDC) passed in about 9
+minutes. Partition figures come from
 run RT8 (the flow of commit 651cfc9 on the RTL of commit 576ced2) and the
 sign-off command's full run on it. Top figures come from run T8 (the flow of
 commits 5749489, 231e65b and d697746) and the sign-off command's run on it. Runs are described in
