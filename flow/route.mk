@@ -27,8 +27,11 @@ $$($(1)_BUILD)/eco.key: $$($(1)_BUILD)/route.odb FORCE
 
 # A level with $(1)_ECO = no takes its routed database as it is. The ECO runs in $(1)_ECO_ROUNDS rounds,
 # each on the extraction of the last, with $(1)_ECO_ITERATIONS detailed routing iterations.
+# A level with $(1)_FIX = yes mends the ECO's last misses in a stage of its own (flow/fix.tcl): the
+# ECO's rounds then end in eco_rounds.odb, and that stage writes eco.odb, which the final stage reads.
 $(1)_ECO_ENV = $$($(1)_ENV) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) ECO_ITERATIONS=$$($(1)_ECO_ITERATIONS)
-$$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
+$(1)_ECO_DB := $$(if $$(filter yes,$$($(1)_FIX)),eco_rounds.odb,eco.odb)
+$$($(1)_BUILD)/$$($(1)_ECO_DB): $$($(1)_BUILD)/eco.key
 ifeq ($$($(1)_ECO),no)
 	cp $$($(1)_BUILD)/route.odb $$@
 	echo "eco: not run on $(1)" > $$($(1)_BUILD)/eco_counts.txt
@@ -45,6 +48,35 @@ ifeq ($$($(1)_ECO_ROUNDS),2)
 	  > $$($(1)_BUILD)/eco_round2.log 2>&1
 	cat $$($(1)_BUILD)/eco_round2_before.txt
 	cat $$($(1)_BUILD)/eco_round2_counts.txt
+endif
+ifeq ($$($(1)_FIX),yes)
+	mv $$($(1)_BUILD)/eco.odb $$@
+endif
+endif
+
+# The fix stage runs in $(1)_FIX_ROUNDS rounds, each on the extraction of the database before it.
+ifeq ($$($(1)_FIX),yes)
+$$($(1)_BUILD)/fix.key: $$($(1)_BUILD)/eco_rounds.odb FORCE
+	@STAMP_SETTINGS="$(STAMP_SETTINGS) fix_rounds=$$($(1)_FIX_ROUNDS) eco_iterations=$$($(1)_ECO_ITERATIONS)" \
+	  $(STAMP) $$@ $$($(1)_BUILD)/eco_rounds.odb $(FLOW_COMMON) flow/routed.tcl flow/extract.tcl flow/fix.tcl \
+	  flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
+
+$(1)_FIX_ENV = $$($(1)_ENV) FIX_ROUNDS=$$($(1)_FIX_ROUNDS) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) ECO_ITERATIONS=$$($(1)_ECO_ITERATIONS)
+$$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/fix.key
+	$$($(1)_ENV) DB=$$($(1)_BUILD)/eco_rounds.odb SPEF=$$($(1)_BUILD)/eco_rounds.spef $(OPENROAD) flow/extract.tcl \
+	  > $$($(1)_BUILD)/eco_rounds_extract.log 2>&1
+	$$($(1)_FIX_ENV) FIX_ROUND=1 STAGE_LOG=$$($(1)_BUILD)/fix.log $(OPENROAD) flow/fix.tcl > $$($(1)_BUILD)/fix.log 2>&1
+	cat $$($(1)_BUILD)/fix_before.txt
+	cat $$($(1)_BUILD)/fix_edits.txt
+	cat $$($(1)_BUILD)/fix_counts.txt
+ifeq ($$($(1)_FIX_ROUNDS),2)
+	$$($(1)_ENV) DB=$$($(1)_BUILD)/fix_round1.odb SPEF=$$($(1)_BUILD)/fix_round1.spef $(OPENROAD) flow/extract.tcl \
+	  > $$($(1)_BUILD)/fix_round1_extract.log 2>&1
+	$$($(1)_FIX_ENV) FIX_ROUND=2 STAGE_LOG=$$($(1)_BUILD)/fix_round2.log $(OPENROAD) flow/fix.tcl \
+	  > $$($(1)_BUILD)/fix_round2.log 2>&1
+	cat $$($(1)_BUILD)/fix_round2_before.txt
+	cat $$($(1)_BUILD)/fix_round2_edits.txt
+	cat $$($(1)_BUILD)/fix_round2_counts.txt
 endif
 endif
 
@@ -72,5 +104,10 @@ bfr_part_ECO_ROUNDS := 2
 bfr_part_ECO_ITERATIONS := 64
 bfr_top_ECO_ROUNDS := 2
 bfr_top_ECO_ITERATIONS := 20
+# The partition's run RT8 met sign-off's slack, electrical and clocks checks after its ECO, so it takes no
+# fix stage, which keeps its database and views as they were.
+bfr_part_FIX := no
+bfr_top_FIX := yes
+bfr_top_FIX_ROUNDS := 2
 $(eval $(call route_rules,bfr_part))
 $(eval $(call route_rules,bfr_top))

@@ -1,0 +1,629 @@
+source flow/load.tcl
+source flow/report.tcl
+source flow/routed.tcl
+
+# LAST MISSES
+# The ECO leaves a few misses that its own repairs make or cannot see. On run T8 they were: an HB2 that
+# its first round's hold repair put below an input buffer, ahead of a setup path as well as the hold
+# path (setup -3.5 ps at SS); six HB1 delay cells that its second round's repair_design used as
+# repeaters on nets of about 120 um (slew up to 452 ps); a hold miss in shift on the BIST enable
+# (-4.2 ps at FF), which no repair saw, since the case value that the mbist mode puts on that register's
+# output stayed set when the shift mode was read after it; and the port registers behind one long
+# clock net (port skew 55.5 ps at SS against 45.45).
+# This stage takes the ECO's routed database with its extraction, reads every mode afresh, and mends each
+# miss with the smallest edit that serves: a smaller delay cell on a setup path, a buffer in place of a
+# delay cell that drives a slew miss, a delay cell in place of the buffer ahead of a hold miss (or one
+# inserted there), and a clock buffer halfway along the clock net that makes port registers late. Every
+# edit is checked in every mode and taken back where it leaves a path below the floors. Only the nets
+# of the cells that changed are routed again. A second round reads the first round's extraction.
+set round $::env(FIX_ROUND)
+set last [expr {$round == $::env(FIX_ROUNDS)}]
+set source [dict get {1 eco_rounds 2 fix_round1} $round]
+set target [expr {$last ? "eco" : "fix_round$round"}]
+set prefix [dict get {1 fix 2 fix_round2} $round]
+
+read_timing {SS FF}
+read_db $out/$source.odb
+set ::clock_tree_built 1
+read_constraints func
+set_wire_models
+set_dont_use $dont_use
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/$source.spef
+}
+
+# FLOORS
+# Sign-off read slack within 0.5 ps of this flow's own report on run T8 once the modes were read
+# afresh, so 3 ps covers the difference. The port skew limit is 5% of the core clock's period, and
+# this stage keeps the port registers 5 ps inside it.
+set setup_floor 3.0    ;# ps
+set hold_floor 3.0     ;# ps
+set skew_margin 5.0    ;# ps
+set skew_share 0.05
+# A clock net is split only where its wire, from driver to the late loads, takes at least this long;
+# a shorter one gets a stronger driver instead.
+set long_clock_wire 30.0  ;# ps
+
+# MODES
+# Each mode's SDC sets case values on ports, which read_routed_mode clears, and outside shift on the
+# BIST enable register's output, which it does not. That pin is cleared here before each mode is read.
+proc read_mode {mode} {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet {bist_en$*}] -filter "direction == output"] {
+    unset_case_analysis $pin
+  }
+  read_routed_mode $mode
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+proc report_modes {file} {
+  set handle [open $file w]
+  foreach mode {func mbist shift} {
+    read_mode $mode
+    foreach corner {SS FF} {
+      puts $handle [format "%-6s %s setup %8.1f tns %10.1f hold %8.1f tns %10.1f ps" $mode $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    puts $handle "$mode slew and capacitance violations:\
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+  }
+  close $handle
+}
+
+# CELLS
+proc master_of {inst_name} {
+  return [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+}
+
+# A master's family (BUFx2, HB1xp67) and threshold flavour (L, SL, R).
+proc split_master {name} {
+  if {![regexp {^(\w+?)_ASAP7_75t_(L|SL|R)$} $name -> family flavour]} {
+    return {}
+  }
+  return [list $family $flavour]
+}
+
+# Buffers from the least delay to the most. A setup fix steps down, a hold fix up.
+set delay_ladder {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+# Buffers by strength, for a driver over the slew limit.
+set drive_ladder {BUFx2 BUFx3 BUFx4f BUFx6f}
+# Clock buffers by strength. On run T9's first round, a BUFx16f in place of the BUFx12 ahead of eight
+# late port registers brought them 7.5 ps earlier at SS, and a BUFx24 only 5.5 ps.
+set clock_ladder {BUFx8 BUFx12 BUFx16f}
+
+# The next master along LADDER from the instance's own (STEP +1 or -1), or "" at the end of it.
+# A buffer that is not on the ladder counts as its first rung when stepping up.
+proc next_master {inst_name ladder step} {
+  set parts [split_master [master_of $inst_name]]
+  if {![llength $parts]} {
+    return ""
+  }
+  lassign $parts family flavour
+  set index [lsearch -exact $ladder $family]
+  if {$index < 0} {
+    if {$step < 0 || ![string match BUF* $family]} {
+      return ""
+    }
+    set index 0
+  }
+  set index [expr {$index + $step}]
+  if {$index < 0 || $index >= [llength $ladder]} {
+    return ""
+  }
+  return [lindex $ladder $index]_ASAP7_75t_$flavour
+}
+
+# EDITS
+# Each edit is kept with its cell, its master before and after, what it mends and in which mode.
+set edits {}
+proc swap_cell {inst_name master reason mode} {
+  set old [master_of $inst_name]
+  replace_cell [get_cells $inst_name] $master
+  lappend ::edits [dict create kind swap inst $inst_name old $old new $master reason $reason mode $mode]
+}
+
+proc undo_edit {edit} {
+  if {[dict get $edit kind] eq "swap"} {
+    replace_cell [get_cells [dict get $edit inst]] [dict get $edit old]
+    return 1
+  }
+  return 0
+}
+
+# Worst setup (at SS) and hold (at FF) slack through an instance's output, in ps.
+proc output_slacks {inst_name} {
+  set pin [get_pins $inst_name/Y]
+  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+
+# The pins of the worst path to an endpoint, in order from its start.
+proc path_pins {endpoint kind} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $kind -to [get_pins $endpoint] -group_path_count 1] {
+    foreach point [get_property $path_end points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+  }
+  return $names
+}
+
+proc violators {kind floor} {
+  set names {}
+  set corner [expr {$kind eq "max" ? "SS" : "FF"}]
+  foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $floor] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  return [lsort -unique $names]
+}
+
+proc pin_slack {pin kind} {
+  return [get_property [get_pins $pin] [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+}
+
+# SETUP
+# On the worst path to each setup miss, each delay cell steps down while the hold through it stays
+# above the floor, until the endpoint meets the floor.
+proc fix_setup {mode} {
+  global setup_floor hold_floor delay_ladder
+  foreach endpoint [violators max $setup_floor] {
+    set cells {}
+    foreach pin [path_pins $endpoint max] {
+      set inst [file dirname $pin]
+      if {[file tail $pin] eq "Y" && [string match HB* [master_of $inst]]} {
+        lappend cells $inst
+      }
+    }
+    foreach inst $cells {
+      while {[pin_slack $endpoint max] < $setup_floor} {
+        set master [next_master $inst $delay_ladder -1]
+        if {$master eq ""} break
+        set old [master_of $inst]
+        replace_cell [get_cells $inst] $master
+        lassign [output_slacks $inst] setup hold
+        if {$hold < $hold_floor} {
+          replace_cell [get_cells $inst] $old
+          break
+        }
+        replace_cell [get_cells $inst] $old
+        swap_cell $inst $master "setup at $endpoint" $mode
+      }
+    }
+    puts "fix: $mode setup at $endpoint now [ps [pin_slack $endpoint max]] ps"
+  }
+}
+
+# HOLD
+# On the worst path to each hold miss, the last buffer that drives that path alone steps up to the
+# next delay cell while the setup through it stays above the floor. Where no such buffer serves, a
+# delay cell goes in at the path's last pin that has the setup to spare, driving that pin alone.
+set inserted 0
+proc fix_hold {mode} {
+  global setup_floor hold_floor delay_ladder
+  foreach endpoint [violators min $hold_floor] {
+    set pins [path_pins $endpoint min]
+    set candidate ""
+    for {set index [expr {[llength $pins] - 1}]} {$index > 0} {incr index -1} {
+      set pin [lindex $pins $index]
+      if {[file tail $pin] ne "Y"} continue
+      set inst [file dirname $pin]
+      set net [[[[ord::get_db_block] findInst $inst] findITerm Y] getNet]
+      if {[regexp {^(BUF|HB)} [master_of $inst]] && [llength [$net getITerms]] == 2} {
+        set candidate $inst
+      }
+      break
+    }
+    if {$candidate ne ""} {
+      while {[pin_slack $endpoint min] < $hold_floor} {
+        set master [next_master $candidate $delay_ladder 1]
+        if {$master eq ""} break
+        set old [master_of $candidate]
+        replace_cell [get_cells $candidate] $master
+        lassign [output_slacks $candidate] setup hold
+        replace_cell [get_cells $candidate] $old
+        if {$setup < $setup_floor} break
+        swap_cell $candidate $master "hold at $endpoint" $mode
+      }
+    }
+    if {[pin_slack $endpoint min] < $hold_floor} {
+      insert_hold_delay $endpoint $pins $mode
+    }
+    puts "fix: $mode hold at $endpoint now [ps [pin_slack $endpoint min]] ps"
+  }
+}
+
+# A delay cell that drives LOAD alone, beside it. The new net has no extracted wire until the next
+# round, which reads its delay a little short.
+proc insert_hold_delay {endpoint pins mode} {
+  global setup_floor hold_floor
+  for {set index [expr {[llength $pins] - 1}]} {$index > 0} {incr index -1} {
+    set load [lindex $pins $index]
+    set db_pin [sta::sta_to_db_pin [get_pins $load]]
+    if {$db_pin eq "NULL" || ![$db_pin isInputSignal]} continue
+    # Room for a delay cell's 40 ps at SS.
+    if {[pin_slack $load max] < $setup_floor + 40} continue
+    set net [$db_pin getNet]
+    lassign [[$db_pin getInst] getLocation] x y
+    set name fix_hold_[incr ::inserted]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins [get_pins $load] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    set inst [[[[[sta::sta_to_db_pin [get_pins $load]] getNet] getFirstOutput] getInst] getName]
+    lappend ::edits [dict create kind insert inst $inst old "" new HB1xp67_ASAP7_75t_R \
+      reason "hold at $endpoint" mode $mode]
+    return
+  }
+  puts "fix: $mode hold at $endpoint: no pin on its path with setup to spare"
+}
+
+# SLEW
+# A delay cell that drives a pin over the slew limit steps up to a buffer, and a buffer to the next
+# strength, while the hold through it stays above the floor.
+proc fix_slew {mode} {
+  global hold_floor drive_ladder
+  set report $::out/${::prefix}_slew_$mode.txt
+  report_check_types -max_slew -violators -corner SS > $report
+  set drivers {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    if {[$db_pin isOutputSignal]} {
+      set driver $db_pin
+    } else {
+      set driver [[$db_pin getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} continue
+    lappend drivers [[$driver getInst] getName]
+  }
+  close $handle
+  foreach inst [lsort -unique $drivers] {
+    set master [master_of $inst]
+    if {[string match HB* $master]} {
+      set next [lindex $drive_ladder 0]_ASAP7_75t_[lindex [split_master $master] 1]
+    } else {
+      set next [next_master $inst $drive_ladder 1]
+    }
+    if {$next eq ""} continue
+    replace_cell [get_cells $inst] $next
+    lassign [output_slacks $inst] setup hold
+    replace_cell [get_cells $inst] $master
+    if {$hold < $hold_floor} {
+      puts "fix: $mode slew at $inst kept: hold [ps $hold] ps with $next"
+      continue
+    }
+    swap_cell $inst $next "slew" $mode
+  }
+}
+
+# PORT SKEW
+# Registers on paths from or to the ports, other than the scan and case-held ports.
+proc port_registers {} {
+  set cells {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name in $::case_ports || [string match scan_* $name]} continue
+    foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells -trace_arcs enabled] {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  foreach port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    foreach cell [get_fanin -to $port -startpoints_only -flat -only_cells -trace_arcs enabled] {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $cells] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] && ![string match ICG* [get_property [get_cells $name] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The late clock arrival at a pin over the corners loaded (SS), in ps.
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_names {pin} {
+  return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+}
+
+proc fix_port_skew {} {
+  global skew_share skew_margin long_clock_wire
+  set block [ord::get_db_block]
+  set period [get_property [get_clocks core_clk] period]
+  set limit [expr {$skew_share * $period - $skew_margin}]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[clock_names $pin] ne "core_clk" || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [clock_arrival $pin]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  # The port budgets count from the mean arrival midway between early and late, which the SDC's own
+  # helper gives (mean_clock_arrival). The late arrivals are scaled to it, since the derates stretch
+  # every clock path alike.
+  set scale [expr {[mean_clock_arrival core_clk SS] / $mean}]
+  puts "fix: core_clk late arrival mean [ps $mean] ps over $count register clock pins, scaled by\
+    [format %.4f $scale] to the mean midway between early and late, limit +-[ps $limit] ps"
+  # Each late register's clock path is walked back to the port, and the net hop with the most wire
+  # delay on it is taken as the cause.
+  set hops [dict create]
+  foreach pin [port_registers] {
+    if {[clock_names $pin] ne "core_clk"} continue
+    set late [expr {$scale * ([clock_arrival $pin] - $mean)}]
+    if {$late <= $limit} continue
+    set worst_wire 0.0
+    set worst_hop {}
+    set load [sta::sta_to_db_pin $pin]
+    while {1} {
+      set driver [[$load getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set load_name [iterm_name $load]
+      set driver_name [iterm_name $driver]
+      set wire [expr {[clock_arrival [get_pins $load_name]] - [clock_arrival [get_pins $driver_name]]}]
+      if {$wire > $worst_wire} {
+        set worst_wire $wire
+        set worst_hop [list [[$load getNet] getName] $load_name]
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        set input [[$driver getInst] findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set load $input
+    }
+    lassign $worst_hop net_name load_name
+    if {![dict exists $hops $net_name]} {
+      dict set hops $net_name [dict create loads {} wire 0.0 late 0.0 registers 0]
+    }
+    set hop [dict get $hops $net_name]
+    dict set hop loads $load_name 1
+    dict set hop wire [expr {max($worst_wire, [dict get $hop wire])}]
+    dict set hop late [expr {max($late, [dict get $hop late])}]
+    dict incr hop registers
+    dict set hops $net_name $hop
+  }
+  foreach net_name [dict keys $hops] {
+    set hop [dict get $hops $net_name]
+    puts "fix: [dict get $hop registers] port registers up to [ps [dict get $hop late]] ps after the mean behind\
+      $net_name, whose wire to [join [dict keys [dict get $hop loads]]] takes up to [ps [dict get $hop wire]] ps"
+    if {[dict get $hop wire] < $long_clock_wire} {
+      set driver [[[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst] getName]
+      set master [next_master $driver $::clock_ladder 1]
+      if {$master ne ""} {
+        swap_cell $driver $master "port skew behind $net_name" func
+        puts "fix: $driver steps up to $master for port skew"
+      }
+      dict unset hops $net_name
+    }
+  }
+  # Each such net gets a buffer halfway between its driver and the late loads' centre, driving those.
+  dict for {net_name hop} $hops {
+    set loads [dict get $hop loads]
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set x [expr {$x / 2.0}]
+    set y [expr {$y / 2.0}]
+    set count [dict size $loads]
+    foreach load [dict keys $loads] {
+      lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x / (2.0 * $count)}]
+      set y [expr {$y + $load_y / (2.0 * $count)}]
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    set name port_skew_[incr ::inserted]
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins [get_pins [dict keys $loads]] \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name $name -net_name ${name}_net
+    set load [lindex [dict keys $loads] 0]
+    set inst [[[[[sta::sta_to_db_pin [get_pins $load]] getNet] getFirstOutput] getInst] getName]
+    puts "fix: $net_name split by $inst for port skew ahead of [join [dict keys $loads]]"
+    lappend ::edits [dict create kind insert inst $inst old "" new $cell reason "port skew on $net_name" mode func]
+  }
+}
+
+# CHECKS IN EVERY MODE
+# An edit that leaves its own output below a floor in any mode is taken back, where it can be.
+proc check_edits {} {
+  global edits setup_floor hold_floor
+  set kept {}
+  set dropped {}
+  foreach mode {func mbist shift} {
+    read_mode $mode
+    foreach edit $edits {
+      set inst [dict get $edit inst]
+      if {$inst in $dropped} continue
+      set pin [get_pins -quiet $inst/Y]
+      if {![llength $pin]} continue
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {($setup < $setup_floor || $hold < $hold_floor) && [undo_edit $edit]} {
+        puts "fix: $mode takes back [dict get $edit new] at $inst (setup [ps $setup], hold [ps $hold] ps)"
+        lappend dropped $inst
+      }
+    }
+  }
+  foreach edit $edits {
+    if {[dict get $edit inst] ni $dropped} {
+      lappend kept $edit
+    }
+  }
+  set edits $kept
+}
+
+# Locations and masters of every cell, to find the cells that an edit adds or resizes.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
+proc legalize_changes {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![dict exists $before [$inst getName]]} continue
+    if {[lindex [dict get $before [$inst getName]] end] ne [$master getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# REPAIRS
+report_modes $out/${prefix}_before.txt
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+foreach mode {func mbist shift} {
+  read_mode $mode
+  if {$mode ne "shift"} {
+    fix_setup $mode
+  }
+  fix_hold $mode
+  if {$mode eq "func"} {
+    fix_slew $mode
+    # A clock edit moves many paths at once, so it is made only where a later round checks it on
+    # extracted wires.
+    if {!$last} {
+      fix_port_skew
+    }
+  }
+}
+check_edits
+
+set handle [open $out/${prefix}_edits.txt w]
+foreach edit $edits {
+  puts $handle [format "%-7s %-40s %-22s -> %-22s %-6s %s" [dict get $edit kind] [dict get $edit inst] \
+    [dict get $edit old] [dict get $edit new] [dict get $edit mode] [dict get $edit reason]]
+}
+close $handle
+
+legalize_changes $before
+global_route -end_incremental -congestion_report_file $out/${prefix}_congestion.rpt
+
+# ROUTING OF THE CHANGED NETS
+# Only the nets on the pins of new, resized or moved cells lose their wires; the rest keep theirs.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set now [list {*}[$inst getLocation] [$inst getOrient] [$master getName]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  lappend touched $inst
+}
+foreach inst $touched {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# The incremental global route may already have taken the wires off the nets that it routed again, so
+# the nets to route are counted as those left without a wire.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr rerouted
+  }
+}
+puts "fix: round $round, [llength $edits] edits, [llength $touched] cells moved, resized or added,\
+  $rerouted nets to route"
+
+# The router can stop on a pin of an untouched net that has lost its access points beside a changed
+# cell (DRT-1231). That net's wire is removed too and the route runs again.
+set drc_report $out/${prefix}_drc.rpt
+set drc_count 0
+set antenna_violations 0
+if {[llength $touched]} {
+  set attempt 1
+  while {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1} message]} {
+    set handle [open $::env(STAGE_LOG)]
+    set log [read $handle]
+    close $handle
+    set blocked {}
+    foreach {line inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "fix: no instance $inst_name after DRT-1231"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend blocked [$net getName]
+      }
+    }
+    if {$attempt >= 4 || ![llength $blocked]} {
+      error "fix: detailed routing failed: $message"
+    }
+    puts "fix: route attempt $attempt stopped on pins without access; wires removed from [join [lsort -unique $blocked]]"
+    incr attempt
+  }
+  set antenna_violations [check_antennas -report_file $out/${prefix}_antennas.txt]
+  if {![file exists $drc_report]} {
+    error "fix: no router report $drc_report"
+  }
+  set handle [open $drc_report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr drc_count
+    }
+  }
+  close $handle
+} else {
+  # Nothing changed: the router's report of the stage before stands.
+  set earlier [dict get [list 1 $out/eco_round$::env(ECO_ROUNDS)_drc.rpt 2 $out/fix_drc.rpt] $round]
+  if {$round == 1 && $::env(ECO_ROUNDS) == 1} {
+    set earlier $out/eco_drc.rpt
+  }
+  file copy -force $earlier $drc_report
+  set handle [open $drc_report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr drc_count
+    }
+  }
+  close $handle
+}
+puts "fix: $drc_count DRC markers, $antenna_violations antenna violations"
+
+# FILL
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set handle [open $out/${prefix}_counts.txt w]
+puts $handle "edits [llength $edits]"
+puts $handle "cells_changed [llength $touched]"
+puts $handle "nets_rerouted $rerouted"
+puts $handle "drc_markers $drc_count"
+puts $handle "antenna_violations $antenna_violations"
+close $handle
+write_db $out/$target.odb
