@@ -27,6 +27,8 @@ T6  bfr_top, T5 with each root's branches balanced first     final +31.8  0     
 RT8 bfr_part, ECO buffers along wire-bound nets              final +15.3  0       +10.6 (FF)  0        0   4,213         29,868
 T7  bfr_top, ECO on extracted wires, denser M8 and M9        final -20.9  -58.7   +4.2 (FF)   0        0   --            43,260
 T8  bfr_top, slew limit on the design, hold padding in ECO   final -3.5   -3.5    +7.7 (FF)   0        0   --            43,773
+T9a bfr_top, first fix stage, stopped in its second round    fix   +13.6  0       -2.0 (FF)   0        0   --            --
+T9  bfr_top, fix stage on T8's ECO database                  final +13.6  0       +3.0 (FF)   0        0   --            43,778
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -37,14 +39,17 @@ check's. T2 gives the figures after its clock tree, T3 those after the route
 stage's setup repair at global route, with the placed cells of its clock
 tree database. T4 to T6 come from their ``final_modes.txt`` and
 ``route_counts.txt``, with the placed cells of the final database (cell
-check, no tap or fill). RT8, T7 and T8 come from their ``final_modes.txt``, with
-T7's and T8's hold the worst of every mode (FF) and RT8's area from the
-sign-off command. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
-to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``m1`` (surviving
-mutants) and ``c1`` (own checks). The ECO's second slew pass of run RT6
+check, no tap or fill). RT8, T7, T8 and T9 come from their ``final_modes.txt``, with
+the top's hold the worst of every mode (FF) and RT8's area from the
+sign-off command; T8's final report read hold in shift 11.9 ps better than
+the sign-off command and flat timing (-4.2 ps), for the reason in ``t9``.
+T9a's figures are its second round's ``fix_round2_before.txt``, the
+extraction of its first round. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
+to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
+T9a), ``m1`` (surviving mutants) and ``c1`` (own checks). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
-Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T8),
+Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T9),
 ``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT8),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).

@@ -10,7 +10,7 @@ memory BIST controller behind a register port on its own clock, and full scan.
 
 ![Routed top](runs/bfr_top_final.png)
 
-The routed top `bfr_top` (run T8 in runs/, signal layers M2 to M7): the four
+The routed top `bfr_top` (run T9 in runs/, signal layers M2 to M7): the four
 partitions `u_part0` (north) to `u_part3` stacked in the middle, the west
 strip with the two bit-string store macros, the east strip with the four
 lanes beside their partitions, and the north band with the register port and
@@ -19,16 +19,18 @@ scan pins. The routed partition alone is in `runs/bfr_part_final.png`.
 **Status: not signed off.** Both levels are routed to GDS by `make`. The
 partition's full sign-off run (run RT8, SIGNOFF OPEN, 28 checks passed) passes every check but the gate-level
 fault runs, in which the sign-off command cannot plant a fault (a fault of
-the command, listed as `tool:` in `signoff/pending`). The top (run T8) holds
-the nets into the partitions to the kit's 320 ps slew limit from placement
-on, keeps its functional input port nets out of hold repair, and pads hold
-behind the partitions' outputs and the inputs in its ECO. Its own final
-report meets hold in every mode (+7.7 ps at FF) and misses setup by 3.5 ps at SS on one ingress
-endpoint, behind a delay cell that the ECO's hold repair put ahead of both
-branches of an input buffer; six pins break the slew limit behind delay
-cells that the ECO's slew repair used as repeaters (T7: 55). Flat timing meets setup and misses hold by 4.2 ps at FF in shift, as the sign-off command does.
-The top's sign-off run on T8 gave SIGNOFF FAIL with 25 checks passed: port skew (55.5 ps against 45.45 ps) failed, and the command reads the same shift hold miss as flat timing. Each
-miss is listed in `signoff/pending` and in run T8. The RTL is frozen at
+the command, listed as `tool:` in `signoff/pending`). The top (run T9) now
+ends with a fix stage of its own after the ECO, which mends the ECO's last
+misses by small edits on the routed database and routes only the changed
+nets. Its final report meets setup (+13.6 ps at SS) and hold (+3.0 ps at FF)
+in every mode, with no slew miss, and port skew is 41.3 ps at SS against
+45.45 ps (T8: 55.5 ps). Flat timing across both levels meets setup and
+hold in every mode. The top's sign-off run on T9 gives SIGNOFF OPEN with 28
+checks passed, slack, clocks and electrical among them; it is open only on
+the gate-level fault runs (`tool:`) and on `levels`, which waits for the
+partition's run to pass, so both levels now stand open on the same fault of
+the command.
+Each miss is listed in `signoff/pending` and in run T9. The RTL is frozen at
 commit 576ced2.
 
 ## Targets
@@ -38,8 +40,9 @@ reproduced them and passed in about 9 minutes); `.ci/run` from a clean clone
 of commit d697746 (the top's new slew limit in its SDC) passed in about 9
 minutes. Partition figures come from
 run RT8 (the flow of commit 651cfc9 on the RTL of commit 576ced2) and the
-sign-off command's full run on it. Top figures come from run T8 (the flow of
-commits 5749489, 231e65b and d697746) and the sign-off command's run on it. Runs are described in
+sign-off command's full run on it. Top figures come from run T9 (T8's flow of
+commits 5749489, 231e65b and d697746 up to its ECO, then the fix stage of
+commit 0badcc4) and the sign-off command's run on it. Runs are described in
 [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source | Status |
@@ -63,50 +66,54 @@ commits 5749489, 231e65b and d697746) and the sign-off command's run on it. Runs
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros, 54.0% with the scan cells swapped in | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
-| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage); flush passes 14 of 14 and 92 of 92 | scan chain trace and flush, runs RT8 and T8 | met |
-| SLVT share | at most 32% | 0.7% in all, 1.2% at the top, 0.4% in the partition | SLVT check on the final databases of RT8 and T8 | met |
-| Top setup at SS, extracted, every mode | slack at least 0 | -3.5 ps (func and mbist, one endpoint), `in_desc[54]` into `u_ingress.head_drop_q[3]`; +626.4 ps in shift | run T8, `final_modes.txt` | open |
-| Top hold at SS and FF, every mode | slack at least 0 | +11.5 ps at SS, +7.7 ps at FF; +7.7 ps at FF in shift | run T8, `final_modes.txt` | met |
-| Top slew | 0.32 ns at SS | 6 pins over at SS, worst 0.452 ns at `wire20879/A`, delay cells that the ECO's slew repair used as repeaters (T7: 55, worst 1.036 ns) | run T8, `final_func_timing.txt` | open |
-| Top routing | clean | 0 router markers in the route stage and both ECO rounds, 0 antenna violations | run T8, `route_counts.txt`, `eco_counts.txt`, `eco_round2_counts.txt` | met |
-| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.37% VSS, each rail every 5.4 um on M8 and M9 | run T8, sign-off `ir` | met |
-| Top port skew | 5% of the period (45.45 ps) | 55.5 ps at SS in func and mbist, 33 of 1,472 port registers over, latest `out_copy3[318]` (T7: within the limit) | run T8, sign-off `clocks` | open |
-| Cells placed in all | about 112,000 | 163,245 (partitions 29,868 each, top 43,773), 38 macros | cell check on the final databases of RT8 and T8 | above |
-| Flat timing across both levels, extracted | slack at least 0 | setup +1.6 ps at SS; hold +3.3 ps at FF in func and mbist, -4.2 ps at FF in shift (`bist_en` into a store macro, as the sign-off command reads it); no SPEF reader warning | flat timing script, runs RT8 and T8 | open |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: LVS, DRC, routing, grid, placement, macros, power, IR, parasitics, corners, equivalence, structure, bench, coverage, mutants, crossings, sdc, constrained, exceptions, goals and faults among them; clocks failed on port skew (55.5 ps against 45.45, no pending row at the time, now listed); open: slack (setup -3.7 ps at SS on one ingress endpoint, hold -4.2 ps at FF in shift on `bist_en` into a store macro), electrical (6 slew misses), gatesim (fault runs, tool) and levels (the partition's run is OPEN); record wrote the top's first row in `runs/signoff.csv` | run T8, `signoff run --record` | open |
+| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage); flush passes 14 of 14 and 92 of 92 | scan chain trace and flush, runs RT8 and T9 | met |
+| SLVT share | at most 32% | 0.7% in all, 1.2% at the top, 0.4% in the partition | SLVT check on the final databases of RT8 and T9 | met |
+| Top setup at SS, extracted, every mode | slack at least 0 | +13.6 ps (func and mbist; the sign-off command reads +13.5 ps); +627.2 ps in shift | run T9, `final_modes.txt`, sign-off `slack` | met |
+| Top hold at SS and FF, every mode | slack at least 0 | +9.9 ps at SS, +3.0 ps at FF in every mode (a scan link behind the egress registers; the sign-off command reads the same) | run T9, `final_modes.txt`, sign-off `slack` | met |
+| Top slew, capacitance | Liberty and SDC limits (0.32 ns) | none over at any corner, worst 0.309 ns at SS (T8: 6 over) | run T9, sign-off `electrical` | met |
+| Top routing | clean | 0 router markers in the route stage, both ECO rounds and both fix rounds, 0 antenna violations | runs T8 and T9, `route_counts.txt`, `eco_counts.txt`, `eco_round2_counts.txt`, `fix_counts.txt`, `fix_round2_counts.txt` | met |
+| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.37% VSS, each rail every 5.4 um on M8 and M9 | run T9, sign-off `ir` | met |
+| Top port skew | 5% of the period (45.45 ps) | 41.3 ps at SS, 34.9 ps at TT, 30.3 ps at FF, latest `u_lane0.read_select_q[4]`, none of 1,472 port registers over (T8: 55.5 ps at SS) | run T9, sign-off `clocks` | met |
+| Cells placed in all | about 112,000 | 163,250 (partitions 29,868 each, top 43,778), 38 macros | cell check on the final databases of RT8 and T9 | above |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.7 ps at SS, hold +3.0 ps at FF in every mode; no SPEF reader warning | flat timing script, runs RT8 and T9 | met |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: slack, clocks, electrical, LVS, DRC, routing, grid, placement, macros, power, IR, parasitics, corners, equivalence, structure, bench, coverage, mutants, crossings, sdc, constrained, exceptions, goals and faults among them; open: gatesim (fault runs, tool) and levels (the partition's run is OPEN on the same tool item); record rewrote the top's rows in `runs/signoff.csv` (T8: SIGNOFF FAIL) | run T9, `signoff run --record` | open |
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure or the reason it
 has none. The partition's only open item is the gate-level fault runs that
-the command cannot plant a fault in (tried again on RT8, twice, with the
-same result).
+the command cannot plant a fault in (tried again on RT8 a third time, in a
+gatesim run of its own, with the same result); an OPEN partition leaves the
+top's `levels` check open too. The top's run on T9 (SIGNOFF OPEN, 28
+checks passed) is open on those two items alone.
 
-At the top (run T8), one ingress endpoint misses setup by 3.5 ps at SS:
-`in_desc[54]` into `u_ingress.head_drop_q[3]` through an HB2 that the ECO's
-first-round hold repair put below the input buffer, ahead of both of its
-branches. Hold repair's setup test takes the best setup slack among the
-loads it moves, so the short branch's room let the delay onto the long one.
-The ECO's second round repairs neither setup nor hold, so the miss stands.
-Six pins break the slew limit (worst 0.452 ns): the ECO frees the kit's
-delay cells for hold repair from its start, and its slew repair then used
-HB1 cells as repeaters over about 80 um. Both need the last ECO round to
-repair timing as well and the delay cells to be free only during hold
-repair, a change to `flow/eco.tcl`, which the partition shares. Flat timing
-meets setup (+1.6 ps) and hold in func and mbist, and misses hold by 4.2 ps
-at FF in shift on the BIST enable register into a store macro, a path of
-the top alone; the sign-off command reads it the same, and the flow's own
-final report 11.9 ps better, which is not explained yet. Port skew is
-55.5 ps at SS against 45.45 ps: the ECO's balance delayed the east tree by
-two buffers, and the latest egress registers (`out_copy3`) now lie 55 ps
-behind the mean. Run T8's ECO ran on a newer `flow/bfr_top/clock.tcl` than
-its tree stage (the change touches only procedures that the ECO calls), so
-the next `make top` runs the top again from its tree stage.
+The top's misses of run T8 were mended on T8's routed database by the new
+fix stage (`flow/fix.tcl`, run T9), not at their causes in `flow/eco.tcl`
+and `flow/final.tcl`, since both scripts are shared with the partition,
+whose stages would then run again and change its views and GDS. Those
+causes stand and are listed here: the final stage and the ECO read the modes
+one after another, and the BIST enable's case value from mbist stays set
+when shift is read after it, so their shift figures leave out the paths
+from that register (T8's final report read hold in shift 11.9 ps better
+than the sign-off command); the ECO frees the kit's delay cells from its
+start, so its slew repair may use them as repeaters; its hold repair's
+setup test takes the best setup slack of the loads it moves; and its last
+round repairs neither setup nor hold. `flow/fix.tcl` repeats several steps
+of `flow/eco.tcl` (the cell states, legalization, the router's retry and
+fill), which belong in one file the next time `flow/eco.tcl` changes. The
+fix stage checks each edit at the edited cell in every mode; a clock edit
+moves many paths at once and is checked only by its second round, on
+extracted wires, which found and mended four scan-link hold misses on T9.
+Run T9's ECO database is T8's, whose ECO ran on a newer
+`flow/bfr_top/clock.tcl` than its tree stage (the change touches only
+procedures that the ECO calls), so the next `make top` runs the top again
+from its tree stage.
 
 `make signoff` in one go from a clean checkout has not been run; its steps
-ran separately on runs RT8 and T8. Cell counts are well above the estimates
-because of the lanes' skid queues and their gate copies, and three mutants
-of the top and one of the partition survive for the reasons in run M1.
+ran separately on runs RT8, T8 and T9. Cell counts are well above the
+estimates because of the lanes' skid queues and their gate copies, and
+three mutants of the top and one of the partition survive for the reasons
+in run M1.
 
 ## Using it
 
@@ -118,7 +125,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform in
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, the partition through global placement, early constraint checks of both levels, floorplan check |
 | `make part` | partition to GDS (clock tree, routing, ECO, final views), then its abstract and one timing view per corner |
-| `make top` | top to GDS on the partition's views |
+| `make top` | top to GDS on the partition's views (clock tree, routing, ECO, fix stage, final) |
 | `make signoff` | both levels to GDS, the sign-off command on each, the own checks, and one summary in `build/signoff/summary.txt` |
 | `make flat-timing` | flat timing across both levels' final netlists and extractions, every mode at SS and FF |
 | `make scan-lists-bfr_top` | hand-off scan chain lists traced from both final databases |
