@@ -321,6 +321,15 @@ At the top, the tree is built in these steps (runs T4 and T5):
   tree's root, or at a partition pin that is a whole buffer's delay early.
   In run T7 both trees and all four partitions then lay between 769 and
   778 ps at SS.
+- The port registers must lie within 5% of the period (45.45 ps) of the
+  mean clock arrival at every corner. After the ECO, the top's fix stage
+  walks the clock path of each port register more than 40.45 ps after the
+  mean (5 ps inside the limit; registers as early are not handled) back to
+  the port and takes the net hop with the most wire delay as the cause: a hop of 30 ps or more gets a clock buffer halfway between its
+  driver and the late loads, a shorter one a stronger driver. In run T9 the
+  33 latest egress registers sat behind 47.8 ps of wire to the die's
+  south-east corner and eight lane registers behind 29.0 ps; port skew went
+  from 55.5 to 41.3 ps at SS.
 
 Register leaf nets that spread over 60 um get a buffer for each 30 um group,
 and the SRAM clock buffers stand at their macros' pins, so that every clock

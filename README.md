@@ -37,7 +37,7 @@ commit 576ced2.
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
 reproduced them and passed in about 9 minutes); `.ci/run` from a clean clone
-of commit d697746 (the top's new slew limit in its SDC) passed in about 9
+of commit 15a1855 (run T9, with the new fix stage in the flow) passed in about 9
 minutes. Partition figures come from
 run RT8 (the flow of commit 651cfc9 on the RTL of commit 576ced2) and the
 sign-off command's full run on it. Top figures come from run T9 (T8's flow of
@@ -104,6 +104,9 @@ fill), which belong in one file the next time `flow/eco.tcl` changes. The
 fix stage checks each edit at the edited cell in every mode; a clock edit
 moves many paths at once and is checked only by its second round, on
 extracted wires, which found and mended four scan-link hold misses on T9.
+Its port-skew step handles registers late against the mean, not early
+ones. The margins left on T9 are thin: hold +3.0 ps at FF (the stage's own
+floor) and port skew 4.1 ps inside its limit at SS.
 Run T9's ECO database is T8's, whose ECO ran on a newer
 `flow/bfr_top/clock.tcl` than its tree stage (the change touches only
 procedures that the ECO calls), so the next `make top` runs the top again
