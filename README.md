@@ -129,7 +129,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform in
 | `make ci` | the test command: bench, coverage, mutants, the partition through global placement, early constraint checks of both levels, floorplan check |
 | `make part` | partition to GDS (clock tree, routing, ECO, final views), then its abstract and one timing view per corner |
 | `make top` | top to GDS on the partition's views (clock tree, routing, ECO, fix stage, final) |
-| `make signoff` | both levels to GDS, the sign-off command on each, the own checks, and one summary in `build/signoff/summary.txt` |
+| `make signoff` | both levels to GDS, the sign-off command on each (the partition's beside the top's flow; a run whose inputs are unchanged since it ended is kept), the own checks, and one summary in `build/signoff/summary.txt` |
 | `make flat-timing` | flat timing across both levels' final netlists and extractions, every mode at SS and FF |
 | `make scan-lists-bfr_top` | hand-off scan chain lists traced from both final databases |
 | `make check-floorplan-bfr_part` | floorplan and scan targets on the placed partition |
