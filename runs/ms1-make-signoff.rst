@@ -1,0 +1,86 @@
+MS1: make signoff from a clean clone
+=====================================
+
+``make signoff THREADS=8`` was started on a fresh clone of commit 89df629
+with an empty ``build/``, the first time the whole chain ran in one go. The
+commit changes ``flow/signoff.sh`` only: the partition's sign-off run now
+goes beside the top's flow on the cores that the flow leaves, and a
+level's run is kept when the content of everything it reads is unchanged
+since it last ended with a verdict, so that a stopped run goes on from
+where it stopped. The flow scripts are those of runs RT8 and T9.
+
+The session ended before the top's sign-off run, so MS1 is not finished.
+What ran is below; the rest goes on from the same clone.
+
+Partition
+---------
+
+The partition built to GDS and its views in 4,478 s, most of it in the
+route stage and the ECO's two rounds (synthesis, floorplan and placement
+took about 2 minutes). Its placed and tree databases are byte for byte
+those of the last partition build in the working folder, which RT8 came
+from; its routed database is not, and the ECO then went its own way::
+
+    ECO round 1                cells changed   nets rerouted   markers
+    RT8                        200             30,781          0
+    MS1                        216             30,732          0
+
+``final_modes.txt``::
+
+    func   SS setup      9.5 tns        0.0 hold     18.1 tns        0.0 ps
+    func   FF setup    126.0 tns        0.0 hold     10.7 tns        0.0 ps
+    shift  SS setup   2155.1 tns        0.0 hold     18.1 tns        0.0 ps
+    shift  FF setup   2318.6 tns        0.0 hold     10.7 tns        0.0 ps
+
+mbist reads as func. Setup is met with 5.8 ps less than RT8 (+15.3 ps) and
+hold with 0.1 ps more (RT8 +10.6 ps).
+
+The partition's sign-off run (744 s, beside the top's flow on 6 cores)
+gave SIGNOFF OPEN with 27 checks passed, as on RT8: slack (setup +9.5 ps
+at SS, hold +10.7 ps at FF), electrical, clocks (port skew 35.1 ps), drc,
+lvs, routing, ir (0.64%) and power (51.4 mW) among them, and ``record``
+passed 20 of 20 items against the partition's rows in ``signoff.csv``. Open is gatesim alone, 20 of 24, with the four fault runs
+that name a partition macro by path planting no fault, as on RT6 to RT8
+(``tool:``). 29,870 cells are placed (RT8: 29,868).
+
+Runs do not repeat exactly past the tree stage
+----------------------------------------------
+
+Two runs of the partition's route stage up to its global route and repair
+(``grt.odb``), on MS1's tree database with the same scripts, wrote
+databases that differ in 534 bytes. Their timing reports, cells,
+locations, connections and routing guides, compared in full, are the
+same. The same two runs with address space randomization off
+(``setarch -R``) differed in the same way, and ``pin_access`` alone on the
+tree database wrote the same database four times, with and without it.
+The detailed routes of the RT8 build and MS1 differ in their pins' access
+points (``_00000_`` ends at y = 18.243 um in one and 18.207 um in the
+other), and the extraction and the ECO follow from there. The cause
+inside the tool was not found. So a rebuild gives a partition within a
+few picoseconds of the last one rather than the same one, and the flow's
+margins have to cover that.
+
+Top
+---
+
+The top's flow started on MS1's partition views, so it differs from T9
+from placement on (placement's estimate: setup +6.6 ps, T9's build +5.3
+ps). At the route stage's global route the estimate read setup -40.9 ps
+at SS, TNS -2,886 ps (T8: -22.5 and -972 ps). After the ECO's first
+round, on its extraction, setup read -46.3 ps at SS with 12 slew and 3
+capacitance misses::
+
+    out_ready[0] (in)                       1165.8
+    input65/Y    (BUFx12f)                  1184.6
+    place12123/Y (BUFx12f, 2 loads)         1215.2
+    hold21372/Y  (HB4xp67)                  1362.4
+    hold_pad20656, 20654, 20653 (HB1xp67)   1475.5
+    u_lane0.count_q[1]/D                    1638.0   required 1591.7   -46.3
+
+This is the mechanism already listed for the ECO's hold repair: a chain of
+delay cells behind a buffer that drives two loads, put in for the hold of
+one and costing the setup of the other. The top's fix stage steps such
+cells down on the ECO's extraction, with hold checked at each step.
+
+Figures of the ECO's second round, the fix stage and the top's final
+database are added to this record with the run's end.

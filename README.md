@@ -33,6 +33,12 @@ the command.
 Each miss is listed in `signoff/pending` and in run T9. The RTL is frozen at
 commit 576ced2.
 
+`make signoff` from a clean clone of commit 89df629 (run MS1) has built
+the partition to GDS and run its sign-off (SIGNOFF OPEN on the same tool
+item, setup +9.5 ps, hold +10.7 ps); the session ended with the top in its
+ECO, so the top's part of MS1 is still to run. The figures below stay
+those of RT8 and T9 until it does.
+
 ## Targets
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
@@ -112,8 +118,18 @@ Run T9's ECO database is T8's, whose ECO ran on a newer
 procedures that the ECO calls), so the next `make top` runs the top again
 from its tree stage.
 
-`make signoff` in one go from a clean checkout has not been run; its steps
-ran separately on runs RT8, T8 and T9. Cell counts are well above the
+`make signoff` in one go from a clean checkout (run MS1, commit 89df629)
+has reached the top's ECO: the partition's build and sign-off run are done,
+and the top's fix stage, final stage, sign-off run and the own checks are
+still to run, from the same clone. MS1 also showed that the flow does not
+repeat exactly: two runs of the route stage on one tree database wrote
+different databases (same timing reports, cells, connections and guides),
+and the partition came out of MS1 with setup +9.5 ps against RT8's +15.3 ps.
+A rebuild therefore gives a design within a few picoseconds of the last
+one, not the same one. On MS1's top, the ECO's first round left setup at
+-46.3 ps at SS behind an HB4 and three HB1 cells that its hold repair put
+after a two-load input buffer, the mechanism listed above; the fix stage
+is meant to step such cells down. Cell counts are well above the
 estimates because of the lanes' skid queues and their gate copies, and
 three mutants of the top and one of the partition survive for the reasons
 in run M1.
