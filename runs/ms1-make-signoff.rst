@@ -9,8 +9,9 @@ level's run is kept when the content of everything it reads is unchanged
 since it last ended with a verdict, so that a stopped run goes on from
 where it stopped. The flow scripts are those of runs RT8 and T9.
 
-The session ended before the top's sign-off run, so MS1 is not finished.
-What ran is below; the rest goes on from the same clone.
+The session ended during the top's sign-off run, so MS1 is not finished.
+What ran is below; the top's sign-off run and the own checks go on from
+the same clone.
 
 Partition
 ---------
@@ -79,8 +80,49 @@ capacitance misses::
 
 This is the mechanism already listed for the ECO's hold repair: a chain of
 delay cells behind a buffer that drives two loads, put in for the hold of
-one and costing the setup of the other. The top's fix stage steps such
-cells down on the ECO's extraction, with hold checked at each step.
+one and costing the setup of the other.
 
-Figures of the ECO's second round, the fix stage and the top's final
-database are added to this record with the run's end.
+The ECO's second round changed 19 cells and left setup at -51.8 ps, TNS
+-474.0 ps, with 10 slew and one capacitance miss (``fix_before.txt``). The
+fix stage then made 12 edits in its first round: ``hold21372`` stepped
+from HB4 down to HB1 (the path above, now met), five HB1 cells that the
+ECO's second round had used as repeaters, as on T8, became BUFx2 for slew, a clock buffer was put in for port skew and three delay
+cells went in for hold. Its router left 22 markers after 20 nets; the
+second round's route of 6 nets ended with none. The second round made 3
+edits, one of which, ``place8820`` from BUFx3 to HB1 for hold at
+``u_lane0.u_adj.u_macro/addr_in[1]``, drives its pin at 361.7 ps against
+the 320 ps limit: the stage checks a hold edit against the setup and hold
+floors only, not the slew limit, and no later round reads it.
+
+The top built in 12,571 s. ``final_modes.txt``::
+
+    func   SS setup    -19.6 tns     -382.5 hold     27.3 tns        0.0 ps
+    func   FF setup    163.8 tns        0.0 hold      6.3 tns        0.0 ps
+    shift  SS setup    695.8 tns        0.0 hold     27.3 tns        0.0 ps
+    shift  FF setup    800.3 tns        0.0 hold      6.3 tns        0.0 ps
+
+Every setup miss left is one path family, which the fix stage cannot mend
+since no delay cell is on it: ``out_ready[1]`` through ``input66``, an OR2,
+an AO21, five buffers in a row from the setup repair and a NOR2 to the
+enables of about 50 clock gate copies of lane 1's entries (worst
+``u_lane1.g_entry[3].u_gate.u_icg_copy12/ENA``, -19.5 ps). On T9 the same
+family was the top's worst path at +13.5 ps, so it moves by some 30 ps
+between builds and needs a change of its own: fewer or nearer gate copies
+on that enable, or the enable's logic placed by the port.
+
+================================ =============== ===============
+Final, extracted                 Run T9          Run MS1
+================================ =============== ===============
+Partition setup at SS            +15.3 ps (RT8)  +9.5 ps
+Partition hold at FF             +10.6 ps (RT8)  +10.7 ps
+Top setup at SS                  +13.6 ps        -19.6 ps
+Top hold at FF, every mode       +3.0 ps         +6.3 ps
+Top slew misses at SS            0               1
+Router markers                   0               0
+================================ =============== ===============
+
+Not run in this session: the top's sign-off run (it was stopped with the
+session), the scan lists and flush, the four-state run, the SLVT and cell
+counts, the floorplan checks and flat timing of ``make signoff``. The
+top's misses above are not in ``signoff/pending``, whose rows belong to the
+RT8 and T9 databases; the top's run in MS1 will read them as failures.

@@ -34,10 +34,12 @@ Each miss is listed in `signoff/pending` and in run T9. The RTL is frozen at
 commit 576ced2.
 
 `make signoff` from a clean clone of commit 89df629 (run MS1) has built
-the partition to GDS and run its sign-off (SIGNOFF OPEN on the same tool
-item, setup +9.5 ps, hold +10.7 ps); the session ended with the top in its
-ECO, so the top's part of MS1 is still to run. The figures below stay
-those of RT8 and T9 until it does.
+both levels to GDS and run the partition's sign-off (SIGNOFF OPEN on the
+same tool item, setup +9.5 ps, hold +10.7 ps). Its top, built on those
+views, misses setup by 19.6 ps at SS on one path family (`out_ready[1]` to
+lane 1's clock gate enables) and slew at one pin; the session ended during
+the top's sign-off run. The figures below stay those of RT8 and T9, whose
+databases are the ones signed off as described.
 
 ## Targets
 
@@ -119,18 +121,23 @@ procedures that the ECO calls), so the next `make top` runs the top again
 from its tree stage.
 
 `make signoff` in one go from a clean checkout (run MS1, commit 89df629)
-has reached the top's ECO: the partition's build and sign-off run are done,
-and the top's fix stage, final stage, sign-off run and the own checks are
-still to run, from the same clone. MS1 also showed that the flow does not
-repeat exactly: two runs of the route stage on one tree database wrote
-different databases (same timing reports, cells, connections and guides),
-and the partition came out of MS1 with setup +9.5 ps against RT8's +15.3 ps.
-A rebuild therefore gives a design within a few picoseconds of the last
-one, not the same one. On MS1's top, the ECO's first round left setup at
--46.3 ps at SS behind an HB4 and three HB1 cells that its hold repair put
-after a two-load input buffer, the mechanism listed above; the fix stage
-is meant to step such cells down. Cell counts are well above the
-estimates because of the lanes' skid queues and their gate copies, and
+built both levels and ran the partition's sign-off; the top's sign-off run,
+the own checks and flat timing are still to run from the same clone. MS1
+showed that the flow does not repeat exactly: two runs of the route stage
+on one tree database wrote different databases (same timing reports,
+cells, connections and guides), the partition came out with setup +9.5 ps
+against RT8's +15.3 ps, and the top, on the new partition views, with
+setup -19.6 ps at SS against T9's +13.6 ps. The top's misses are one path
+family from `out_ready[1]` through five buffers in a row to about 50 clock
+gate copies of lane 1's entries (T9's worst path too, at +13.5 ps), which
+the fix stage cannot mend, and one pin at 361.7 ps of slew behind a delay
+cell that the fix stage's last round put in for hold, since it checks a
+hold edit against the setup and hold floors only. These are listed in run
+MS1 and not in `signoff/pending`, whose rows belong to the RT8 and T9
+databases. On MS1 the ECO's second round again used HB1 cells as
+repeaters, which the fix stage turned into buffers.
+
+Cell counts are well above the estimates because of the lanes' skid queues and their gate copies, and
 three mutants of the top and one of the partition survive for the reasons
 in run M1.
 
