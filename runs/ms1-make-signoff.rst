@@ -121,6 +121,11 @@ Top slew misses at SS            0               1
 Router markers                   0               0
 ================================ =============== ===============
 
+In both sign-off runs of MS1 the ``lock`` check was not applicable, since
+the command found no lock beside the clone's folder, so MS1 did not
+compare the configured limits with the locked ones; the runs in the
+project's own checkout do.
+
 Not run in this session: the top's sign-off run (it was stopped with the
 session), the scan lists and flush, the four-state run, the SLVT and cell
 counts, the floorplan checks and flat timing of ``make signoff``. The
