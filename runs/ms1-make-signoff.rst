@@ -126,8 +126,15 @@ the command found no lock beside the clone's folder, so MS1 did not
 compare the configured limits with the locked ones; the runs in the
 project's own checkout do.
 
-Not run in this session: the top's sign-off run (it was stopped with the
-session), the scan lists and flush, the four-state run, the SLVT and cell
+The top's sign-off run (``-j 14``) had reached these checks when the
+session landed, 42 minutes in: size, structure, equiv, design, bench,
+rtl, coverage, mutants, placement, grid and drc passed, and gatesim was
+OPEN with 14 of 24, the ten fault runs that name a macro by path, as on
+T8 and T9 (``tool:``). Slack, electrical, clocks, routing, lvs, ir, power
+and the rest had not reported.
+
+Not run in this session: the rest of the top's sign-off run (stopped with
+the session), the scan lists and flush, the four-state run, the SLVT and cell
 counts, the floorplan checks and flat timing of ``make signoff``. The
 top's misses above are not in ``signoff/pending``, whose rows belong to the
 RT8 and T9 databases; the top's run in MS1 will read them as failures.
