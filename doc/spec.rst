@@ -150,6 +150,12 @@ Lane skid queue
 Each lane has a lane stage (copy register and adjacency read), an output
 register at the head, and a skid queue. With the queue empty, the lane stage
 goes straight into the output register, so the queue adds no cycle.
+The queue entry at the write pointer loads every copy in the lane stage,
+queued or not, so that the entries' clock gate enables depend on registered
+state only and not on ``out_ready``; a copy that goes straight to the output
+register leaves the pointer where it is, so that entry is written again
+before it is read. This costs one entry load per copy while the queue is
+empty.
 
 The stall loop is counted from the edge d at which the lane's ``cp_stall``
 register rises:
@@ -425,3 +431,11 @@ The partition outline at the freeze is a core of 189.1 x 96.9 um (die
 191.3 x 99.1 um), at 52.0% utilization of the synthesized cells and the
 macros. A later RTL change must give its reason in its commit message: a
 report, a review finding or a failing test.
+
+Changes after the freeze:
+
+- The lane queue entries' clock gate enables no longer depend on
+  ``out_ready`` (``rtl/top/bfr_lane.sv``). Reason: run MS1's top missed
+  setup by 19.6 ps at SS on ``out_ready[1]`` through five buffers to about
+  50 clock gate copies of lane 1's entries, and run T9 met the same path by
+  only 13.5 ps. The partition's RTL and outline are unchanged.

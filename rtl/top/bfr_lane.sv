@@ -188,12 +188,15 @@ module bfr_lane
     end
   end
 
+  // The entry at the write pointer loads every copy in the lane stage, queued or not, so that its clock gate's
+  // enable comes from registers alone and not from out_ready. A copy that goes straight to the output register
+  // leaves the pointer where it is, so the entry it loaded is written again before it is ever read.
   genvar e;
   generate
     for (e = 0; e < DEPTH; e++) begin : g_entry
       bfr_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push & write_select_q[e]),
+        .enable    (stage_valid_q & write_select_q[e]),
         .test_mode (test_mode),
         .gated_clk (queue_clk[e])
       );
