@@ -39,6 +39,9 @@ foreach corner {SS FF} {
 set setup_floor 3.0    ;# ps
 set hold_floor 3.0     ;# ps
 set skew_margin 5.0    ;# ps
+# A setup or hold edit keeps its cell's net this far below the slew limit, for the net's new route. On
+# run MS1 the net of the last round's HB1 read 281.3 ps before it was routed again and 361.7 ps after.
+set slew_margin 80.0   ;# ps
 set skew_share 0.05
 # A clock net is split only where its wire, from driver to the late loads, takes at least this long;
 # a shorter one gets a stronger driver instead.
@@ -259,14 +262,11 @@ proc insert_hold_delay {endpoint pins mode} {
 }
 
 # SLEW
-# A delay cell that drives a pin over the slew limit steps up to a buffer, and a buffer to the next
-# strength, while the hold through it stays above the floor.
-proc fix_slew {mode} {
-  global hold_floor drive_ladder
-  set report $::out/${::prefix}_slew_$mode.txt
-  report_check_types -max_slew -violators -corner SS > $report
+# The cells that drive a pin over the slew limit at SS, from the report written to FILE.
+proc slew_drivers {file} {
+  report_check_types -max_slew -violators -corner SS > $file
   set drivers {}
-  set handle [open $report]
+  set handle [open $file]
   while {[gets $handle line] >= 0} {
     if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
     set db_pin [sta::sta_to_db_pin [get_pins $name]]
@@ -279,7 +279,14 @@ proc fix_slew {mode} {
     lappend drivers [[$driver getInst] getName]
   }
   close $handle
-  foreach inst [lsort -unique $drivers] {
+  return [lsort -unique $drivers]
+}
+
+# A delay cell that drives a pin over the slew limit steps up to a buffer, and a buffer to the next
+# strength, while the hold through it stays above the floor.
+proc fix_slew {mode} {
+  global hold_floor drive_ladder
+  foreach inst [slew_drivers $::out/${::prefix}_slew_$mode.txt] {
     set master [master_of $inst]
     if {[string match HB* $master]} {
       set next [lindex $drive_ladder 0]_ASAP7_75t_[lindex [split_master $master] 1]
@@ -436,10 +443,38 @@ proc fix_port_skew {} {
   }
 }
 
+# The slew limit at SS, from the first pin of the report written to FILE.
+proc slew_limit {file} {
+  report_check_types -max_slew -corner SS > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+ \((VIOLATED|MET)\)} $text -> limit]} {
+    error "fix: no slew limit in $file"
+  }
+  return $limit
+}
+
+# The worst slew at SS on the net that an instance drives, driver and loads, in ps.
+proc output_slew {inst_name} {
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm Y] getNet]
+  set worst 0.0
+  foreach term [$net getITerms] {
+    set pin [get_pins -quiet [iterm_name $term]]
+    if {![llength $pin]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # CHECKS IN EVERY MODE
-# An edit that leaves its own output below a floor in any mode is taken back, where it can be.
+# An edit that leaves its own output below a floor in any mode is taken back, where it can be, and so
+# is a setup or hold edit whose cell's net then reads within slew_margin of the slew limit. On run MS1
+# the last round's hold edit made a BUFx3 an HB1 ahead of a macro's address pin, which passed these
+# floors, and once that net was routed again its slew read 361.7 ps against 320. Edits made for slew
+# or port skew are not taken back here, since they only make a driver stronger.
 proc check_edits {} {
-  global edits setup_floor hold_floor
+  global edits setup_floor hold_floor slew_margin
   set kept {}
   set dropped {}
   foreach mode {func mbist shift} {
@@ -454,6 +489,19 @@ proc check_edits {} {
       if {($setup < $setup_floor || $hold < $hold_floor) && [undo_edit $edit]} {
         puts "fix: $mode takes back [dict get $edit new] at $inst (setup [ps $setup], hold [ps $hold] ps)"
         lappend dropped $inst
+      }
+    }
+    set limit [expr {[slew_limit $::out/${::prefix}_slew_limit_$mode.txt] - $slew_margin}]
+    foreach edit $edits {
+      set inst [dict get $edit inst]
+      if {$inst in $dropped || ![regexp {^(setup|hold) at } [dict get $edit reason]]} continue
+      set slew [output_slew $inst]
+      if {$slew <= $limit} continue
+      if {[undo_edit $edit]} {
+        puts "fix: $mode takes back [dict get $edit new] at $inst (slew [ps $slew] ps, above [ps $limit])"
+        lappend dropped $inst
+      } else {
+        puts "fix: $mode keeps [dict get $edit new] at $inst with slew [ps $slew] ps, above [ps $limit]"
       }
     }
   }
