@@ -15,7 +15,8 @@ source flow/routed.tcl
 # delay cell that drives a slew miss, a delay cell in place of the buffer ahead of a hold miss (or one
 # inserted there), and a clock buffer halfway along the clock net that makes port registers late. Every
 # edit is checked in every mode and taken back where it leaves a path below the floors. Only the nets
-# of the cells that changed are routed again. A second round reads the first round's extraction.
+# of the cells that changed are routed again. A second round reads the first round's extraction, and
+# takes back a clock edit of the first whose registers it reads later than before that edit.
 set round $::env(FIX_ROUND)
 set last [expr {$round == $::env(FIX_ROUNDS)}]
 set source [dict get {1 eco_rounds 2 fix_round1} $round]
@@ -345,9 +346,10 @@ proc clock_names {pin} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
-proc fix_port_skew {} {
-  global skew_share skew_margin long_clock_wire
-  set block [ord::get_db_block]
+# The frame that port skew is judged in: the mean late arrival over the core clock's register clock
+# pins, the scale from it to the mean midway between early and late, and the limit, all in ps.
+proc port_skew_frame {} {
+  global skew_share skew_margin
   set period [get_property [get_clocks core_clk] period]
   set limit [expr {$skew_share * $period - $skew_margin}]
   set sum 0.0
@@ -365,6 +367,31 @@ proc fix_port_skew {} {
   set scale [expr {[mean_clock_arrival core_clk SS] / $mean}]
   puts "fix: core_clk late arrival mean [ps $mean] ps over $count register clock pins, scaled by\
     [format %.4f $scale] to the mean midway between early and late, limit +-[ps $limit] ps"
+  return [list $mean $scale $limit]
+}
+
+# A pin by its full name, whose brackets are part of the name and not a pattern.
+proc pin_named {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# The latest of the pins named after the mean, scaled as in the frame, in ps.
+proc latest_after_mean {names mean scale} {
+  set latest -1e9
+  foreach name $names {
+    set latest [expr {max($latest, $scale * ([clock_arrival [pin_named $name]] - $mean))}]
+  }
+  return $latest
+}
+
+# Each clock edit for port skew, with the registers it serves and how late they were before it, is
+# written for the next round, which reads them again on extracted wires (review_port_skew).
+set port_skew_edits {}
+
+proc fix_port_skew {} {
+  global long_clock_wire port_skew_edits
+  set block [ord::get_db_block]
+  lassign [port_skew_frame] mean scale limit
   # Each late register's clock path is walked back to the port, and the net hop with the most wire
   # delay on it is taken as the cause.
   set hops [dict create]
@@ -394,30 +421,44 @@ proc fix_port_skew {} {
     }
     lassign $worst_hop net_name load_name
     if {![dict exists $hops $net_name]} {
-      dict set hops $net_name [dict create loads {} wire 0.0 late 0.0 registers 0]
+      dict set hops $net_name [dict create loads {} wire 0.0 late 0.0 registers {}]
     }
     set hop [dict get $hops $net_name]
     dict set hop loads $load_name 1
     dict set hop wire [expr {max($worst_wire, [dict get $hop wire])}]
     dict set hop late [expr {max($late, [dict get $hop late])}]
-    dict incr hop registers
+    dict lappend hop registers [get_full_name $pin]
     dict set hops $net_name $hop
   }
+  # A short hop gets a stronger driver, kept only where it brings the registers earlier; the wire is
+  # the same, so its extracted delay still holds.
   foreach net_name [dict keys $hops] {
     set hop [dict get $hops $net_name]
-    puts "fix: [dict get $hop registers] port registers up to [ps [dict get $hop late]] ps after the mean behind\
+    set registers [dict get $hop registers]
+    puts "fix: [llength $registers] port registers up to [ps [dict get $hop late]] ps after the mean behind\
       $net_name, whose wire to [join [dict keys [dict get $hop loads]]] takes up to [ps [dict get $hop wire]] ps"
     if {[dict get $hop wire] < $long_clock_wire} {
-      set driver [[[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst] getName]
+      set driver [[[[$block findNet $net_name] getFirstOutput] getInst] getName]
       set master [next_master $driver $::clock_ladder 1]
       if {$master ne ""} {
-        swap_cell $driver $master "port skew behind $net_name" func
-        puts "fix: $driver steps up to $master for port skew"
+        set old [master_of $driver]
+        set late [latest_after_mean $registers $mean $scale]
+        replace_cell [get_cells $driver] $master
+        set stepped [latest_after_mean $registers $mean $scale]
+        replace_cell [get_cells $driver] $old
+        if {$stepped < $late} {
+          swap_cell $driver $master "port skew behind $net_name" func
+          lappend port_skew_edits [list swap $driver $old $late $registers]
+          puts "fix: $driver steps up to $master for port skew, [ps $late] to [ps $stepped] ps"
+        } else {
+          puts "fix: $driver stays [master_of $driver]: $master reads [ps $stepped] ps against [ps $late]"
+        }
       }
       dict unset hops $net_name
     }
   }
-  # Each such net gets a buffer halfway between its driver and the late loads' centre, driving those.
+  # Each long hop gets a buffer halfway between its driver and the late loads' centre, driving those.
+  # The new nets have no extracted wire yet, so the next round judges the split (review_port_skew).
   dict for {net_name hop} $hops {
     set loads [dict get $hop loads]
     set net [$block findNet $net_name]
@@ -440,6 +481,80 @@ proc fix_port_skew {} {
     set inst [[[[[sta::sta_to_db_pin [get_pins $load]] getNet] getFirstOutput] getInst] getName]
     puts "fix: $net_name split by $inst for port skew ahead of [join [dict keys $loads]]"
     lappend ::edits [dict create kind insert inst $inst old "" new $cell reason "port skew on $net_name" mode func]
+    lappend port_skew_edits [list insert $inst "" [dict get $hop late] [dict get $hop registers]]
+  }
+}
+
+proc write_port_skew_edits {file} {
+  set handle [open $file w]
+  foreach edit $::port_skew_edits {
+    puts $handle $edit
+  }
+  close $handle
+}
+
+# The nets whose wires the routing below removes besides those of the changed cells.
+set reroute_nets {}
+
+# A buffer put in for port skew comes out again: its loads go back on its input net, whose wire is
+# routed again.
+proc remove_inserted_buffer {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "fix: no instance $inst_name to take out"
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      lappend loads $term
+    }
+  }
+  set master [[$inst getMaster] getName]
+  odb::dbInst_destroy $inst
+  foreach term $loads {
+    $term disconnect
+    $term connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  lappend ::reroute_nets [$input_net getName]
+  return $master
+}
+
+# The round after a clock edit reads its registers again on extracted wires, and takes the edit back
+# where they are later than before it. On run MS1 a buffer put in halfway along a 41.6 ps clock wire
+# made 19 port registers 27 ps later (port skew 74.8 ps at SS against 45.45), where on run T9 one on a
+# 47.8 ps wire had made 33 earlier.
+proc review_port_skew {file} {
+  if {![file exists $file]} {
+    error "fix: no record of the last round's clock edits, $file"
+  }
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {![llength $lines]} {
+    puts "fix: the last round made no clock edit for port skew"
+    return
+  }
+  lassign [port_skew_frame] mean scale limit
+  foreach line $lines {
+    lassign $line kind inst old before registers
+    set now [latest_after_mean $registers $mean $scale]
+    if {$now < $before} {
+      puts "fix: port skew edit at $inst kept: [llength $registers] registers [ps $before] ps before it, [ps $now] now"
+      continue
+    }
+    puts "fix: port skew edit at $inst taken back: [llength $registers] registers [ps $before] ps before it,\
+      [ps $now] now"
+    if {$kind eq "swap"} {
+      swap_cell $inst $old "port skew edit taken back" func
+    } else {
+      set master [remove_inserted_buffer $inst]
+      lappend ::edits [dict create kind remove inst $inst old $master new "" \
+        reason "port skew edit taken back" mode func]
+    }
   }
 }
 
@@ -546,6 +661,10 @@ report_modes $out/${prefix}_before.txt
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
+if {$round > 1} {
+  read_mode func
+  review_port_skew $out/[dict get {1 fix 2 fix_round2} [expr {$round - 1}]]_port_skew.txt
+}
 foreach mode {func mbist shift} {
   read_mode $mode
   if {$mode ne "shift"} {
@@ -562,6 +681,18 @@ foreach mode {func mbist shift} {
   }
 }
 check_edits
+if {!$last} {
+  # A clock edit that check_edits took back is not recorded.
+  set kept_insts [lmap edit $edits {dict get $edit inst}]
+  set kept {}
+  foreach edit $port_skew_edits {
+    if {[lindex $edit 1] in $kept_insts} {
+      lappend kept $edit
+    }
+  }
+  set port_skew_edits $kept
+  write_port_skew_edits $out/${prefix}_port_skew.txt
+}
 
 set handle [open $out/${prefix}_edits.txt w]
 foreach edit $edits {
@@ -587,6 +718,12 @@ foreach inst $touched {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name $reroute_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
