@@ -9,9 +9,13 @@ level's run is kept when the content of everything it reads is unchanged
 since it last ended with a verdict, so that a stopped run goes on from
 where it stopped. The flow scripts are those of runs RT8 and T9.
 
-The session ended during the top's sign-off run, so MS1 is not finished.
-What ran is below; the top's sign-off run and the own checks go on from
-the same clone.
+The first session ended during the top's sign-off run. The next one went
+on from the same clone and build folder, moved to commit 420762e (which
+adds the top's misses below to ``signoff/pending`` and changes no file
+that a build stage reads, so every stage's content key held and nothing
+was built again), and ran ``make signoff THREADS=8`` there: the
+partition's sign-off run again (its key covers the pending list), the
+top's in full, and then the own checks.
 
 Partition
 ---------
@@ -121,20 +125,104 @@ Top slew misses at SS            0               1
 Router markers                   0               0
 ================================ =============== ===============
 
-In both sign-off runs of MS1 the ``lock`` check was not applicable, since
+In the sign-off runs of MS1 the ``lock`` check was not applicable, since
 the command found no lock beside the clone's folder, so MS1 did not
 compare the configured limits with the locked ones; the runs in the
 project's own checkout do.
 
-The top's sign-off run (``-j 14``) had reached these checks when the
-session landed, 42 minutes in: size, structure, equiv, design, bench,
-rtl, coverage, mutants, placement, grid and drc passed, and gatesim was
-OPEN with 14 of 24, the ten fault runs that name a macro by path, as on
-T8 and T9 (``tool:``). Slack, electrical, clocks, routing, lvs, ir, power
-and the rest had not reported.
+Sign-off runs
+-------------
 
-Not run in this session: the rest of the top's sign-off run (stopped with
-the session), the scan lists and flush, the four-state run, the SLVT and cell
-counts, the floorplan checks and flat timing of ``make signoff``. The
-top's misses above are not in ``signoff/pending``, whose rows belong to the
-RT8 and T9 databases; the top's run in MS1 will read them as failures.
+``build/signoff/summary.txt`` of the second ``make signoff``::
+
+    PASS  build_bfr_part                   1 s
+    FAIL  signoff_bfr_part                 0 s  kept from its last run: SIGNOFF OPEN bfr_part (not signed off): 27 passed; open: gatesim
+    PASS  build_bfr_top                    4 s
+    FAIL  signoff_bfr_top                  0 s  kept from its last run: SIGNOFF FAIL bfr_top (not signed off): 24 passed; failed: clocks, record; open: gatesim, slack, electrical, levels
+
+The partition's run on commit 420762e took 784 s with the same result as
+the first (SIGNOFF OPEN, 27 passed, gatesim 20 of 24, ``tool:``). The
+top's full run took 6,404 s at ``-j 14`` and ended SIGNOFF FAIL, with 24
+checks passed: size, structure, equiv, design, bench, rtl, coverage,
+mutants, crossings, placement, macros, grid, routing, power (264.6 mW),
+ir (1.37% VSS, 1.17% VDD), drc, lvs, corners, parasitics, sdc,
+constrained, exceptions, goals and faults. Open on their pending rows:
+
+- slack, 58 of 60: setup -19.6 ps at SS in func and mbist, on
+  ``out_ready[1]`` to ``u_lane1.g_entry[3].u_gate.u_icg_copy12/ENA``, 53
+  of 29,722 endpoints, 380.9 ps in all; hold +6.3 ps at FF. The flow's
+  final report read the same worst setup slack.
+- electrical, 16 of 19: ``place8820/Y`` at 361.7 ps against 320 ps at SS
+  in each mode; TT and FF are under the limit.
+- gatesim, 14 of 24 (``tool:``), and levels (the partition's run is OPEN).
+
+Failed, with no pending row at the time of the run:
+
+- clocks, 18 of 24: port skew 74.8 ps at SS, 60.5 ps at TT and 51.2 ps at
+  FF against 45.45 ps in func and mbist, at ``u_lane0.count_q[1]`` and 18
+  other port registers of lane 0. The fix stage's first round had found
+  these 19 registers 47.6 ps after the mean behind
+  ``clknet_2_3_0_clock_east_root_net12720_regs``, whose wire to two leaf
+  buffers took 41.6 ps, and put a BUFx12 halfway along it
+  (``port_skew_121427``). On the first round's extraction the registers
+  read 72.9 ps after the mean, 27 ps later than before; the second round
+  makes no clock edit and did not read them again. On run T9 the same
+  kind of split, on a 47.8 ps wire, had made 33 registers earlier. The
+  flow's final report does not measure port skew, so the pending rows
+  written before the run did not cover it.
+- record, 20 of 21: setup slack -19.6 ps against the +13.5 ps of run T9
+  that ``runs/signoff.csv`` keeps, since the README's figures stay T9's.
+
+Both are now rows in ``signoff/pending`` with their figures.
+
+Own checks
+----------
+
+The rest of ``summary.txt``::
+
+    PASS  scan_lists                      86 s
+    PASS  scan_flush_bfr_part             42 s  scan_flush: verdict PASS, 14 of 14 chains of bfr_part flushed
+    PASS  scan_flush_bfr_top             291 s  scan_flush: verdict PASS, 92 of 92 chains of bfr_top flushed
+    PASS  xprop                           24 s
+    PASS  vt_share                        33 s
+    PASS  cells                           35 s
+    PASS  floorplan_bfr_part               2 s
+    PASS  floorplan_bfr_top                3 s
+    FAIL  flat_timing                    133 s
+    make signoff: NOT SIGNED OFF, see the lines above
+
+Flat timing (``build/flat/summary.txt``), both levels' final netlists and
+extractions in one analysis::
+
+    mode   corner     setup   setup TNS      hold    hold TNS
+    func   SS         -13.6      -168.3      16.1         0.0
+    func   FF         162.7         0.0       4.5         0.0
+    shift  SS         695.8         0.0      16.1         0.0
+    shift  FF         800.3         0.0       4.5         0.0
+
+mbist reads as func. Against the top's own final report, flat setup at SS
+is 6.0 ps better and hold at FF 1.8 ps worse; the check fails on the setup
+miss at SS in func and mbist, the same ``out_ready[1]`` family.
+
+So MS1 has run ``make signoff`` end to end from a clean clone: both levels
+to GDS, both sign-off runs in full, and every own check, with these
+misses: the top's setup (-19.6 ps), one slew pin, port skew (74.8 ps) and
+the record row, and at both levels the gate-level fault runs (``tool:``).
+
+Changes that follow from MS1
+----------------------------
+
+- The lane queue entries' clock gate enables now come from registers
+  alone, not from ``out_ready`` (commit bef5e36, an RTL change after the
+  freeze with MS1 as its reason). In every lane the entries were the
+  worst ``out_ready`` endpoints (+29 to +43 ps in lanes 0, 2 and 3 on MS1).
+- The fix stage takes back a setup or hold edit whose net reads within
+  80 ps of the slew limit (commit 3c2270d): ``place8820``'s net read
+  281.3 ps before it was routed again.
+- The fix stage's second round judges each port skew edit of the first on
+  extracted wires and takes it back where its registers came later
+  (commit 5765dd2). On MS1's first fix round the harness took
+  ``port_skew_121427`` out (72.9 ps against 47.6 ps before it).
+
+Run T10 takes the top through the flow with these changes on MS1's
+partition.
