@@ -30,23 +30,37 @@ checks passed, slack, clocks and electrical among them; it is open only on
 the gate-level fault runs (`tool:`) and on `levels`, which waits for the
 partition's run to pass, so both levels now stand open on the same fault of
 the command.
-Each miss is listed in `signoff/pending` and in run T9. The RTL is frozen at
-commit 576ced2.
+The RTL was frozen at commit 576ced2; one change followed with its reason
+(commit bef5e36, below), so the top's RTL now differs from that of T9.
 
-`make signoff` from a clean clone of commit 89df629 (run MS1) has built
-both levels to GDS and run the partition's sign-off (SIGNOFF OPEN on the
-same tool item, setup +9.5 ps, hold +10.7 ps). Its top, built on those
-views, misses setup by 19.6 ps at SS on one path family (`out_ready[1]` to
-lane 1's clock gate enables) and slew at one pin; the session ended during
-the top's sign-off run. The figures below stay those of RT8 and T9, whose
-databases are the ones signed off as described.
+`make signoff` from a clean clone of commit 89df629 (run MS1) has now run
+end to end: both levels to GDS, both sign-off runs in full, and every own
+check. The partition's run is SIGNOFF OPEN on the tool item alone (setup
++9.5 ps, hold +10.7 ps). The top's run is SIGNOFF FAIL with 24 checks
+passed: setup -19.6 ps at SS on `out_ready[1]` to about 50 clock gate
+copies of lane 1's queue entries, one slew pin (361.7 ps), port skew 74.8
+ps at SS made by the fix stage's own clock split, and the record row
+against T9's figures; flat timing misses setup at SS by 13.6 ps on the same
+path, and every other own check passes. Each of these is now in
+`signoff/pending` with its figure. Three changes follow from MS1: the lane
+queue entries' clock gate enables come from registers alone (commit
+bef5e36, an RTL change after the freeze), and the fix stage takes back a
+setup or hold edit near the slew limit and judges each clock edit on
+extracted wires in its next round (commits 3c2270d and 5765dd2). Run T10
+takes the top through the flow with them on MS1's partition; its state is
+under What is open.
+
+The table's figures stay those of RT8 and T9, whose databases are the
+ones signed off as described; T9's top was built from the RTL before
+commit bef5e36.
 
 ## Targets
 
 Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
 reproduced them and passed in about 9 minutes); `.ci/run` from a clean clone
 of commit 15a1855 (run T9, with the new fix stage in the flow) passed in about 9
-minutes. Partition figures come from
+minutes, and from one of commit 1879dab (with the lane change of commit
+bef5e36) in about 12 minutes, with the same bench figures. Partition figures come from
 run RT8 (the flow of commit 651cfc9 on the RTL of commit 576ced2) and the
 sign-off command's full run on it. Top figures come from run T9 (T8's flow of
 commits 5749489, 231e65b and d697746 up to its ECO, then the fix stage of
@@ -120,22 +134,20 @@ Run T9's ECO database is T8's, whose ECO ran on a newer
 procedures that the ECO calls), so the next `make top` runs the top again
 from its tree stage.
 
-`make signoff` in one go from a clean checkout (run MS1, commit 89df629)
-built both levels and ran the partition's sign-off; the top's sign-off run,
-the own checks and flat timing are still to run from the same clone. MS1
-showed that the flow does not repeat exactly: two runs of the route stage
-on one tree database wrote different databases (same timing reports,
-cells, connections and guides), the partition came out with setup +9.5 ps
-against RT8's +15.3 ps, and the top, on the new partition views, with
-setup -19.6 ps at SS against T9's +13.6 ps. The top's misses are one path
-family from `out_ready[1]` through five buffers in a row to about 50 clock
-gate copies of lane 1's entries (T9's worst path too, at +13.5 ps), which
-the fix stage cannot mend, and one pin at 361.7 ps of slew behind a delay
-cell that the fix stage's last round put in for hold, since it checks a
-hold edit against the setup and hold floors only. These are listed in run
-MS1 and not in `signoff/pending`, whose rows belong to the RT8 and T9
-databases. On MS1 the ECO's second round again used HB1 cells as
-repeaters, which the fix stage turned into buffers.
+`make signoff` in one go from a clean checkout (run MS1, commit 89df629,
+finished at commit 420762e) showed that the flow does not repeat exactly:
+two runs of the route stage on one tree database wrote different databases
+(same timing reports, cells, connections and guides), the partition came
+out with setup +9.5 ps against RT8's +15.3 ps, and the top, on the new
+partition views, with setup -19.6 ps at SS against T9's +13.6 ps. Its misses
+are listed above and in `signoff/pending`. On MS1 the ECO's second round
+again used HB1 cells as repeaters, which the fix stage turned into buffers,
+and its first round's hold repair put an HB4 and three HB1 after a
+two-load input buffer on `out_ready[0]` (setup -46.3 ps until the fix stage
+stepped them down). The top's flow on T10 repeated that: the ECO's first
+round left setup at -109.3 ps at SS behind an HB4 after a five-load input
+buffer on `out_ready[1]`. The cause is the ECO's hold repair in
+`flow/eco.tcl`, shared with the partition, and stands.
 
 Cell counts are well above the estimates because of the lanes' skid queues and their gate copies, and
 three mutants of the top and one of the partition survive for the reasons
