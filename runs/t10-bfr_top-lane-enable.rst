@@ -83,7 +83,25 @@ they stay above the 45.45 ps limit as this stage measures it. One pin,
 that the ECO's second round had made an HB1 and the first fix round a
 BUFx2; the round stepped it to a BUFx3, one rung, as the stage does.
 
-Not run yet: the end of the second fix round and the final stage were
-still running when this record was written, and the top's sign-off run,
-the own checks and flat timing on T10 have not run. T10's misses are
-therefore not in ``signoff/pending``, whose top rows are MS1's.
+The round's router left no marker on its 2 nets, and the final stage
+wrote the GDS. ``final_modes.txt``::
+
+    func   SS setup     10.8 tns        0.0 hold     26.1 tns        0.0 ps
+    func   FF setup    206.9 tns        0.0 hold      8.4 tns        0.0 ps
+    shift  SS setup    700.4 tns        0.0 hold     26.1 tns        0.0 ps
+    shift  FF setup    801.4 tns        0.0 hold      8.4 tns        0.0 ps
+
+mbist reads as func. Against the earlier builds of the top:
+
+================================ =========== =========== ===========
+Final, extracted                 Run T9      Run MS1     Run T10
+================================ =========== =========== ===========
+Setup at SS, every mode          +13.6 ps    -19.6 ps    +10.8 ps
+Hold at FF, every mode           +3.0 ps     +6.3 ps     +8.4 ps
+Router markers                   0           0           0
+================================ =========== =========== ===========
+
+Not run: the top's sign-off run, the own checks and flat timing on T10, so
+its slew after the BUFx3 step and its port skew on the final database were
+not measured (the final report gives neither). T10's misses are therefore
+not in ``signoff/pending``, whose top rows are MS1's.

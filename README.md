@@ -150,17 +150,18 @@ buffer on `out_ready[1]`. The cause is the ECO's hold repair in
 `flow/eco.tcl`, shared with the partition, and stands.
 
 Run T10 (the top's flow from synthesis on commits bef5e36 to 5765dd2, with
-MS1's partition) reached its second fix round with setup +10.8 ps at SS
-and hold +8.4 ps at FF in every mode: the lane entries' enables are off the
+MS1's partition) built to GDS with setup +10.8 ps at SS and hold +8.4 ps
+at FF in every mode in its final report, and no router marker: the lane entries' enables are off the
 critical paths, and the worst `out_ready` paths now run through each
 lane's count and stall logic (+3.8 ps at `u_lane2.count_q[2]` on the
-estimate after the first fix round). Two misses were left on that
-extraction: port skew, seven port registers 48.3 ps after the mean behind
+estimate after the first fix round). Two misses were left on its first fix
+round's extraction: port skew, seven port registers 48.3 ps after the mean behind
 `clock_east_repeater_net12768` as the fix stage measures it (limit 45.45
 ps), which a stronger driver barely moved, and one pin at 564.4 ps of slew
-behind an ECO repeater that the fix stage steps one drive strength a round.
-T10's sign-off run, own checks and flat timing have not run; its misses are
-therefore not in `signoff/pending` yet (run T10).
+behind an ECO repeater that the fix stage steps one drive strength a round
+(its last round made that BUFx2 a BUFx3). T10's sign-off run, own checks and
+flat timing have not run, so neither miss was measured on the final
+database, and T10's misses are not in `signoff/pending` yet (run T10).
 
 Cell counts are well above the estimates because of the lanes' skid queues and their gate copies, and
 three mutants of the top and one of the partition survive for the reasons
