@@ -58,11 +58,66 @@ Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T9),
 ``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT8),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).
+The routed top shows signal layers M2 to M7: the four partitions
+``u_part0`` (north) to ``u_part3`` stacked in the middle, the west strip
+with the two bit-string store macros, the east strip with the four lanes
+beside their partitions, and the north band with the register port and scan
+pins.
 
 ``signoff.csv`` holds the main figures of the partition's full sign-off run,
 written by ``signoff run signoff/bfr_part.toml --record`` on run RT5. Its
 verdict was SIGNOFF OPEN: every check passed but ``electrical`` and
 ``gatesim``, both listed in ``signoff/pending``. The full run on RT7 passed
 its ``record`` check against these figures, with the same two checks open.
-The top's rows were written by ``signoff run signoff/bfr_top.toml
---record`` on run T8 (SIGNOFF FAIL, see ``t8-bfr_top-slew-hold.rst``).
+The top's rows were first written by ``signoff run signoff/bfr_top.toml
+--record`` on run T8 (SIGNOFF FAIL, see ``t8``) and written again on run
+T9 (SIGNOFF OPEN, see ``t9``), whose figures they now hold.
+
+Cell counts are well above the estimates because of the lanes' skid queues
+(run T1) and their clock gate copies (run T4).
+
+CI from clean clones
+--------------------
+
+The bench figures of the README come from commit 1cb8792, and ``make ci``
+from a clean clone of it reproduced them and passed in about 9 minutes.
+``.ci/run`` from a clean clone of commit 15a1855 (run T9, with the fix
+stage in the flow) passed in about 9 minutes, and from one of commit
+1879dab (with the lane change of commit bef5e36) in about 12 minutes, with
+the same bench figures.
+
+Known causes left in the flow
+-----------------------------
+
+The top's misses of run T8 were mended on T8's routed database by the top's
+own fix stage (``flow/fix.tcl``, run T9), not at their causes in
+``flow/eco.tcl`` and ``flow/final.tcl``. Both scripts are shared with the
+partition, whose stages would then run again and change its views and GDS.
+These causes stand:
+
+- The final stage and the ECO read the modes one after another, and the
+  BIST enable's case value from mbist stays set when shift is read after
+  it, so their shift figures leave out the paths from that register. T8's
+  final report read hold in shift 11.9 ps better than the sign-off command
+  (``t9``).
+- The ECO frees the kit's delay cells from its start, so its slew repair
+  may use them as repeaters (``t8``). Its second round did so again on
+  MS1, and the fix stage turned them into buffers.
+- The ECO's hold repair tests setup against the best setup slack of the
+  loads it moves. On MS1 its first round put an HB4 and three HB1 after a
+  two-load input buffer on ``out_ready[0]`` (setup -46.3 ps until the fix
+  stage stepped them down). On T10 its first round left setup at
+  -109.3 ps at SS behind an HB4 after a five-load input buffer on
+  ``out_ready[1]``, and the same in every lane.
+- The ECO's last round repairs neither setup nor hold (``t8``).
+- ``flow/fix.tcl`` repeats several steps of ``flow/eco.tcl`` (the cell
+  states, legalization, the router's retry and fill), which belong in one
+  file the next time ``flow/eco.tcl`` changes.
+- The fix stage checks each edit at the edited cell in every mode. A clock
+  edit moves many paths at once and is checked only by the next round, on
+  extracted wires, which found and mended four scan-link hold misses on T9.
+- The fix stage's port-skew step handles registers late against the mean,
+  not early ones.
+
+The margins left on T9 are thin: hold +3.0 ps at FF (the fix stage's own
+floor) and port skew 4.1 ps inside its limit at SS.

@@ -11,7 +11,10 @@ views. T9 adds a stage of the top's own after the ECO, ``flow/fix.tcl``
 build/bfr_top/cts.odb -o build/bfr_top/route.odb -o
 build/bfr_top/eco_rounds.odb top`` (T8's ``eco.odb`` renamed
 ``eco_rounds.odb``, the name the ECO's rounds now write). The partition is
-RT8's, unchanged; its fix stage is off.
+RT8's, unchanged; its fix stage is off. T8's ECO had run on a newer
+``flow/bfr_top/clock.tcl`` than its tree stage (the change touches only
+procedures that the ECO calls), so the next ``make top`` after T9 runs the
+top again from its tree stage.
 
 The shift hold miss that the flow's report did not show
 -------------------------------------------------------

@@ -10,62 +10,29 @@ memory BIST controller behind a register port on its own clock, and full scan.
 
 ![Routed top](runs/bfr_top_final.png)
 
-The routed top `bfr_top` (run T9 in runs/, signal layers M2 to M7): the four
-partitions `u_part0` (north) to `u_part3` stacked in the middle, the west
-strip with the two bit-string store macros, the east strip with the four
-lanes beside their partitions, and the north band with the register port and
-scan pins. The routed partition alone is in `runs/bfr_part_final.png`.
+The routed top `bfr_top` of run T9, with the four partitions stacked in the
+middle between the west strip (bit-string store) and the east strip (lanes).
 
-**Status: not signed off.** Both levels are routed to GDS by `make`. The
-partition's full sign-off run (run RT8, SIGNOFF OPEN, 28 checks passed) passes every check but the gate-level
-fault runs, in which the sign-off command cannot plant a fault (a fault of
-the command, listed as `tool:` in `signoff/pending`). The top (run T9) now
-ends with a fix stage of its own after the ECO, which mends the ECO's last
-misses by small edits on the routed database and routes only the changed
-nets. Its final report meets setup (+13.6 ps at SS) and hold (+3.0 ps at FF)
-in every mode, with no slew miss, and port skew is 41.3 ps at SS against
-45.45 ps (T8: 55.5 ps). Flat timing across both levels meets setup and
-hold in every mode. The top's sign-off run on T9 gives SIGNOFF OPEN with 28
-checks passed, slack, clocks and electrical among them; it is open only on
-the gate-level fault runs (`tool:`) and on `levels`, which waits for the
-partition's run to pass, so both levels now stand open on the same fault of
-the command.
-The RTL was frozen at commit 576ced2; one change followed with its reason
-(commit bef5e36, below), so the top's RTL now differs from that of T9.
+## Status
 
-`make signoff` from a clean clone of commit 89df629 (run MS1) has now run
-end to end: both levels to GDS, both sign-off runs in full, and every own
-check. The partition's run is SIGNOFF OPEN on the tool item alone (setup
-+9.5 ps, hold +10.7 ps). The top's run is SIGNOFF FAIL with 24 checks
-passed: setup -19.6 ps at SS on `out_ready[1]` to about 50 clock gate
-copies of lane 1's queue entries, one slew pin (361.7 ps), port skew 74.8
-ps at SS made by the fix stage's own clock split, and the record row
-against T9's figures; flat timing misses setup at SS by 13.6 ps on the same
-path, and every other own check passes. Each of these is now in
-`signoff/pending` with its figure. Three changes follow from MS1: the lane
-queue entries' clock gate enables come from registers alone (commit
-bef5e36, an RTL change after the freeze), and the fix stage takes back a
-setup or hold edit near the slew limit and judges each clock edit on
-extracted wires in its next round (commits 3c2270d and 5765dd2). Run T10
-takes the top through the flow with them on MS1's partition; its state is
-under What is open.
-
-The table's figures stay those of RT8 and T9, whose databases are the
-ones signed off as described; T9's top was built from the RTL before
-commit bef5e36.
+**Not signed off.** Both levels are built to GDS by `make`. The table gives
+runs RT8 and T9, on which the partition's and the top's sign-off runs end
+SIGNOFF OPEN with 28 checks passed, open only on the gate-level fault runs
+that the sign-off command cannot plant a fault in (and, at the top, on
+`levels`). `make signoff` from a clean clone (run MS1) rebuilt both levels,
+and its top missed setup, slew and port skew. Run T10 built the top again
+on the lane change that followed (commit bef5e36, after the RTL freeze)
+with setup +10.8 ps at SS and hold +8.4 ps at FF in every mode, but has no
+sign-off run yet.
 
 ## Targets
 
-Bench figures come from commit 1cb8792 (`make ci` from a clean clone of it
-reproduced them and passed in about 9 minutes); `.ci/run` from a clean clone
-of commit 15a1855 (run T9, with the new fix stage in the flow) passed in about 9
-minutes, and from one of commit 1879dab (with the lane change of commit
-bef5e36) in about 12 minutes, with the same bench figures. Partition figures come from
-run RT8 (the flow of commit 651cfc9 on the RTL of commit 576ced2) and the
-sign-off command's full run on it. Top figures come from run T9 (T8's flow of
-commits 5749489, 231e65b and d697746 up to its ECO, then the fix stage of
-commit 0badcc4) and the sign-off command's run on it. Runs are described in
-[runs/](runs/README.rst).
+Bench figures come from commit 1cb8792. Partition figures come from run RT8
+(the flow of commit 651cfc9 on the RTL of commit 576ced2) and the sign-off
+command's full run on it. Top figures come from run T9 (T8's flow of commits
+5749489, 231e65b and d697746 up to its ECO, then the fix stage of commit
+0badcc4) and the sign-off command's run on it. T9's top was built from the
+RTL before commit bef5e36.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -102,70 +69,20 @@ commit 0badcc4) and the sign-off command's run on it. Runs are described in
 
 ## What is open
 
-Every open item stands in `signoff/pending` with its figure or the reason it
-has none. The partition's only open item is the gate-level fault runs that
-the command cannot plant a fault in (tried again on RT8 a third time, in a
-gatesim run of its own, with the same result); an OPEN partition leaves the
-top's `levels` check open too. The top's run on T9 (SIGNOFF OPEN, 28
-checks passed) is open on those two items alone.
+Rows of `signoff/pending` are marked (pending), and records are in
+[runs/](runs/README.rst).
 
-The top's misses of run T8 were mended on T8's routed database by the new
-fix stage (`flow/fix.tcl`, run T9), not at their causes in `flow/eco.tcl`
-and `flow/final.tcl`, since both scripts are shared with the partition,
-whose stages would then run again and change its views and GDS. Those
-causes stand and are listed here: the final stage and the ECO read the modes
-one after another, and the BIST enable's case value from mbist stays set
-when shift is read after it, so their shift figures leave out the paths
-from that register (T8's final report read hold in shift 11.9 ps better
-than the sign-off command); the ECO frees the kit's delay cells from its
-start, so its slew repair may use them as repeaters; its hold repair's
-setup test takes the best setup slack of the loads it moves; and its last
-round repairs neither setup nor hold. `flow/fix.tcl` repeats several steps
-of `flow/eco.tcl` (the cell states, legalization, the router's retry and
-fill), which belong in one file the next time `flow/eco.tcl` changes. The
-fix stage checks each edit at the edited cell in every mode; a clock edit
-moves many paths at once and is checked only by its second round, on
-extracted wires, which found and mended four scan-link hold misses on T9.
-Its port-skew step handles registers late against the mean, not early
-ones. The margins left on T9 are thin: hold +3.0 ps at FF (the stage's own
-floor) and port skew 4.1 ps inside its limit at SS.
-Run T9's ECO database is T8's, whose ECO ran on a newer
-`flow/bfr_top/clock.tcl` than its tree stage (the change touches only
-procedures that the ECO calls), so the next `make top` runs the top again
-from its tree stage.
-
-`make signoff` in one go from a clean checkout (run MS1, commit 89df629,
-finished at commit 420762e) showed that the flow does not repeat exactly:
-two runs of the route stage on one tree database wrote different databases
-(same timing reports, cells, connections and guides), the partition came
-out with setup +9.5 ps against RT8's +15.3 ps, and the top, on the new
-partition views, with setup -19.6 ps at SS against T9's +13.6 ps. Its misses
-are listed above and in `signoff/pending`. On MS1 the ECO's second round
-again used HB1 cells as repeaters, which the fix stage turned into buffers,
-and its first round's hold repair put an HB4 and three HB1 after a
-two-load input buffer on `out_ready[0]` (setup -46.3 ps until the fix stage
-stepped them down). The top's flow on T10 repeated that: the ECO's first
-round left setup at -109.3 ps at SS behind an HB4 after a five-load input
-buffer on `out_ready[1]`. The cause is the ECO's hold repair in
-`flow/eco.tcl`, shared with the partition, and stands.
-
-Run T10 (the top's flow from synthesis on commits bef5e36 to 5765dd2, with
-MS1's partition) built to GDS with setup +10.8 ps at SS and hold +8.4 ps
-at FF in every mode in its final report, and no router marker: the lane entries' enables are off the
-critical paths, and the worst `out_ready` paths now run through each
-lane's count and stall logic (+3.8 ps at `u_lane2.count_q[2]` on the
-estimate after the first fix round). Two misses were left on its first fix
-round's extraction: port skew, seven port registers 48.3 ps after the mean behind
-`clock_east_repeater_net12768` as the fix stage measures it (limit 45.45
-ps), which a stronger driver barely moved, and one pin at 564.4 ps of slew
-behind an ECO repeater that the fix stage steps one drive strength a round
-(its last round made that BUFx2 a BUFx3). T10's sign-off run, own checks and
-flat timing have not run, so neither miss was measured on the final
-database, and T10's misses are not in `signoff/pending` yet (run T10).
-
-Cell counts are well above the estimates because of the lanes' skid queues and their gate copies, and
-three mutants of the top and one of the partition survive for the reasons
-in run M1.
+- Gate-level fault runs at both levels plant no fault (pending, `tool:`, runs RT8, T9, MS1).
+- The top's `levels` waits on the partition's OPEN run (pending).
+- Top setup -19.6 ps at SS on `out_ready[1]` (pending, run MS1).
+- One slew pin at 361.7 ps (pending, run MS1).
+- Port skew 74.8 ps at SS (pending, run MS1).
+- The `record` row, MS1's setup against T9's (pending, run MS1).
+- No sign-off run, own checks or flat timing on T10 yet (run T10).
+- The flow does not repeat exactly past the tree stage (run MS1).
+- Known causes left in `flow/eco.tcl` and `flow/fix.tcl` (runs table, Known causes left in the flow).
+- Cell counts above the estimates from the lanes' skid queues (run T1).
+- Four surviving mutants (run M1).
 
 ## Using it
 
