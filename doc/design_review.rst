@@ -63,7 +63,7 @@ First review
      - The top's IR-drop share depended on how bumps were modelled
      - minor
      - 0.75% in a partition and 2.25% at the top; bumps modelled as pad footprints on the M9 straps
-     - not run yet (signoff ir at both levels)
+     - sign-off ``ir`` in the full runs: partition 0.61% on VDD and 0.64% on VSS against 0.75% (run RT8), top 1.17% on VDD and 1.37% on VSS against 2.25% (run T9)
    * - R10
      - A register request reached the core while the register domain was in reset
      - serious
