@@ -191,6 +191,9 @@ The register port is a four-phase request/acknowledge handshake in the
 #. ``reg_ack`` falls. The master raises ``reg_req`` again only after it has
    seen ``reg_ack`` low.
 
+``reg_rdata`` is zero while ``reg_ack`` is low and with the acknowledge of
+every write. A write to a read-only register is acknowledged and ignored.
+
 An ordinary access completes within 12 ``clk_reg`` cycles. A table access
 during a BIST run waits until the run is done, and an access to a partition's
 tables or to an adjacency table waits while that lane's ``out_ready`` holds
@@ -202,27 +205,46 @@ Address map
 
 Addresses are 16-bit word addresses. Each word is 32 bits.
 
-=============== ================ ==== =========================================
-Address         Name             Acc  Description
-=============== ================ ==== =========================================
-0x0000          ID               R    0x42465231
-0x0001          BIST_CTRL        W    bit 0: write 1 to start a BIST run
-0x0002          BIST_STATUS      R    bit 0 busy, bit 1 done, bit 2 any fail
-0x0003          BIST_FAIL_PART   R    fail flag of each partition macro
-0x0004          BIST_FAIL_TOP    R    fail flag of each top macro
-0x0005          BIST_CYCLES      R    core cycles of the last run
-0x0008          DROP_TTL         R    descriptors dropped for ttl
-0x0009          DROP_BSL         R    descriptors dropped for bsl
-0x000A          DROP_RSVD        R    descriptors dropped for reserved bits
-0x000B          DROP_EMPTY       R    descriptors dropped for an empty spv
-0x000C          DESC_COUNT       R    descriptors accepted
-0x1000-0x1FFF   STORE            RW   bit-string store, see below
-0x2000-0x23FF   ADJ              RW   adjacency tables, see below
-0x4000-0x7FFF   PART             RW   partition p at 0x4000 + 0x1000 p
-=============== ================ ==== =========================================
+=============== ================ ==== =========== ==================================
+Address         Name             Acc  Reset       Description
+=============== ================ ==== =========== ==================================
+0x0000          ID               R    0x42465231  constant
+0x0001          BIST_CTRL        W    --          BIST start, reads as zero
+0x0002          BIST_STATUS      R    0x00000000  BIST busy, done and any fail
+0x0003          BIST_FAIL_PART   R    0x00000000  fail flag of each partition macro
+0x0004          BIST_FAIL_TOP    R    0x00000000  fail flag of each top macro
+0x0005          BIST_CYCLES      R    0x00000000  core cycles of the last run
+0x0008          DROP_TTL         R    0x00000000  descriptors dropped for ttl
+0x0009          DROP_BSL         R    0x00000000  descriptors dropped for bsl
+0x000A          DROP_RSVD        R    0x00000000  descriptors dropped for reserved bits
+0x000B          DROP_EMPTY       R    0x00000000  descriptors dropped for an empty spv
+0x000C          DESC_COUNT       R    0x00000000  descriptors accepted
+0x1000-0x1FFF   STORE            RW   not reset   bit-string store, see below
+0x2000-0x23FF   ADJ              RW   not reset   adjacency tables, see below
+0x4000-0x7FFF   PART             RW   see below   partition p at 0x4000 + 0x1000 p
+=============== ================ ==== =========== ==================================
 
-Counters are 32 bits, wrap, are cleared by the core reset and ignore
-writes. ``BIST_CTRL`` reads as zero.
+Reset values are those after a core reset, which also ends a BIST run in
+progress. A register-port reset leaves every register and table as it is.
+Counters are 32 bits, wrap and ignore writes.
+
+Fields of the BIST registers:
+
+============== ======= ====== ===== ==============================================
+Register       Bits    Field  Reset Meaning
+============== ======= ====== ===== ==============================================
+BIST_CTRL      0       start  --    1 starts a run, see Memory BIST, 0 does nothing
+BIST_CTRL      31:1    --     --    ignored
+BIST_STATUS    0       busy   0     high from the start until done, drain included
+BIST_STATUS    1       done   0     set when a run ends, cleared by the next start
+BIST_STATUS    2       fail   0     OR of every flag in BIST_FAIL_PART and
+                                    BIST_FAIL_TOP
+BIST_STATUS    31:3    --     0     read as zero
+BIST_FAIL_PART 31:0    flags  0     one flag per partition macro, see Memory BIST
+BIST_FAIL_TOP  5:0     flags  0     one flag per top macro, see Memory BIST
+BIST_FAIL_TOP  31:6    --     0     read as zero
+BIST_CYCLES    31:0    cycles 0     holds its value until the next start
+============== ======= ====== ===== ==============================================
 
 Table spaces:
 
@@ -238,10 +260,12 @@ PART + 0x000     [10:9] bank, [8:3] nbr, [2:0]    256-bit mask, words as in STOR
 PART + 0x800     [7:6] bank, [5:0] k/4            28-bit map entry, bits 31:28
                                                   read as zero
 PART + 0x900     INVALID                          counter, iterations with an
-                                                  invalid map field
+                                                  invalid map field, reset 0
 PART + 0x901     ZERO_COPY                        counter, iterations whose copy
-                                                  bits were zero
+                                                  bits were zero, reset 0
 ================ ================================ ===============================
+
+Other addresses of a partition's space map to nothing.
 
 A 256-bit entry (STORE and mask) is written through a staging register of
 its space. Writes to words 0 to 6 load the staging register. A write to word
@@ -270,7 +294,8 @@ Memory BIST
 -----------
 
 Writing 1 to bit 0 of ``BIST_CTRL`` starts a run, unless one is already busy.
-A run then does the following:
+The start sets busy, clears done and every fail flag, and restarts
+``BIST_CYCLES``. A run then does the following:
 
 #. ``in_ready`` falls and stays low until the run is done. Descriptors
    already accepted are forwarded in full, and the run waits until every
@@ -280,7 +305,8 @@ A run then does the following:
    four 64x256 mask macros of each partition, the four 256x32 adjacency
    macros, and the two 256x256 store macros. Two passes are made, because
    the two store macros share one capture register. The first pass tests
-   store macro 0 and all other macros, and the second tests store macro 1.
+   store macro 0 and all other macros, and the second tests store macro 1
+   and the map, mask and adjacency macros again.
 #. ``BIST_STATUS`` shows done and any fail, ``BIST_CYCLES`` holds the core
    cycles from the start write to done, and ``in_ready`` is released.
 
@@ -288,27 +314,39 @@ From an idle engine a run takes 5,120 core cycles of March operations and at
 most 30 more for the command and compare pipelines, within the limit of
 20,000. A drain before it adds the time the traffic in flight needs. A March C- pass
 leaves every table zero, so the tables must be written again after a run.
-While a run is busy, ``ID``, the BIST registers and the counters answer at
-once, and every table access waits until the run is done and is then made.
 
-``BIST_FAIL_PART`` bit ``8p + b`` is the mask macro of bank b of partition p,
-and bit ``8p + 4 + b`` is its map macro. ``BIST_FAIL_TOP`` bit 0 is store
-macro 0 (entries 0 to 255), bit 1 is store macro 1 (entries 256 to 511), and
-bit ``2 + p`` is the adjacency macro of lane p. A fail flag is set when any
-read of its macro returned a wrong value, and is cleared by the start of the
-next run.
+Register accesses during a run:
 
-Macro instances, for test and hand-off:
+- The register port makes one access at a time, so a start write and a
+  table access never overlap. A table access ahead of the start write has
+  taken effect and been acknowledged before the start is made, also when it
+  waited for a stopped lane.
+- A table access requested while a run is busy, the drain included, waits in the
+  core with ``reg_ack`` low until done, and is then made on the tables as
+  the run left them. A read then returns zero from a macro without a fault.
+- ``ID``, the BIST registers, the counters and addresses that map to nothing
+  answer at once.
+- A second start while a run is busy, up to and including the cycle before
+  done rises, is acknowledged like any write and ignored. The run in
+  progress goes on, and its fail flags, ``BIST_CYCLES`` and done are left as
+  they are.
 
-======================================= ============ ===================
-Instance                                Macro        Fail flag
-======================================= ============ ===================
-u_store.u_mem0.u_macro                  256x256      BIST_FAIL_TOP[0]
-u_store.u_mem1.u_macro                  256x256      BIST_FAIL_TOP[1]
-u_lane{p}.u_adj.u_macro                 256x32       BIST_FAIL_TOP[2+p]
-u_part{p}.u_bank{b}.u_mask.u_macro      64x256       BIST_FAIL_PART[8p+b]
-u_part{p}.u_bank{b}.u_map.u_macro       64x28        BIST_FAIL_PART[8p+4+b]
-======================================= ============ ===================
+A fail flag is set when any read of its macro returned a wrong value, and is
+held until the next start or a core reset. A core reset during a run leaves
+the tables as the March left them.
+
+Macro instances and their fail flags, for test and hand-off (p is the
+partition and lane, b the bank):
+
+======================================= ======== ===================== ======================
+Instance                                Macro    Holds                 Fail flag
+======================================= ======== ===================== ======================
+u_store.u_mem0.u_macro                  256x256  store entries 0-255   BIST_FAIL_TOP[0]
+u_store.u_mem1.u_macro                  256x256  store entries 256-511 BIST_FAIL_TOP[1]
+u_lane{p}.u_adj.u_macro                 256x32   adjacency of lane p   BIST_FAIL_TOP[2+p]
+u_part{p}.u_bank{b}.u_mask.u_macro      64x256   masks of bank b       BIST_FAIL_PART[8p+b]
+u_part{p}.u_bank{b}.u_map.u_macro       64x28    map of bank b         BIST_FAIL_PART[8p+4+b]
+======================================= ======== ===================== ======================
 
 Resets
 ------

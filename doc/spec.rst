@@ -217,7 +217,7 @@ so see a complete March C- of their own.
 
 The two store macros share the segment register as capture, so they are
 tested in two passes: the first with store macro 0 and all other macros, the
-second with store macro 1.
+second with store macro 1 and the map, mask and adjacency macros again.
 
 Cycle count: 10 operations x 256 addresses = 2,560 cycles a pass, two passes
 5,120, plus the command and compare pipelines (at most 30 cycles), against
@@ -225,8 +225,7 @@ the limit of 20,000 core cycles. An idle engine measures 5,141 cycles.
 
 The BIST enable is one register in the controller. It drives the collar
 muxes without further registers, so that the SDC can hold it by case
-analysis: 0 in ``func`` and 1 in ``mbist``. BIST is timed as its own mode at
-1.1 GHz.
+analysis: 0 in ``func`` and 1 in ``mbist``.
 
 Register port
 -------------
@@ -266,6 +265,17 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
   one core period.
 - Modes are ``func``, ``mbist`` and ``shift``. ``test_mode`` and
   ``scan_en`` are 0 in ``func`` and ``mbist`` and 1 in ``shift``.
+- BIST is timed as its own mode, ``mbist``, with the core clock at
+  0.909 ns as in ``func``. No functional or March path of a collar or of
+  the BIST controller is cut by a false path or a multicycle path. The
+  constraints have no multicycle path, and their false paths cover only
+  the scan ports outside ``shift`` and the hold checks of the reset pins
+  and clock crossings.
+- The case value on the BIST enable register leaves the enable's own
+  transitions untimed in ``func`` and ``mbist``. They are timed in
+  ``shift`` at 5.0 ns. Each happens while the engine is drained and no
+  table access or March command reaches the macros. This follows from the
+  controller's sequence and is not checked by a bench assertion.
 - ``rst_core_n`` and ``rst_reg_n`` are synchronised in their own domains by
   a wrapper with asynchronous assertion. Only the synchronised core reset
   enters the partitions, where it acts synchronously. Under ``test_mode``
