@@ -54,6 +54,7 @@
   "bench": {
     "top": "bfr_tb",
     "files": [
+      "tb/sram/sram_fault_pkg.sv",
       "tb/bfr_tb_ready.sv",
       "tb/bfr_tb_scoreboard.sv",
       "tb/bfr_tb_protocol.sv",

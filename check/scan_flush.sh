@@ -37,7 +37,8 @@ yosys -q -c check/scan_flush_cells.tcl > "$WORK/cells.log" 2>&1 || fail "cell mo
 # SIMULATION
 mapfile -t blocks < <(grep -v '^$' "$WORK/blocks.txt" || true)
 iverilog -g2012 -o "$WORK/bench.vvp" -s scan_flush_bench "$WORK/bench.sv" "$WORK/netlist.v" "${blocks[@]}" \
-  "$WORK/cells.v" tb/sram/*.sv > "$WORK/compile.log" 2>&1 || fail "compile failed (see $WORK/compile.log)"
+  "$WORK/cells.v" tb/sram/sram_fault_pkg.sv tb/sram/fakeram7_*.sv > "$WORK/compile.log" 2>&1 \
+  || fail "compile failed (see $WORK/compile.log)"
 timeout 3600 vvp -n "$WORK/bench.vvp" > "$WORK/sim.log" 2>&1 || fail "simulation stopped (see $WORK/sim.log)"
 
 # VERDICT

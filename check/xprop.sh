@@ -61,7 +61,7 @@ yosys -q -c check/xprop_cells.tcl > "$WORK/cells.log" 2>&1 || verdict FAIL "cell
 
 # SIMULATION
 iverilog -g2012 -o "$WORK/bench.vvp" -s xprop_bench check/xprop_bench.sv "${design[@]}" "$WORK/kit_cells.v" \
-  "$WORK/liberty_cells.v" tb/sram/*.sv > "$WORK/compile.log" 2>&1 \
+  "$WORK/liberty_cells.v" tb/sram/sram_fault_pkg.sv tb/sram/fakeram7_*.sv > "$WORK/compile.log" 2>&1 \
   || verdict FAIL "Icarus compile failed: $(grep -m1 -i error "$WORK/compile.log") (see $WORK/compile.log)"
 timeout 3600 vvp -n "$WORK/bench.vvp" +cycles="$cycles" > "$WORK/sim.log" 2>&1 \
   || verdict FAIL "simulation stopped (see $WORK/sim.log)"

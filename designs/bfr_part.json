@@ -52,6 +52,7 @@
       "rtl/top/bfr_segmenter.sv",
       "rtl/top/bfr_store.sv",
       "rtl/top/bfr_top.sv",
+      "tb/sram/sram_fault_pkg.sv",
       "tb/bfr_tb_ready.sv",
       "tb/bfr_tb_scoreboard.sv",
       "tb/bfr_tb_protocol.sv",

@@ -754,6 +754,7 @@ module bfr_tb;
     int at;
     int partition;
     int bank;
+    int planted_expected;
     power_on(16, 4);
     expect_part = '0;
     expect_top = '0;
@@ -774,6 +775,13 @@ module bfr_tb;
         if (find(path, ".u_map.u_macro") >= 0) expect_part[8 * partition + 4 + bank] = 1'b1;
       end
       if ($countones({expect_part, expect_top}) != 1) abort({"fault path names no macro: ", path});
+    end
+
+    // A path that matches no instance, or several, would leave the run without its fault.
+    planted_expected = path == "*" ? $countones({expect_part, expect_top}) : 1;
+    if (sram_fault_pkg::planted != planted_expected) begin
+      abort($sformatf("+sram_fault=%s planted %0d faults, expected %0d", path, sram_fault_pkg::planted,
+                      planted_expected));
     end
 
     reg_write(REG_BIST_CTRL, 32'h1);

@@ -1,5 +1,7 @@
 // Behavioural model of the fakeram7_256x256 macro, with an optional stuck-at or coupling fault.
-module fakeram7_256x256 (
+module fakeram7_256x256
+  import sram_fault_pkg::*;
+(
   output reg  [255:0] rd_out,
   input  wire [7:0] addr_in,
   input  wire        we_in,
@@ -24,7 +26,7 @@ module fakeram7_256x256 (
   // FAULT SELECTION
   // +sram_fault=PATH makes cell (3, bit N) of the instance whose path ends in PATH read as 0, and
   // +sram_fault=* does so in every instance. N is +sram_fault_bit, 5 by default. Escapes and spaces in the path
-  // are skipped, and the match must start at a scope boundary.
+  // are skipped, and the path is matched one instance name at a time.
   // With +sram_fault_kind=linked every cell works, but a write that takes bit N from 0 to 1 at FAULT_ADDR or at
   // LINKED_ADDR inverts bit N at VICTIM_ADDR, which lies between them. The two couplings cancel only when one
   // element writes both aggressors before it reads the victim, which no sweep in a single direction does.
@@ -32,30 +34,6 @@ module fakeram7_256x256 (
   // FAULT_ADDR, which lies below it. Element 3, down(r0,w1), is the only March C- element that raises the aggressor
   // while the victim still holds 0 and reads the victim afterwards, so March C- finds the fault there alone. Swept
   // upwards, element 3 writes the victim to 1 before it reaches the aggressor, and the fault goes unseen.
-  function automatic bit path_ends_with(string path, string tail);
-    int p;
-    int t;
-    p = path.len() - 1;
-    t = tail.len() - 1;
-    if (t < 0) begin
-      return 1'b0;
-    end
-    while (t >= 0) begin
-      while (p >= 0 && (path[p] == "\\" || path[p] == " ")) begin
-        p--;
-      end
-      if (p < 0 || path[p] != tail[t]) begin
-        return 1'b0;
-      end
-      p--;
-      t--;
-    end
-    while (p >= 0 && (path[p] == "\\" || path[p] == " ")) begin
-      p--;
-    end
-    return p < 0 || path[p] == ".";
-  endfunction
-
   initial begin : fault_select
     string target;
     string kind;
@@ -80,6 +58,9 @@ module fakeram7_256x256 (
         faulty = 1'b0;
         linked = 1'b0;
         idempotent = 1'b0;
+      end
+      if (faulty) begin
+        planted = planted + 1;
       end
       if (linked) begin
         $display("SRAM model: linked coupling fault in %m, addresses %0d and %0d invert address %0d at bit %0d",
