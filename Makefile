@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Results repeat exactly only at one thread count, so the count is pinned and belongs to every stage's key.
 THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
@@ -18,9 +19,9 @@ TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 bfr_part_RTL = $(COMMON_RTL) $(PART_RTL)
 bfr_top_RTL = $(COMMON_RTL) $(PART_RTL) $(TOP_RTL)
 
-# Tool versions and the kit's location belong to every key.
+# Tool versions, the kit's location and the thread count belong to every key.
 TOOLS := $(shell $(YOSYS) -V 2>/dev/null | head -1) $(shell openroad -version 2>/dev/null | head -1) $(FLOW_HOME)
-export STAMP_SETTINGS = $(TOOLS) clock=$(CLOCK_PS)
+export STAMP_SETTINGS = $(TOOLS) clock=$(CLOCK_PS) threads=$(THREADS)
 
 FLOW_COMMON := flow/platform.tcl flow/load.tcl
 STAMP := flow/stamp.sh

@@ -77,6 +77,12 @@ signoff_step() {
   line $verdict $name $((SECONDS - start)) "$(tail -1 $out/$name.log)"
 }
 
+# The run's commit and thread count head the summary, since a result repeats only at the same count.
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+changed=$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
+echo "make signoff: commit $commit ($changed files changed since), $threads threads, $(date -u '+%Y-%m-%d %H:%M UTC')" \
+  | tee -a $summary
+
 # LAYOUTS AND SIGN-OFF COMMAND
 step build_bfr_part make part THREADS=$threads
 if [ "$(cat $out/build_bfr_part.verdict)" = PASS ]; then
