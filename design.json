@@ -18,6 +18,7 @@
     "rtl/part/bfr_table_port.sv",
     "rtl/top/bfr_ingress.sv",
     "rtl/top/bfr_lane.sv",
+    "rtl/top/bfr_late_select.sv",
     "rtl/top/bfr_mbist.sv",
     "rtl/top/bfr_north_band.sv",
     "rtl/top/bfr_reg_core.sv",

@@ -65,11 +65,19 @@ module bfr_lane
   logic [DEPTH-1:0]     read_select_q;    // one-hot
   logic [LANE_BITS-1:0] head_word;
   logic [2:0]           count_q;
-  logic [2:0]           count_next;
   logic                 queue_empty;
-  logic                 take;
-  logic                 push;
-  logic                 pop;
+
+  logic [1:0]            load_next;    // by out_ready value
+  logic [1:0]            valid_next;
+  logic [1:0][2:0]       count_next;
+  logic [1:0]            stall_next;
+  logic [1:0][DEPTH-1:0] write_next;
+  logic [1:0][DEPTH-1:0] read_next;
+  logic [2:0]            count_d;
+  logic                  stall_d;
+  logic                  valid_d;
+  logic [DEPTH-1:0]      write_select_d;
+  logic [DEPTH-1:0]      read_select_d;
 
   table_state_t table_state_q;
   logic         table_we_q;
@@ -163,11 +171,77 @@ module bfr_lane
   // OUTPUT REGISTER AND SKID QUEUE
   // The output register is the queue head, so the stage goes straight to it whenever the queue is empty.
   assign queue_empty = (count_q == 3'd0);
-  assign take        = ~out_valid_q | out_ready;
-  assign out_load    = take & (~queue_empty | stage_valid_q);
-  assign push        = stage_valid_q & ~(take & queue_empty);
-  assign pop         = take & ~queue_empty;
-  assign count_next  = count_q + 3'(push) - 3'(pop);
+  assign table_hold  = table_req | (table_state_q == TABLE_HOLD1) | (table_state_q == TABLE_HOLD2);
+
+  // out_ready arrives late in the cycle, so every next state that it reaches is formed from registers for both
+  // of its values, reset included, and out_ready only selects one in front of each register and the output gate.
+  // The selects are kit cells: yosys and ABC restructure through any select they map themselves, kept wires
+  // included, and would move out_ready back into the count and pointer logic.
+  genvar ready;
+  generate
+    for (ready = 0; ready < 2; ready++) begin : g_ready
+      logic       take;
+      logic       push;
+      logic       pop;
+      logic [2:0] count;
+
+      assign take  = ~out_valid_q | 1'(ready);
+      assign push  = stage_valid_q & ~(take & queue_empty);
+      assign pop   = take & ~queue_empty;
+      assign count = count_q + 3'(push) - 3'(pop);
+
+      assign load_next[ready]  = take & (~queue_empty | stage_valid_q);
+      assign valid_next[ready] = rst_n & (take ? ~queue_empty | stage_valid_q : out_valid_q);
+      assign count_next[ready] = rst_n ? count : 3'd0;
+      assign stall_next[ready] = rst_n & ((count >= 3'(STALL_AT)) | table_hold);
+      assign write_next[ready] = !rst_n ? DEPTH'(1) :
+                                 push   ? {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]} : write_select_q;
+      assign read_next[ready]  = !rst_n ? DEPTH'(1) :
+                                 pop    ? {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]} : read_select_q;
+    end
+  endgenerate
+
+  bfr_late_select #(.WIDTH(1)) u_load_select (
+    .select    (out_ready),
+    .data_high (load_next[1]),
+    .data_low  (load_next[0]),
+    .data_out  (out_load)
+  );
+
+  bfr_late_select #(.WIDTH(1)) u_valid_select (
+    .select    (out_ready),
+    .data_high (valid_next[1]),
+    .data_low  (valid_next[0]),
+    .data_out  (valid_d)
+  );
+
+  bfr_late_select #(.WIDTH(3)) u_count_select (
+    .select    (out_ready),
+    .data_high (count_next[1]),
+    .data_low  (count_next[0]),
+    .data_out  (count_d)
+  );
+
+  bfr_late_select #(.WIDTH(1)) u_stall_select (
+    .select    (out_ready),
+    .data_high (stall_next[1]),
+    .data_low  (stall_next[0]),
+    .data_out  (stall_d)
+  );
+
+  bfr_late_select #(.WIDTH(DEPTH)) u_write_select (
+    .select    (out_ready),
+    .data_high (write_next[1]),
+    .data_low  (write_next[0]),
+    .data_out  (write_select_d)
+  );
+
+  bfr_late_select #(.WIDTH(DEPTH)) u_read_select (
+    .select    (out_ready),
+    .data_high (read_next[1]),
+    .data_low  (read_next[0]),
+    .data_out  (read_select_d)
+  );
 
   bfr_clock_gate u_out_gate (
     .clk       (clk),
@@ -181,11 +255,7 @@ module bfr_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else if (take) begin
-      out_valid_q <= ~queue_empty | stage_valid_q;
-    end
+    out_valid_q <= valid_d;
   end
 
   // The entry at the write pointer loads every copy in the lane stage, queued or not, so that its clock gate's
@@ -219,19 +289,9 @@ module bfr_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_select_q <= DEPTH'(1);
-      read_select_q  <= DEPTH'(1);
-      count_q        <= 3'd0;
-    end else begin
-      if (push) begin
-        write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
-      end
-      if (pop) begin
-        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
-      end
-      count_q <= count_next;
-    end
+    write_select_q <= write_select_d;
+    read_select_q  <= read_select_d;
+    count_q        <= count_d;
   end
 
   // TABLE ACCESS
@@ -277,14 +337,9 @@ module bfr_lane
   // The stall rises when the queue reaches four entries. After that edge at most three more copies enter the queue
   // (the lane stage and the two the partition may still send), so seven entries never overflow, and releasing at
   // three leaves enough queued copies to cover the four edges until the first new copy reaches the output register.
-  assign table_hold = table_req | (table_state_q == TABLE_HOLD1) | (table_state_q == TABLE_HOLD2);
-
+  // Its next state is formed with the queue's, above.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cp_stall_q <= 1'b0;
-    end else begin
-      cp_stall_q <= (count_next >= 3'(STALL_AT)) | table_hold;
-    end
+    cp_stall_q <= stall_d;
   end
 
   // DRAIN STATUS
