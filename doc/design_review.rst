@@ -3,7 +3,7 @@ Design review
 
 The architecture plan was reviewed twice by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Every
-finding below held for the plan as reviewed, and its fix is in the
+finding of these reviews held for the plan as reviewed, and its fix is in the
 specification. The last column names the bench run or flow run that covers
 it. Bench runs are named by their ``+test`` value.
 
@@ -120,3 +120,24 @@ partition input register into a two-entry queue was reviewed like the others.
      - serious
      - Two-entry input queue in each partition, credits NUM_SLOTS + 2, NUM_SLOTS = 7
      - ``workload`` (4.4004 copies per ns)
+
+Implementation review
+---------------------
+
+Findings on the built design, each with the change that answers it and the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - ``out_ready`` paths had no designed margin: the input went through ``take``, the count adder and compare and the pointer updates, up to seven cells deep, and a clean build (run MS1) missed setup at SS by 19.6 ps on ``out_ready[1]``, then into the queue entries' clock gate enables
+     - serious
+     - Every next state that ``out_ready`` reaches is formed for both of its values from registers, and ``out_ready`` only selects, through one inverter and one AO22 in front of each register and the output gate (two cells on every path of the synthesized top)
+     - run L1: the lane proved equal to that of commit c5fdc48 by k-induction, the depth check, ``stalls``; routed timing not run yet
