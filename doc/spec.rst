@@ -449,3 +449,11 @@ Changes after the freeze:
   setup by 19.6 ps at SS on ``out_ready[1]`` through five buffers to about
   50 clock gate copies of lane 1's entries, and run T9 met the same path by
   only 13.5 ps. The partition's RTL and outline are unchanged.
+- In each lane, ``out_ready`` only selects between next states formed from
+  registers for each of its values, in kit cells that synthesis keeps
+  last (``rtl/top/bfr_late_select.sv``). Reason: the same path family read
+  +13.5 ps (T9), -19.6 ps (MS1) and +3.8 ps (T10) on builds of the same
+  scripts, and ``out_ready`` still ran up to seven cells deep. It is now
+  two cells deep to every endpoint. The lane's cycle behaviour is unchanged,
+  which ``check/lane_equiv.sh`` proves against the lane before it
+  (run L1).
