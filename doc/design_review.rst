@@ -139,5 +139,5 @@ run that covers it.
    * - I1
      - ``out_ready`` paths had no designed margin: the input went through ``take``, the count adder and compare and the pointer updates, up to seven cells deep, and a clean build (run MS1) missed setup at SS by 19.6 ps on ``out_ready[1]``, then into the queue entries' clock gate enables
      - serious
-     - Every next state that ``out_ready`` reaches is formed for both of its values from registers, and ``out_ready`` only selects, through one inverter and one AO22 in front of each register and the output gate (two cells on every path of the synthesized top)
+     - Every next state that ``out_ready`` reaches is formed for both of its values from registers, and ``out_ready`` only selects, in a select module that synthesis maps on its own, in front of each register and the output gate (two cells on every path of the synthesized top)
      - run L1: the lane proved equal to that of commit c5fdc48 by k-induction, the depth check, ``stalls``; routed timing not run yet

@@ -25,7 +25,7 @@ foreach macro [concat $macros $block_macros] {
 foreach block $blocks {
   lappend slang_args --blackboxed-module $block
 }
-read_slang {*}$slang_args {*}$::env(RTL_FILES)
+read_slang {*}$slang_args --best-effort-hierarchy {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
@@ -34,8 +34,13 @@ hierarchy -check -top $design
 # they are kept from being merged into one register that would drive every macro.
 set collar_registers {cmd_*_q read_q read_data_q compare_q expect_q}
 foreach register $collar_registers {
-  setattr -set keep 1 "$design/c:\$driver\$*_collar.$register"
+  setattr -set keep 1 "bfr_collar*/c:\$driver\$$register"
 }
+
+# A late select (the lanes' out_ready) is optimized and mapped on its own, so that neither opt_dff nor
+# abc moves its select input into the logic around it. Every other module is flattened here.
+setattr -mod -set keep_hierarchy 1 bfr_late_select*
+flatten
 
 # GENERIC SYNTHESIS
 synth -top $design -flatten -run :fine
@@ -62,6 +67,8 @@ foreach lib $libs {
 }
 abc -D $::env(CLOCK_PS) {*}$liberty_args {*}$dont_use_args
 
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

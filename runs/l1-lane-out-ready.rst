@@ -25,8 +25,8 @@ write pointers, ``cp_stall``, ``out_valid`` and the output register's load
 enable. Their inputs are ``count_q``, both pointers, ``out_valid_q``,
 ``stage_valid_q``, the table hold term and the synchronised reset, which is
 folded into both values. ``out_ready`` then only selects, in the new module
-``bfr_late_select`` (one INVx1 for the select and one AO22x1 per bit) in
-front of each register and the output gate's enable (commit acef0ee).
+``bfr_late_select`` in front of each register and the output gate's
+enable (commit acef0ee).
 
 Kept wires were tried first, on the same RTL with the selects written as
 ``?:``. The synthesized top still had ``out_ready`` 5 cells deep on the
@@ -40,9 +40,28 @@ for two reasons:
   sinks through the logic behind it, so ``out_ready`` was merged back into
   the count logic (an AND3 with the reset behind the inverted select).
 
-The selects are therefore kit cells, which yosys and ABC treat as black
-boxes and map around. The new file sits in ``rtl/top`` so that no stage key
-of the partition moves, and ``design.json`` lists it.
+The selects were therefore first written as kit cells (one INVx1 for the
+select and one AO22x1 per bit), which yosys and ABC treat as black boxes
+and map around. That broke the partition's bench, which runs the top's RTL
+around the partition: the sign-off command gives kit cells a model only in
+the design's own RTL, so ``signoff run signoff/bfr_part.toml --only
+design,bench`` stopped with ``%Error-MODMISSING: rtl/top/bfr_late_select.sv:13:3:
+Cannot find file containing module: 'INVx1_ASAP7_75t_L'``, and the
+partition's gate-level runs the same way.
+
+The select is now plain RTL (``data_out = select ? data_high : data_low``),
+and synthesis keeps its module as a hierarchy of its own through
+optimization and mapping, then flattens it (``flow/synth.tcl``, commit
+after 565e62c). Elaboration now keeps the hierarchy (``read_slang
+--best-effort-hierarchy``) and every other module is flattened before the
+generic passes, so the collar registers' keep attribute is set on the
+collar modules' own cells. On the partition this gives the same 4,909
+flops and 42 clock gates under the same names as the flat elaboration of
+c5fdc48, and 20,646 logic cells against 20,731 (ABC's mapping moves with
+the cell order). The top has 13,124 flops, five of each collar register,
+28,094 logic cells, and ``check/ready_depth.tcl`` passes with every
+``out_ready`` path two cells deep. The figures below are those of the kit
+cell version (commit acef0ee) except where marked.
 
 Depth and synthesis
 -------------------
@@ -72,8 +91,8 @@ Synthesized cells (logic cells)         27,781         28,090
                                         (27,739)       (28,048)
 ======================================= ============== ==============
 
-Each path after the change is the INVx1 and the AO22x1 of its select (or
-the AO22 alone through its other input). The slack is only a comparison:
+Each path after the change is the inverter and the AO22 of its select (or
+the AO22 alone through its other input), in both versions. The slack is only a comparison:
 the check sets no wire, derate or uncertainty, and the clock is ideal. The
 309 added logic cells (1.1%) are the doubled next-state logic and the 104
 select cells.
@@ -94,7 +113,7 @@ outputs alone. Both lanes start with every register at zero, and reset,
 clock and inputs are free at every step after that. The engine is SBY
 with ``smtbmc z3`` in prove mode, depth 4, with ``multiclock on`` for the
 gated clocks. The clock gate model is the one that the four-state check
-writes, and INVx1 and AO22x1 come from their Liberty functions. A time-out,
+writes, and kit cells come from their Liberty functions. A time-out,
 an undecided proof or a missing summary fails::
 
     $ check/lane_equiv.sh

@@ -175,8 +175,8 @@ module bfr_lane
 
   // out_ready arrives late in the cycle, so every next state that it reaches is formed from registers for both
   // of its values, reset included, and out_ready only selects one in front of each register and the output gate.
-  // The selects are kit cells: yosys and ABC restructure through any select they map themselves, kept wires
-  // included, and would move out_ready back into the count and pointer logic.
+  // Synthesis maps each select module on its own (flow/synth.tcl), since yosys and ABC restructure through any
+  // select inside the lane, kept wires included, and would move out_ready back into the count and pointer logic.
   genvar ready;
   generate
     for (ready = 0; ready < 2; ready++) begin : g_ready
