@@ -5,7 +5,6 @@ source flow/routed.tcl
 read_timing {SS FF}
 read_db $out/eco.odb
 set ::clock_tree_built 1
-read_constraints func
 global_connect
 
 # DATABASE, DEF AND NETLIST
@@ -58,7 +57,8 @@ foreach corner {SS FF} {
 }
 
 # REPORTS
-# Setup at SS and hold at FF in every mode, with the electrical limits.
+# Setup at SS and hold at FF in every mode, with the electrical limits. No mode is read before the
+# wires, since the port delays of a mode read without them stay beside those that later modes set.
 set handle [open $out/final_modes.txt w]
 foreach mode {func mbist shift} {
   read_routed_mode $mode

@@ -35,15 +35,25 @@ proc free_clock_gates {} {
   }
 }
 
-# A mode's constraints on the routed database, with the clock gates free in shift.
+# A mode's constraints on the routed database, with the clock gates free in shift. read_sdc adds to
+# what the last mode left, so the case values and path exceptions that one mode sets and the next
+# does not are cleared first: those on the ports, on the BIST enable register's output (the top
+# holds it outside shift) and on the held test pins, and every exception from an input or to an
+# output (the scan ports' false paths outside shift). Each mode then reads as it does in a session
+# of its own, as sign-off reads it.
 proc read_routed_mode {mode} {
-  foreach port $::case_ports {
-    unset_case_analysis [get_ports $port]
+  foreach port [all_inputs] {
+    unset_case_analysis $port
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet {bist_en$*}] -filter "direction == output"] {
+    unset_case_analysis $pin
   }
   foreach pin $::held_test_pins {
     unset_case_analysis $pin
   }
   set ::held_test_pins {}
+  unset_path_exceptions -from [all_inputs]
+  unset_path_exceptions -to [all_outputs]
   read_constraints $mode
   if {$mode eq "shift"} {
     free_clock_gates
