@@ -1,25 +1,30 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/routed.tcl
+source flow/eco_steps.tcl
 
 # The first round repairs timing and electrical rules on the routed block's extraction. The second
-# repairs only slew and capacitance on the extraction of the first round's route, since the nets that
+# repairs slew and capacitance on the extraction of the first round's route, since the nets that
 # the first round adds have no extracted wires while it runs (run RT6: five pins at 0.32 to 0.35 ns
-# at sign-off, which the placement estimate read at 142 to 217 ps).
+# at sign-off, which the placement estimate read at 142 to 217 ps). It repairs setup and hold again
+# only where its own edits have made them worse.
 set round $::env(ECO_ROUND)
 set last [expr {$round == $::env(ECO_ROUNDS)}]
 set source [dict get {1 route 2 eco_round1} $round]
-set target [expr {$last ? "eco" : "eco_round$round"}]
 set prefix [dict get {1 eco 2 eco_round2} $round]
 
 read_timing {SS FF}
 read_db $out/$source.odb
 set ::clock_tree_built 1
-read_constraints func
 set_wire_models
 set_dont_use $dont_use
+
+# DELAY CELLS
+# The kit's delay cells are free during the hold repair alone. Free from the start, they became
+# repeaters in repair_design (run T8: six HB1 on nets of about 120 um, with slew up to 452 ps).
+set delay_cells {}
 foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-  unset_dont_use [get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
+  lappend delay_cells {*}[get_lib_cells "*/${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_R"]
 }
 
 # PARASITICS OF THE ROUTED WIRES
@@ -29,68 +34,125 @@ foreach corner {SS FF} {
   read_spef -corner $corner $out/$source.spef
 }
 
-proc read_mode {mode} {
-  read_routed_mode $mode
+# No mode is read before the wires. The port delays count from the register nearest the mean clock
+# arrival, and those of a mode read without wires stay beside the ones that later modes set.
+set start_slacks [report_modes $out/${prefix}_before.txt 1]
+
+# HOLD REPAIR
+# repair_timing -hold judges a new buffer by the best setup slack among the loads that it puts behind
+# the buffer, and beyond that only by the worst setup slack of the mode read. A delay cell can then go
+# ahead of loads with no setup to spare, and the repair in shift, with its 5 ns period, sees no setup
+# limit from func at all (runs MS1 and T10: the egress input out_ready lost 46.3 and 109.3 ps at SS
+# behind hold buffers on its input buffer's net). So every buffer that the repair adds is checked
+# against the setup slack of each of its loads, worst over every mode and both corners. A load under
+# the setup margin goes back to the buffer's input net, and a buffer left without loads is removed.
+# The repair then runs again with those input nets kept from it, so that it pads further along.
+set hold_passes 3
+
+proc repair_hold_checked {modes} {
+  global setup_margin hold_margin delay_cells hold_passes
+  set block [ord::get_db_block]
+  set kept_nets {}
+  for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    unset_dont_use $delay_cells
+    foreach mode $modes {
+      read_routed_mode $mode
+      repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+    }
+    set_dont_use $delay_cells
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+      }
+    }
+    set input_nets [take_back_hold_buffers $added]
+    puts "eco: hold pass $pass, [llength $added] buffers added, loads taken back on [llength $input_nets] nets"
+    if {![llength $input_nets]} break
+    foreach net $input_nets {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+      }
+    }
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
 }
 
-proc lift_case {} {
-  foreach port $::case_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet {bist_en$*}] -filter "direction == output"] {
-    unset_case_analysis $pin
-  }
+# The name of a cell pin as the timer knows it.
+proc term_pin {term} {
+  return [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 
-proc report_modes {file} {
-  set handle [open $file w]
+# Returns the input nets of the buffers that lost loads.
+proc take_back_hold_buffers {buffers} {
+  global setup_margin
+  set checked {}
+  foreach inst $buffers {
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getBTermCount]} {
+      puts "eco: [$inst getName] drives a port and is kept as it is"
+      continue
+    }
+    lappend checked $inst
+  }
+  set worst [dict create]
   foreach mode {func mbist shift} {
-    read_mode $mode
-    foreach corner {SS FF} {
-      puts $handle [format "%-6s %s setup %8.1f tns %10.1f hold %8.1f tns %10.1f ps" $mode $corner \
-        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    }
-    lift_case
-    puts $handle "$mode slew and capacitance violations:\
-      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
-  }
-  close $handle
-}
-report_modes $out/${prefix}_before.txt
-
-# Locations and masters of every cell, to find the cells that a repair adds, moves or resizes.
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $states
-}
-
-# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
-proc legalize_changes {before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![dict exists $before [$inst getName]]} continue
-    if {[lindex [dict get $before [$inst getName]] end] ne [$master getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    read_routed_mode $mode
+    foreach inst $checked {
+      foreach term [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$term getInst] eq $inst} continue
+        set pin [term_pin $term]
+        if {$pin eq "NULL"} continue
+        set slack [get_property $pin slack_max]
+        if {![dict exists $worst $term] || $slack < [lindex [dict get $worst $term] 0]} {
+          dict set worst $term [list $slack $mode]
+        }
+      }
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set input_nets {}
+  foreach inst $checked {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set moved 0
+    set left 0
+    foreach term [$output_net getITerms] {
+      if {[$term getInst] eq $inst} continue
+      if {[dict exists $worst $term] && [lindex [dict get $worst $term] 0] < $setup_margin} {
+        lassign [dict get $worst $term] slack mode
+        puts [format "eco: %s/%s taken from %s %s, setup %.1f ps in %s" [[$term getInst] getName] \
+          [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getName] $slack $mode]
+        $term disconnect
+        $term connect $input_net
+        incr moved
+      } else {
+        incr left
+      }
+    }
+    if {!$moved} continue
+    lappend input_nets $input_net
+    if {!$left} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
   }
-  check_placement -verbose
+  return [lsort -unique $input_nets]
 }
 
 # REPAIR
 # The margins are small because the parasitics are the routed ones. Hold keeps 12 ps because flat
 # timing reads a partition's hold a few picoseconds worse than the partition alone.
 set before [cell_states]
+set before_nets [net_states]
 set setup_margin 10  ;# ps
 set hold_margin 12   ;# ps
 remove_fillers
@@ -99,24 +161,21 @@ global_route -start_incremental
 # CLOCK BALANCE
 # A level that builds its own clock tree balances it again on the extracted wires in the first round.
 if {$round == 1 && [file exists flow/$level/clock.tcl]} {
-  read_mode func
+  read_routed_mode func
   source flow/$level/clock.tcl
   balance_routed_clock $out/eco_clock_balance.txt
 }
 foreach mode {func mbist shift} {
-  read_mode $mode
+  read_routed_mode $mode
   lift_case
   repair_design -slew_margin 10 -cap_margin 10
 }
 if {$round == 1} {
   foreach mode {func mbist} {
-    read_mode $mode
+    read_routed_mode $mode
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
   }
-  foreach mode {func mbist shift} {
-    read_mode $mode
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-  }
+  repair_hold_checked {func mbist shift}
 }
 
 # SLEW FROM WIRE RESISTANCE
@@ -125,9 +184,11 @@ if {$round == 1} {
 # each such load, still over the limit less the margin, gets a buffer of its own halfway between
 # driver and load.
 if {$last} {
-  read_mode func
+  read_routed_mode func
   set_max_transition [expr {0.9 * 320}] [current_design]
   report_check_types -max_slew -violators -corner SS > $out/${prefix}_wire_slew.txt
+  # the kit's limit again, for the repairs below
+  set_max_transition 320 [current_design]
   set split_loads [dict create]
   set handle [open $out/${prefix}_wire_slew.txt]
   while {[gets $handle line] >= 0} {
@@ -156,87 +217,50 @@ if {$last} {
   }
   puts "eco: $split nets split for slew along the wire"
 }
+
+# SETUP AND HOLD IN THE LAST ROUND
+# The first round's setup and hold repairs see no wires on the nets they add, and the last round's
+# slew repair and splits can cost setup or hold too, and no later stage repairs either (run E1's
+# reference build: setup -7.9 ps at SS on the first round's extraction, -11.4 ps at the final stage).
+# So each mode is read again after the last round's other repairs, and where its setup or hold is
+# under the margin, that mode is repaired, hold with the same check as in the first round.
+if {$last} {
+  set hold_modes {}
+  foreach mode {func mbist shift} {
+    read_routed_mode $mode
+    lassign [mode_slacks] setup hold
+    lassign [dict get $start_slacks $mode] start_setup start_hold
+    puts [format "eco: %s after the slew repairs, setup %.1f ps (%.1f at the start), hold %.1f ps (%.1f)" \
+      $mode $setup $start_setup $hold $start_hold]
+    if {$setup < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+    }
+    if {$hold < $hold_margin} {
+      lappend hold_modes $mode
+    }
+  }
+  if {[llength $hold_modes]} {
+    repair_hold_checked $hold_modes
+  }
+  foreach mode {func mbist shift} {
+    read_routed_mode $mode
+    lassign [mode_slacks] setup hold
+    puts [format "eco: %s before routing, setup %.1f ps, hold %.1f ps" $mode $setup $hold]
+  }
+}
 legalize_changes $before
 global_route -end_incremental -congestion_report_file $out/${prefix}_congestion.rpt
 
-set touched 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} continue
-  set now [list {*}[$inst getLocation] [$inst getOrient] [$master getName]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  incr touched
-}
-
-# ROUTING FROM THE GUIDES
-# Routing only the changed nets around the old wires stalled at about 1,100 markers (run RT4), so every
-# signal wire is removed and the whole block is routed again from its guides, which keeps the untouched
-# nets on their global routes. A round that changes nothing keeps its wires and the last round's report.
+# ROUTING OF THE CHANGED NETS
+# Only the nets on new, resized or moved cells, and the nets whose pins changed, lose their wires.
+# They are routed in sessions of their own (flow/route_changes.tcl). A round that changes nothing
+# keeps its wires and the last round's report.
+set changed [changed_cells $before]
 set rerouted 0
-set drc_report $out/${prefix}_drc.rpt
-if {$touched == 0} {
-  set drc_report $out/eco_drc.rpt
+if {[llength $changed]} {
+  set rerouted [remove_changed_wires $changed $before_nets]
+} else {
+  file copy -force $out/eco_drc.rpt $out/${prefix}_drc.rpt
 }
-foreach net [[ord::get_db_block] getNets] {
-  if {$touched == 0 || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "eco: round $round, $touched cells moved, resized or added, $rerouted wires removed for rerouting"
-
-# DETAILED ROUTE
-# The router can stop on a pin of an untouched net that has lost its access points beside a new
-# cell (DRT-1231). That net's wire is removed too and the route runs again.
-set attempt 1
-while {$rerouted && [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1} message]} {
-  set handle [open $::env(STAGE_LOG)]
-  set log [read $handle]
-  close $handle
-  set blocked {}
-  foreach {line inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name after DRT-1231"
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend blocked [$net getName]
-    }
-  }
-  if {$attempt >= 4 || ![llength $blocked]} {
-    error "eco: detailed routing failed: $message"
-  }
-  puts "eco: route attempt $attempt stopped on pins without access; wires removed from [join [lsort -unique $blocked]]"
-  incr attempt
-}
-set antenna_violations [check_antennas -report_file $out/${prefix}_antennas.txt]
-if {![file exists $drc_report]} {
-  error "eco: no router report $drc_report"
-}
-set drc_count 0
-set handle [open $drc_report]
-while {[gets $handle line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr drc_count
-  }
-}
-close $handle
-puts "eco: $drc_count DRC markers, $antenna_violations antenna violations"
-
-# FILL
-set fill_cells {}
-foreach tag $vt_tags {
-  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-set handle [open $out/${prefix}_counts.txt w]
-puts $handle "cells_changed $touched"
-puts $handle "nets_rerouted $rerouted"
-puts $handle "drc_markers $drc_count"
-puts $handle "antenna_violations $antenna_violations"
-close $handle
-write_db $out/$target.odb
+puts "eco: round $round, [llength $changed] cells moved, resized or added, $rerouted nets to route"
+write_unrouted $prefix [dict create cells_changed [llength $changed] nets_rerouted $rerouted]

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/routed.tcl
+source flow/eco_steps.tcl
 
 # LAST MISSES
 # The ECO leaves a few misses that its own repairs make or cannot see. On run T8 they were: an HB2 that
@@ -20,13 +21,11 @@ source flow/routed.tcl
 set round $::env(FIX_ROUND)
 set last [expr {$round == $::env(FIX_ROUNDS)}]
 set source [dict get {1 eco_rounds 2 fix_round1} $round]
-set target [expr {$last ? "eco" : "fix_round$round"}]
 set prefix [dict get {1 fix 2 fix_round2} $round]
 
 read_timing {SS FF}
 read_db $out/$source.odb
 set ::clock_tree_built 1
-read_constraints func
 set_wire_models
 set_dont_use $dont_use
 foreach corner {SS FF} {
@@ -48,33 +47,8 @@ set skew_share 0.05
 # a shorter one gets a stronger driver instead.
 set long_clock_wire 30.0  ;# ps
 
-# MODES
-# Each mode's SDC sets case values on ports, which read_routed_mode clears, and outside shift on the
-# BIST enable register's output, which it does not. That pin is cleared here before each mode is read.
-proc read_mode {mode} {
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet {bist_en$*}] -filter "direction == output"] {
-    unset_case_analysis $pin
-  }
-  read_routed_mode $mode
-}
-
 proc ps {value} {
   return [format %.1f $value]
-}
-
-proc report_modes {file} {
-  set handle [open $file w]
-  foreach mode {func mbist shift} {
-    read_mode $mode
-    foreach corner {SS FF} {
-      puts $handle [format "%-6s %s setup %8.1f tns %10.1f hold %8.1f tns %10.1f ps" $mode $corner \
-        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    }
-    puts $handle "$mode slew and capacitance violations:\
-      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
-  }
-  close $handle
 }
 
 # CELLS
@@ -493,11 +467,7 @@ proc write_port_skew_edits {file} {
   close $handle
 }
 
-# The nets whose wires the routing below removes besides those of the changed cells.
-set reroute_nets {}
-
-# A buffer put in for port skew comes out again: its loads go back on its input net, whose wire is
-# routed again.
+# A buffer put in for port skew comes out again: its loads go back on its input net.
 proc remove_inserted_buffer {inst_name} {
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
@@ -519,7 +489,6 @@ proc remove_inserted_buffer {inst_name} {
     $term connect $input_net
   }
   odb::dbNet_destroy $output_net
-  lappend ::reroute_nets [$input_net getName]
   return $master
 }
 
@@ -593,7 +562,7 @@ proc check_edits {} {
   set kept {}
   set dropped {}
   foreach mode {func mbist shift} {
-    read_mode $mode
+    read_routed_mode $mode
     foreach edit $edits {
       set inst [dict get $edit inst]
       if {$inst in $dropped} continue
@@ -628,45 +597,18 @@ proc check_edits {} {
   set edits $kept
 }
 
-# Locations and masters of every cell, to find the cells that an edit adds or resizes.
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $states
-}
-
-# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
-proc legalize_changes {before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![dict exists $before [$inst getName]]} continue
-    if {[lindex [dict get $before [$inst getName]] end] ne [$master getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
 # REPAIRS
 report_modes $out/${prefix}_before.txt
 set before [cell_states]
+set before_nets [net_states]
 remove_fillers
 global_route -start_incremental
 if {$round > 1} {
-  read_mode func
+  read_routed_mode func
   review_port_skew $out/[dict get {1 fix 2 fix_round2} [expr {$round - 1}]]_port_skew.txt
 }
 foreach mode {func mbist shift} {
-  read_mode $mode
+  read_routed_mode $mode
   if {$mode ne "shift"} {
     fix_setup $mode
   }
@@ -705,110 +647,20 @@ legalize_changes $before
 global_route -end_incremental -congestion_report_file $out/${prefix}_congestion.rpt
 
 # ROUTING OF THE CHANGED NETS
-# Only the nets on the pins of new, resized or moved cells lose their wires; the rest keep theirs.
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} continue
-  set now [list {*}[$inst getLocation] [$inst getOrient] [$master getName]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  lappend touched $inst
-}
-foreach inst $touched {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach name $reroute_nets {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-# The incremental global route may already have taken the wires off the nets that it routed again, so
-# the nets to route are counted as those left without a wire.
+# Only the nets on the pins of new, resized or moved cells, and the nets whose pins changed, lose
+# their wires; the rest keep theirs. They are routed in sessions of their own
+# (flow/route_changes.tcl). Where nothing changed, the router's report of the stage before stands.
+set touched [changed_cells $before]
 set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-    incr rerouted
-  }
-}
-puts "fix: round $round, [llength $edits] edits, [llength $touched] cells moved, resized or added,\
-  $rerouted nets to route"
-
-# The router can stop on a pin of an untouched net that has lost its access points beside a changed
-# cell (DRT-1231). That net's wire is removed too and the route runs again.
-set drc_report $out/${prefix}_drc.rpt
-set drc_count 0
-set antenna_violations 0
 if {[llength $touched]} {
-  set attempt 1
-  while {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1} message]} {
-    set handle [open $::env(STAGE_LOG)]
-    set log [read $handle]
-    close $handle
-    set blocked {}
-    foreach {line inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
-      set inst [[ord::get_db_block] findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "fix: no instance $inst_name after DRT-1231"
-      }
-      set net [[$inst findITerm $term_name] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend blocked [$net getName]
-      }
-    }
-    if {$attempt >= 4 || ![llength $blocked]} {
-      error "fix: detailed routing failed: $message"
-    }
-    puts "fix: route attempt $attempt stopped on pins without access; wires removed from [join [lsort -unique $blocked]]"
-    incr attempt
-  }
-  set antenna_violations [check_antennas -report_file $out/${prefix}_antennas.txt]
-  if {![file exists $drc_report]} {
-    error "fix: no router report $drc_report"
-  }
-  set handle [open $drc_report]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc_count
-    }
-  }
-  close $handle
+  set rerouted [remove_changed_wires $touched $before_nets]
 } else {
-  # Nothing changed: the router's report of the stage before stands.
   set earlier [dict get [list 1 $out/eco_round$::env(ECO_ROUNDS)_drc.rpt 2 $out/fix_drc.rpt] $round]
   if {$round == 1 && $::env(ECO_ROUNDS) == 1} {
     set earlier $out/eco_drc.rpt
   }
-  file copy -force $earlier $drc_report
-  set handle [open $drc_report]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc_count
-    }
-  }
-  close $handle
+  file copy -force $earlier $out/${prefix}_drc.rpt
 }
-puts "fix: $drc_count DRC markers, $antenna_violations antenna violations"
-
-# FILL
-set fill_cells {}
-foreach tag $vt_tags {
-  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-set handle [open $out/${prefix}_counts.txt w]
-puts $handle "edits [llength $edits]"
-puts $handle "cells_changed [llength $touched]"
-puts $handle "nets_rerouted $rerouted"
-puts $handle "drc_markers $drc_count"
-puts $handle "antenna_violations $antenna_violations"
-close $handle
-write_db $out/$target.odb
+puts "fix: round $round, [llength $edits] edits, [llength $touched] cells moved, resized or added,\
+  $rerouted nets to route"
+write_unrouted $prefix [dict create edits [llength $edits] cells_changed [llength $touched] nets_rerouted $rerouted]

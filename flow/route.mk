@@ -23,10 +23,12 @@ $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
 $$($(1)_BUILD)/eco.key: $$($(1)_BUILD)/route.odb FORCE
 	@STAMP_SETTINGS="$(STAMP_SETTINGS) eco_rounds=$$($(1)_ECO_ROUNDS) eco_iterations=$$($(1)_ECO_ITERATIONS)" \
 	  $(STAMP) $$@ $$($(1)_BUILD)/route.odb $(FLOW_COMMON) flow/routed.tcl flow/extract.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/clock.tcl) $$($(1)_SETUP) $$($(1)_SDC)
+	  flow/eco_steps.tcl flow/route_changes.tcl flow/route_changes.sh flow/report.tcl $$(wildcard flow/$(1)/clock.tcl) \
+	  $$($(1)_SETUP) $$($(1)_SDC)
 
 # A level with $(1)_ECO = no takes its routed database as it is. The ECO runs in $(1)_ECO_ROUNDS rounds,
-# each on the extraction of the last, with $(1)_ECO_ITERATIONS detailed routing iterations.
+# each on the extraction of the last, with $(1)_ECO_ITERATIONS detailed routing iterations. Each round's
+# repairs and its routing run in sessions of their own (flow/route_changes.sh).
 # A level with $(1)_FIX = yes mends the ECO's last misses in a stage of its own (flow/fix.tcl): the
 # ECO's rounds then end in eco_rounds.odb, and that stage writes eco.odb, which the final stage reads.
 $(1)_ECO_ENV = $$($(1)_ENV) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) ECO_ITERATIONS=$$($(1)_ECO_ITERATIONS)
@@ -38,14 +40,17 @@ ifeq ($$($(1)_ECO),no)
 else
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/route.odb SPEF=$$($(1)_BUILD)/route.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/route_extract.log 2>&1
-	$$($(1)_ECO_ENV) ECO_ROUND=1 STAGE_LOG=$$($(1)_BUILD)/eco.log $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
+	$$($(1)_ECO_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco.log 2>&1
+	$$($(1)_ECO_ENV) STAGE=eco PREFIX=eco TARGET=$$(if $$(filter 2,$$($(1)_ECO_ROUNDS)),eco_round1,eco) \
+	  flow/route_changes.sh $$($(1)_BUILD)/eco_route.log $(OPENROAD)
 	cat $$($(1)_BUILD)/eco_before.txt
 	cat $$($(1)_BUILD)/eco_counts.txt
 ifeq ($$($(1)_ECO_ROUNDS),2)
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/eco_round1.odb SPEF=$$($(1)_BUILD)/eco_round1.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/eco_round1_extract.log 2>&1
-	$$($(1)_ECO_ENV) ECO_ROUND=2 STAGE_LOG=$$($(1)_BUILD)/eco_round2.log $(OPENROAD) flow/eco.tcl \
-	  > $$($(1)_BUILD)/eco_round2.log 2>&1
+	$$($(1)_ECO_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $$($(1)_BUILD)/eco_round2.log 2>&1
+	$$($(1)_ECO_ENV) STAGE=eco PREFIX=eco_round2 TARGET=eco \
+	  flow/route_changes.sh $$($(1)_BUILD)/eco_round2_route.log $(OPENROAD)
 	cat $$($(1)_BUILD)/eco_round2_before.txt
 	cat $$($(1)_BUILD)/eco_round2_counts.txt
 endif
@@ -59,21 +64,24 @@ ifeq ($$($(1)_FIX),yes)
 $$($(1)_BUILD)/fix.key: $$($(1)_BUILD)/eco_rounds.odb FORCE
 	@STAMP_SETTINGS="$(STAMP_SETTINGS) fix_rounds=$$($(1)_FIX_ROUNDS) eco_iterations=$$($(1)_ECO_ITERATIONS)" \
 	  $(STAMP) $$@ $$($(1)_BUILD)/eco_rounds.odb $(FLOW_COMMON) flow/routed.tcl flow/extract.tcl flow/fix.tcl \
-	  flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
+	  flow/eco_steps.tcl flow/route_changes.tcl flow/route_changes.sh flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
 $(1)_FIX_ENV = $$($(1)_ENV) FIX_ROUNDS=$$($(1)_FIX_ROUNDS) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) ECO_ITERATIONS=$$($(1)_ECO_ITERATIONS)
 $$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/fix.key
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/eco_rounds.odb SPEF=$$($(1)_BUILD)/eco_rounds.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/eco_rounds_extract.log 2>&1
-	$$($(1)_FIX_ENV) FIX_ROUND=1 STAGE_LOG=$$($(1)_BUILD)/fix.log $(OPENROAD) flow/fix.tcl > $$($(1)_BUILD)/fix.log 2>&1
+	$$($(1)_FIX_ENV) FIX_ROUND=1 $(OPENROAD) flow/fix.tcl > $$($(1)_BUILD)/fix.log 2>&1
+	$$($(1)_FIX_ENV) STAGE=fix PREFIX=fix TARGET=$$(if $$(filter 2,$$($(1)_FIX_ROUNDS)),fix_round1,eco) \
+	  flow/route_changes.sh $$($(1)_BUILD)/fix_route.log $(OPENROAD)
 	cat $$($(1)_BUILD)/fix_before.txt
 	cat $$($(1)_BUILD)/fix_edits.txt
 	cat $$($(1)_BUILD)/fix_counts.txt
 ifeq ($$($(1)_FIX_ROUNDS),2)
 	$$($(1)_ENV) DB=$$($(1)_BUILD)/fix_round1.odb SPEF=$$($(1)_BUILD)/fix_round1.spef $(OPENROAD) flow/extract.tcl \
 	  > $$($(1)_BUILD)/fix_round1_extract.log 2>&1
-	$$($(1)_FIX_ENV) FIX_ROUND=2 STAGE_LOG=$$($(1)_BUILD)/fix_round2.log $(OPENROAD) flow/fix.tcl \
-	  > $$($(1)_BUILD)/fix_round2.log 2>&1
+	$$($(1)_FIX_ENV) FIX_ROUND=2 $(OPENROAD) flow/fix.tcl > $$($(1)_BUILD)/fix_round2.log 2>&1
+	$$($(1)_FIX_ENV) STAGE=fix PREFIX=fix_round2 TARGET=eco \
+	  flow/route_changes.sh $$($(1)_BUILD)/fix_round2_route.log $(OPENROAD)
 	cat $$($(1)_BUILD)/fix_round2_before.txt
 	cat $$($(1)_BUILD)/fix_round2_edits.txt
 	cat $$($(1)_BUILD)/fix_round2_counts.txt
