@@ -260,7 +260,7 @@ set rerouted 0
 if {[llength $changed]} {
   set rerouted [remove_changed_wires $changed $before_nets]
 } else {
-  file copy -force $out/eco_drc.rpt $out/${prefix}_drc.rpt
+  file copy -force $out/[dict get {1 route_drc.rpt 2 eco_drc.rpt} $round] $out/${prefix}_drc.rpt
 }
 puts "eco: round $round, [llength $changed] cells moved, resized or added, $rerouted nets to route"
 write_unrouted $prefix [dict create cells_changed [llength $changed] nets_rerouted $rerouted]

@@ -17,8 +17,8 @@ set drc_report $out/${prefix}_drc.rpt
 # DETAILED ROUTE
 # The router can stop on a pin of an untouched net that has lost its access points beside a changed
 # cell (DRT-1231). The session then records that net and ends, and the next session removes its
-# wire as well and routes again. Routed again in the session that stopped, the same block stalled at
-# about 1,000 markers from the second iteration on, where a new session reached 7 markers by the third.
+# wire as well and routes again. Routed again in the session that stopped, a block stalled at about
+# 1,000 markers from its second iteration on, where a new session had 7 left after its fourth (run E1).
 set blocked_file $out/${prefix}_blocked.txt
 if {[dict get $counts cells_changed]} {
   set blocked {}
