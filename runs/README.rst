@@ -32,6 +32,7 @@ T9  bfr_top, fix stage on T8's ECO database                  final +13.6  0     
 MS1 bfr_part, make signoff from a clean clone                final +9.5   0       +10.7 (FF)  0        0   4,213         29,870
 MS1 bfr_top, same run                                        final -19.6  -382.5  +6.3 (FF)   0        0   --            44,326
 T10 bfr_top, register-only entry enables, on MS1's partition final +10.8  0       +8.4 (FF)   0        0   --            --
+E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  --       0   --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -49,9 +50,9 @@ the sign-off command and flat timing (-4.2 ps), for the reason in ``t9``.
 T9a's figures are its second round's ``fix_round2_before.txt``, the
 extraction of its first round. MS1's figures come from its
 ``final_modes.txt``, the area and cells from the sign-off command. T10's
-come from its ``final_modes.txt``. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
+come from its ``final_modes.txt``, and so do E1's. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``m1`` (surviving mutants) and ``c1`` (own checks). The ECO's second slew pass of run RT6
+T9a), ``ms1`` (make signoff), ``t10``, ``e1``, ``m1`` (surviving mutants) and ``c1`` (own checks). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
 Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T9),

@@ -110,22 +110,18 @@ top's `levels` check open too. The top's run on T9 (SIGNOFF OPEN, 28
 checks passed) is open on those two items alone.
 
 The top's misses of run T8 were mended on T8's routed database by the new
-fix stage (`flow/fix.tcl`, run T9), not at their causes in `flow/eco.tcl`
-and `flow/final.tcl`, since both scripts are shared with the partition,
-whose stages would then run again and change its views and GDS. Those
-causes stand and are listed here: the final stage and the ECO read the modes
-one after another, and the BIST enable's case value from mbist stays set
-when shift is read after it, so their shift figures leave out the paths
-from that register (T8's final report read hold in shift 11.9 ps better
-than the sign-off command); the ECO frees the kit's delay cells from its
-start, so its slew repair may use them as repeaters; its hold repair's
-setup test takes the best setup slack of the loads it moves; and its last
-round repairs neither setup nor hold. `flow/fix.tcl` repeats several steps
-of `flow/eco.tcl` (the cell states, legalization, the router's retry and
-fill), which belong in one file the next time `flow/eco.tcl` changes. The
-fix stage checks each edit at the edited cell in every mode; a clock edit
-moves many paths at once and is checked only by its second round, on
-extracted wires, which found and mended four scan-link hold misses on T9.
+fix stage (`flow/fix.tcl`, run T9). Their causes in the shared scripts were
+fixed later, for both levels, on run E1: each mode is now read as in a
+session of its own, the kit's delay cells are free for the hold repair
+alone, every hold buffer is checked against the setup of each of its loads
+in every mode, the ECO's last round repairs setup and hold, the steps that
+the fix stage repeated are shared (`flow/eco_steps.tcl`), and each round
+routes its changed nets alone, in sessions of their own. E1 ran the
+partition's ECO and final stages only; the top has not been built on
+these scripts. The fix stage checks each edit at the edited cell in every
+mode; a clock edit moves many paths at once and is checked only by its
+second round, on extracted wires, which found and mended four scan-link
+hold misses on T9.
 Its port-skew step handles registers late against the mean, not early
 ones. The margins left on T9 are thin: hold +3.0 ps at FF (the stage's own
 floor) and port skew 4.1 ps inside its limit at SS.
@@ -147,7 +143,7 @@ two-load input buffer on `out_ready[0]` (setup -46.3 ps until the fix stage
 stepped them down). The top's flow on T10 repeated that: the ECO's first
 round left setup at -109.3 ps at SS behind an HB4 after a five-load input
 buffer on `out_ready[1]`. The cause is the ECO's hold repair in
-`flow/eco.tcl`, shared with the partition, and stands.
+`flow/eco.tcl`, shared with the partition, fixed on run E1.
 
 Run T10 (the top's flow from synthesis on commits bef5e36 to 5765dd2, with
 MS1's partition) built to GDS with setup +10.8 ps at SS and hold +8.4 ps
