@@ -170,6 +170,13 @@ every item and read the flow's own figures::
 The reference build's full run read setup -11.359 ps and hold +9.158 ps,
 with a wire length of 4.4669e+05 um.
 
+The fix stage, which only the top runs, was tried on the partition's ECO
+database as a test of its shared steps, in a folder of its own. With its
+floors it made no edit, and its ``fix_before.txt`` read the final report's
+figures in every mode. With the hold floor raised to 14 ps in a copy of the
+script, it made 113 edits, routed 223 nets in one session and left no
+marker (``fix: 0 DRC markers, 0 antenna violations``).
+
 Run times
 ---------
 
@@ -193,10 +200,10 @@ min each at 4 threads), so 17 nets took 12.5 minutes.
 Weaknesses and what was not run
 -------------------------------
 
-- The top was not built. Its BIST enable case value, its ``out_ready``
-  hold buffers and the fix stage, whose routing now goes through
-  ``flow/route_changes.sh``, were checked only by reading and by the Tcl
-  parser. The next top build runs its ECO and fix stages again.
+- The top was not built. Its BIST enable case value and its ``out_ready``
+  hold buffers were checked only by reading, and the fix stage only on the
+  partition as above, with no port-skew step (one round) and no DRT-1231.
+  The next top build runs its ECO and fix stages again.
 - The hold buffer check took nothing back on E1's block, so its take-back
   ran only in the test on the tree database.
 - After the first round, setup read 9 ps worse than the reference build's
