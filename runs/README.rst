@@ -33,6 +33,7 @@ MS1 bfr_part, make signoff from a clean clone                final +9.5   0     
 MS1 bfr_top, same run                                        final -19.6  -382.5  +6.3 (FF)   0        0   --            44,326
 T10 bfr_top, register-only entry enables, on MS1's partition final +10.8  0       +8.4 (FF)   0        0   --            --
 L1  lane out_ready next state, proof and depth               RTL   --     --      --          --       --  --            --
+E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  --       0   --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -50,10 +51,10 @@ the sign-off command and flat timing (-4.2 ps), for the reason in ``t9``.
 T9a's figures are its second round's ``fix_round2_before.txt``, the
 extraction of its first round. MS1's figures come from its
 ``final_modes.txt``, the area and cells from the sign-off command. T10's
-come from its ``final_modes.txt``. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
+come from its ``final_modes.txt``, and so do E1's. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``m1`` (surviving mutants), ``c1`` (own checks) and ``l1`` (the lane's
-``out_ready`` paths). The ECO's second slew pass of run RT6
+T9a), ``ms1`` (make signoff), ``t10``, ``e1`` (the ECO's causes), ``m1`` (surviving mutants), ``c1`` (own
+checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
 Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T9),

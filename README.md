@@ -80,7 +80,7 @@ Rows of `signoff/pending` are marked (pending), and records are in
 - The `record` row, MS1's setup against T9's (pending, run MS1).
 - No sign-off run, own checks or flat timing on T10 yet (run T10).
 - The flow does not repeat exactly past the tree stage (run MS1).
-- Known causes left in `flow/eco.tcl` and `flow/fix.tcl` (runs table, Known causes left in the flow).
+- Known causes in `flow/eco.tcl` fixed for both levels on run E1 (partition ECO and final only); the top has not been built on these scripts (run E1).
 - Cell counts above the estimates from the lanes' skid queues (run T1).
 - Four surviving mutants (run M1).
 
