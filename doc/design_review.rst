@@ -141,3 +141,13 @@ run that covers it.
      - serious
      - Every next state that ``out_ready`` reaches is formed for both of its values from registers, and ``out_ready`` only selects, in a select module that synthesis maps on its own, in front of each register and the output gate (two cells on every path of the synthesized top)
      - run L1: the lane proved equal to that of commit c5fdc48 by k-induction, the depth check, ``stalls``; routed timing not run yet
+   * - I2
+     - The gate-level fault runs planted no fault at either level: the models matched ``+sram_fault`` only after a scope boundary, and the sign-off command's flat netlist names a macro ``\u_u_bank1.u_map.u_macro``, so BIST ran clean and every fault run failed
+     - serious
+     - The path is matched one instance name at a time, a name may carry the netlist's ``u_`` prefix, and a fault run fails unless it planted exactly the faults it names
+     - run G1: partition gatesim 24 of 24 on the clean build of c5fdc48, each fault on its own flag; top not run yet
+   * - I3
+     - The ECO's known causes (modes read in one session, delay cells free to the slew repair, a hold repair that checks the best setup slack of the loads it moves, no setup or hold repair in the last round) left the clean build of c5fdc48 at setup -11.4 ps at SS on the partition, behind an HB4 hold buffer on a setup path
+     - serious
+     - Fixed in the shared ECO scripts for both levels, with changed nets routed alone
+     - run E1: the same routed partition ends at setup +13.4 ps and hold +12.0 ps; the top has not been built on these scripts

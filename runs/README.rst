@@ -34,6 +34,7 @@ MS1 bfr_top, same run                                        final -19.6  -382.5
 T10 bfr_top, register-only entry enables, on MS1's partition final +10.8  0       +8.4 (FF)   0        0   --            --
 L1  lane out_ready next state, proof and depth               RTL   --     --      --          --       --  --            --
 E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  --       0   --            --
+G1  gate-level fault selection, partition netlists of MS2    gates --     --      --          --       --  --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -53,7 +54,7 @@ extraction of its first round. MS1's figures come from its
 ``final_modes.txt``, the area and cells from the sign-off command. T10's
 come from its ``final_modes.txt``, and so do E1's. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``e1`` (the ECO's causes), ``m1`` (surviving mutants), ``c1`` (own
+T9a), ``ms1`` (make signoff), ``t10``, ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
