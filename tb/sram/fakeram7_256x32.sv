@@ -1,7 +1,5 @@
 // Behavioural model of the fakeram7_256x32 macro, with an optional stuck-at or coupling fault.
-module fakeram7_256x32
-  import sram_fault_pkg::*;
-(
+module fakeram7_256x32 (
   output reg  [31:0] rd_out,
   input  wire [7:0] addr_in,
   input  wire        we_in,
@@ -50,7 +48,7 @@ module fakeram7_256x32
       fault_bit = 5;
     end
     if ($value$plusargs("sram_fault=%s", target)) begin
-      faulty = target == "*" || path_ends_with($sformatf("%m"), {target, ".fault_select"});
+      faulty = target == "*" || sram_fault_pkg::path_ends_with($sformatf("%m"), {target, ".fault_select"});
       linked = faulty && kind == "linked";
       idempotent = faulty && kind == "idempotent";
       if (faulty && (fault_bit < 0 || fault_bit >= WIDTH)) begin
@@ -60,7 +58,7 @@ module fakeram7_256x32
         idempotent = 1'b0;
       end
       if (faulty) begin
-        planted = planted + 1;
+        faulty = sram_fault_pkg::plant();
       end
       if (linked) begin
         $display("SRAM model: linked coupling fault in %m, addresses %0d and %0d invert address %0d at bit %0d",

@@ -3,6 +3,12 @@ package sram_fault_pkg;
 
   int planted = 0;
 
+  // Counts one planted fault. Icarus takes a package function only inside an expression, so it returns 1.
+  function automatic bit plant();
+    planted = planted + 1;
+    return 1'b1;
+  endfunction
+
   // True when the instance path ends in the names of tail, one name at a time. Escapes and spaces are skipped. A
   // gate netlist names a flattened instance by its RTL path with "u_" in front (\u_u_bank1.u_map.u_macro), so a
   // name in the path may also be the tail's name with that prefix.
