@@ -160,8 +160,31 @@ if unknown:
     fail(f"{len(unknown)} labels name no LEF pin, first {unknown[0]}")
 
 # BLOCKS
-# Each hardened block's cell is the block's own layout, shape for shape, and every instance in the netlist is
-# placed in the layout.
+# Each hardened block's cell and every cell below it have the block's own geometry, labels and placements,
+# and every instance in the netlist is placed in the layout. The final stage reads the kit's cells before
+# the block's layout, which adds the block's copy of each kit cell to the kit's own, so geometry is compared
+# merged and identical shapes that come twice are counted apart.
+def layer_map(layout):
+    return {layout.get_info(index).to_s(): index for index in layout.layer_indexes()}
+
+
+def cell_contents(layout, cell, layers):
+    geometry = {}
+    texts = set()
+    shapes = 0
+    for name, index in layers.items():
+        region = db.Region(cell.shapes(index))
+        shapes += region.count()
+        if not region.is_empty():
+            geometry[name] = region
+        for shape in cell.shapes(index).each():
+            if shape.is_text():
+                texts.add((name, shape.text_string, str(shape.text_trans)))
+    placements = sorted((instance.cell.name, str(instance.cplx_trans), instance.size())
+                        for instance in cell.each_inst())
+    return geometry, texts, placements, shapes
+
+
 blocks = []
 for entry in arguments.block:
     name, path = entry.split("=", 1)
@@ -171,9 +194,33 @@ for entry in arguments.block:
     if cell is None or cell.is_empty():
         fail(f"no layout of block {name} in {arguments.gds}")
         continue
-    difference = db.LayoutDiff()
-    if not difference.compare(layout, cell, block_layout, block_layout.cell(name), db.LayoutDiff.SmartCellMapping):
-        fail(f"block {name} in {arguments.gds} differs from {path}")
+    if block_layout.dbu != layout.dbu:
+        fail(f"{path} has a database unit of {block_layout.dbu} um, {arguments.gds} {layout.dbu} um")
+        continue
+    own_layers = layer_map(layout)
+    block_layers = layer_map(block_layout)
+    names = [block_layout.cell(index).name for index in block_layout.cell(name).called_cells()] + [name]
+    differing = []
+    doubled = 0
+    for cell_name in names:
+        merged_cell = layout.cell(cell_name)
+        if merged_cell is None:
+            differing.append(f"{cell_name} missing")
+            continue
+        own = cell_contents(layout, merged_cell, own_layers)
+        reference = cell_contents(block_layout, block_layout.cell(cell_name), block_layers)
+        layers = set(own[0]) | set(reference[0])
+        if any(layer not in own[0] or layer not in reference[0] or not (own[0][layer] ^ reference[0][layer]).is_empty()
+               for layer in layers):
+            differing.append(f"{cell_name} geometry")
+        elif own[1] != reference[1]:
+            differing.append(f"{cell_name} labels")
+        elif own[2] != reference[2]:
+            differing.append(f"{cell_name} placements")
+        elif own[3] != reference[3]:
+            doubled += 1
+    if differing:
+        fail(f"{len(differing)} of {len(names)} cells of block {name} differ from {path}, first {differing[0]}")
     placed = sum(1 for instance in top.each_inst() if instance.cell.name == name)
     listed = 0
     if arguments.netlist:
@@ -181,7 +228,8 @@ for entry in arguments.block:
             listed = len(re.findall(rf"^\s*{re.escape(name)}\s+\S+\s*\(", handle.read(), re.MULTILINE))
         if placed != listed:
             fail(f"{placed} instances of {name} in {arguments.gds}, {listed} in {arguments.netlist}")
-    blocks.append(f"{placed} instances of {name} equal to its own layout")
+    blocks.append(f"{placed} instances of {name}, whose {len(names)} cells have the block's own geometry"
+                  f" ({doubled} of them with shapes that come twice)")
 
 finish(f"extent {size[0]} by {size[1]} um as in the LEF, {rect_count} port rectangles of {len(pins)} pins on their"
        f" pin shapes with labels, no other pin shape or label" + "".join(f", {text}" for text in blocks))

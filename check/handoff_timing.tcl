@@ -1,15 +1,18 @@
 # Each level timed from its hand-off views alone: netlist, extraction, one mode's written SDC, and its blocks'
-# timing models. The summary holds the top's figures against flat timing of both levels' netlists.
+# timing models. The top is also timed flat, on the partition's netlist and extraction in place of its models,
+# under the same SDC, and the summary holds the two against each other.
 set views $::env(VIEWS)
 set out $::env(CHECK_OUT)
 set modes {func mbist shift}
 set corners {SS TT FF}
 source flow/platform.tcl
 
-# The top on the partition's timing models may differ from flat timing by this much in worst setup or hold
-# slack. The model cannot take common clock path pessimism out across the partition's clock pin, and it
-# times each port arc at the slew and load that it was written at, not at those of the top's wire. Runs MS1
-# and T9 read the top's final report within 6.0 ps of flat timing.
+# The models stand only for paths that cross a partition's boundary, so the comparison takes the worst slack
+# of two sets of paths: those that end in the top, from its own or a partition's registers, and those that
+# enter a partition. The top on the models may differ from flat timing by this much in either. A model cannot
+# take common clock path pessimism out across the partition's clock pin, and it times each arc at the slew and
+# load that it was written at, not at those of the top's wire. Runs MS1 and T9 read the top's final report
+# within 6.0 ps of flat timing.
 set margin 10.0
 
 set failures {}
@@ -66,7 +69,19 @@ proc slack {value} {
   return [format %.1f $value]
 }
 
-proc run_session {level mode corner} {
+# Worst slack in ps of the paths that find_timing_paths selects with the given options, or ? without one.
+proc worst {side args} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set value [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return [expr {$worst eq "" ? "?" : [format %.1f $worst]}]
+}
+
+proc run_session {level mode corner flat} {
   global views out
   source flow/$level/setup.tcl
   set own $views/$level
@@ -75,7 +90,11 @@ proc run_session {level mode corner} {
   # INPUTS
   set inputs [list $own/$design.v $own/$design.spef $own/${design}_$mode.sdc]
   foreach block $blocks {
-    lappend inputs $views/$block/${block}_$corner.lib
+    if {$flat} {
+      lappend inputs $views/$block/$block.v $views/$block/$block.spef
+    } else {
+      lappend inputs $views/$block/${block}_$corner.lib
+    }
   }
   foreach file $inputs {
     if {![file isfile $file]} {
@@ -87,25 +106,57 @@ proc run_session {level mode corner} {
   }
 
   # NETLIST AND PARASITICS
+  # Flat, the blocks' macros are read too and each block instance gets the block's extraction.
   suppress_msg 1212
   foreach lib [kit_libs $corner] {
     read_liberty $lib
   }
-  foreach macro $macros {
+  set all_macros $macros
+  if {$flat} {
+    lappend all_macros {*}$block_macros
+  }
+  foreach macro [lsort -unique $all_macros] {
     read_liberty [macro_lib $macro]
   }
   foreach block $blocks {
-    read_liberty $views/$block/${block}_$corner.lib
+    if {$flat} {
+      read_verilog $views/$block/$block.v
+    } else {
+      read_liberty $views/$block/${block}_$corner.lib
+    }
   }
   read_verilog $own/$design.v
   if {![link_design -no_black_boxes $design]} {
     error "$design does not link from $own/$design.v"
   }
-  read_spef $own/$design.spef
+  set block_instances {}
+  foreach block $blocks {
+    foreach cell [get_cells -quiet -filter "ref_name == $block" *] {
+      lappend block_instances [get_full_name $cell]
+    }
+  }
+  set tag [expr {$flat ? "flat" : $level}]_${mode}_$corner
+  set file $out/timing/${tag}_spef.txt
+  sta::redirect_file_begin $file
+  set code [catch {
+    read_spef $own/$design.spef
+    if {$flat} {
+      foreach instance $block_instances {
+        read_spef -path $instance $views/[get_property [get_cells $instance] ref_name]/[get_property [get_cells $instance] ref_name].spef
+      }
+    }
+  } message]
+  sta::redirect_file_end
+  if {$code} {
+    error "read_spef stopped: $message"
+  }
+  set warnings [regexp -all -line {^(Warning|Error)} [read_text $file]]
+  if {$warnings} {
+    fail "$warnings warnings from the SPEF reader, listed in $file"
+  }
 
   # CONSTRAINTS
   # The SDC is read as written. A reader warning means a constraint was dropped, so each one fails.
-  set tag ${level}_${mode}_$corner
   set file $out/timing/${tag}_sdc.txt
   sta::redirect_file_begin $file
   set code [catch {read_sdc $own/${design}_$mode.sdc} message]
@@ -148,6 +199,43 @@ proc run_session {level mode corner} {
   set file $out/timing/${tag}_paths.txt
   report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $file
   report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 >> $file
+
+  # BOUNDARY
+  # Paths that end in the top, at its registers, macros and outputs, and paths that enter a block through its
+  # data input pins, which are the model's own pins or, flat, the block's hierarchical pins. A path that ends
+  # at a model's pin is taken as entering it too. The clock pin is left out, because a model's clock to output
+  # paths start there.
+  if {[llength $block_instances]} {
+    set top_ends {}
+    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+      set name [get_full_name $pin]
+      if {[lsearch -exact $block_instances [lindex [split $name /] 0]] < 0 || [string first / $name] < 0} {
+        lappend top_ends $pin
+      }
+    }
+    set entries {}
+    foreach pin [get_pins -of_objects [get_cells $block_instances] -filter "direction == input"] {
+      if {![sta::is_clock $pin]} {
+        lappend entries $pin
+      }
+    }
+    set figures {}
+    foreach side {max min} {
+      lappend figures [worst $side -to $top_ends]
+      set entering [worst $side -through $entries]
+      if {!$flat} {
+        set ending [worst $side -to $entries]
+        if {$entering eq "?" || ($ending ne "?" && $ending < $entering)} {
+          set entering $ending
+        }
+      }
+      lappend figures $entering
+    }
+    if {"?" in $figures} {
+      fail "no path for a boundary figure: $figures"
+    }
+    lappend lines "boundary [join $figures] ps"
+  }
   return $lines
 }
 
@@ -200,6 +288,7 @@ proc run_summary {} {
   # LEVELS ON THEIR OWN VIEWS
   # The figures at SS and FF must be the final stage's, which come with the views, to their 0.1 ps rounding.
   set level_figures {}
+  set boundary_figures {}
   foreach level {bfr_part bfr_top} {
     set ::failures {}
     set final {}
@@ -219,7 +308,7 @@ proc run_summary {} {
     foreach mode $modes {
       foreach corner $corners {
         set file $out/timing/${level}_${mode}_$corner.result
-        set result [read_result $file {^(sdc|unconstrained|figures) (.*)$}]
+        set result [read_result $file {^(sdc|unconstrained|figures|boundary) (.*)$}]
         foreach kind {sdc unconstrained figures} {
           if {![dict exists $result $kind]} {
             fail "no $kind line in $file"
@@ -231,6 +320,9 @@ proc run_summary {} {
         }
         set figures [figures [dict get $result figures]]
         dict set level_figures $level $mode $corner $figures
+        if {[dict exists $result boundary]} {
+          dict set boundary_figures $level $mode $corner [figures [dict get $result boundary]]
+        }
         if {$corner eq "TT"} continue
         if {![dict exists $final $mode $corner]} {
           fail "no $mode $corner line in ${level}_final_timing.txt"
@@ -249,32 +341,30 @@ proc run_summary {} {
   }
 
   # FLAT TIMING
-  # Flat figures count only where flat timing had every input; a slack miss there is no reason to refuse them.
+  # A slack miss in flat timing is no reason to refuse its figures.
   set ::failures {}
-  set flat {}
   foreach mode $modes {
     foreach corner $corners {
-      set file $out/flat/${mode}_$corner.result
-      if {![file isfile $file]} {
-        fail "no flat timing result $file"
-        continue
+      set file $out/timing/flat_${mode}_$corner.result
+      set result [read_result $file {^(sdc|unconstrained|figures|boundary) (.*)$}]
+      foreach kind {sdc unconstrained figures boundary} {
+        if {![dict exists $result $kind]} {
+          fail "no $kind line in $file"
+        }
       }
-      set text [read_text $file]
-      if {![regexp -line "^inputs $mode $corner complete$" $text]} {
-        fail "flat timing of $mode at $corner is incomplete, see $file"
-        continue
+      if {[dict exists $result figures] && [llength [figures [dict get $result figures]]]} {
+        dict set level_figures flat $mode $corner [figures [dict get $result figures]]
       }
-      if {![regexp -line "^figures\\s+$mode\\s+$corner setup(.*)$" $text -> rest] || ![llength [figures $rest]]} {
-        fail "no figures in $file"
-        continue
+      if {[dict exists $result boundary] && [llength [figures [dict get $result boundary]]]} {
+        dict set boundary_figures flat $mode $corner [figures [dict get $result boundary]]
       }
-      dict set flat $mode $corner [figures $rest]
     }
   }
 
   # TABLES
-  foreach level {bfr_part bfr_top} {
-    puts $handle "$level on its hand-off views in $::views, in ps"
+  foreach level {bfr_part bfr_top flat} {
+    puts $handle "[dict get {bfr_part bfr_part bfr_top bfr_top flat {bfr_top flat}} $level] on the hand-off views\
+      in $::views, in ps"
     puts $handle [format $columns mode corner "" setup "setup TNS" hold "hold TNS"]
     foreach mode $modes {
       foreach corner $corners {
@@ -285,43 +375,44 @@ proc run_summary {} {
     }
     puts $handle ""
   }
-  puts $handle "The top on the partition's timing models against flat timing, in ps"
-  puts $handle [format $columns mode corner source setup "setup TNS" hold "hold TNS"]
-  set worst 0.0
+
+  # TOP AGAINST FLAT
+  set columns "%-6s %-6s %-6s %11s %11s %11s %11s"
+  puts $handle "Worst slack of the paths that end in the top and of those that enter a partition, in ps"
+  puts $handle [format $columns mode corner source "top setup" "entry setup" "top hold" "entry hold"]
+  set largest 0.0
   set compared 0
   foreach mode $modes {
     foreach corner $corners {
-      if {![dict exists $level_figures bfr_top $mode $corner] || ![dict exists $flat $mode $corner]} {
-        puts $handle [format "%-6s %-6s not compared" $mode $corner]
+      if {![dict exists $boundary_figures bfr_top $mode $corner] || ![dict exists $boundary_figures flat $mode $corner]} {
+        fail "no boundary figures of $mode at $corner to compare"
         continue
       }
-      set model [dict get $level_figures bfr_top $mode $corner]
-      set reference [dict get $flat $mode $corner]
-      puts $handle [format $columns $mode $corner model {*}$model]
+      set model [dict get $boundary_figures bfr_top $mode $corner]
+      set reference [dict get $boundary_figures flat $mode $corner]
+      puts $handle [format $columns $mode $corner models {*}$model]
       puts $handle [format $columns "" "" flat {*}$reference]
-      foreach index {0 2} name {setup hold} {
-        set difference [expr {[lindex $model $index] - [lindex $reference $index]}]
-        if {abs($difference) > abs($worst)} {
-          set worst $difference
+      foreach value $model flat_value $reference name {"top setup" "entry setup" "top hold" "entry hold"} {
+        set difference [expr {$value - $flat_value}]
+        if {abs($difference) > abs($largest)} {
+          set largest $difference
         }
         if {abs($difference) > $margin} {
           fail [format "%s %s %s slack %.1f ps on the models, %.1f ps flat, %+.1f ps apart against %.1f ps" \
-            $mode $corner $name [lindex $model $index] [lindex $reference $index] $difference $margin]
+            $mode $corner $name $value $flat_value $difference $margin]
         }
         incr compared
       }
     }
   }
-  puts $handle [format "largest difference %+.1f ps over %d slacks, margin %.1f ps" $worst $compared $margin]
-  if {$compared != 2 * [llength $modes] * [llength $corners]} {
-    fail "$compared of [expr {2 * [llength $modes] * [llength $corners]}] slacks compared"
-  }
+  puts $handle [format "largest difference %+.1f ps over %d slacks, margin %.1f ps" $largest $compared $margin]
   foreach reason $::failures {
     puts $handle "FAIL $reason"
   }
   close $handle
-  report timing bfr_top [format "worst setup and hold slack on the partition's models within %+.1f ps of flat\
-    timing in 3 modes at SS, TT and FF, margin %.1f ps, table in %s" $worst $margin $out/timing_summary.txt]
+  report timing bfr_top [format "worst slack of the paths that end in the top and that enter a partition, on the\
+    partition's models, within %+.1f ps of flat timing in 3 modes at SS, TT and FF, margin %.1f ps, table in %s" \
+    $largest $margin $out/timing_summary.txt]
 }
 
 # RUN
@@ -330,9 +421,10 @@ if {$step eq "session"} {
   set level $::env(LEVEL)
   set mode $::env(MODE)
   set corner $::env(CORNER)
-  set result $out/timing/${level}_${mode}_$corner.result
+  set flat [expr {[info exists ::env(FLAT)] && $::env(FLAT)}]
+  set result $out/timing/[expr {$flat ? "flat" : $level}]_${mode}_$corner.result
   file delete -force $result
-  if {[catch {run_session $level $mode $corner} lines]} {
+  if {[catch {run_session $level $mode $corner $flat} lines]} {
     fail "stopped: $lines"
     set lines {}
   }

@@ -134,43 +134,36 @@ handoff-check-budgets-bfr_part:
 	python3 check/handoff_budgets.py --design bfr_part --table $(CHECK_VIEWS)/bfr_part/bfr_part_budgets.csv \
 	  --netlist $(CHECK_VIEWS)/bfr_part/bfr_part.v --config signoff/bfr_part.toml
 
-# Both levels on their own views in every mode and corner, flat timing of both netlists on the same
-# extractions beside them, then the comparison.
-CHECK_TIMING_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+# Both levels on their own views in every mode and corner, the top flat on the same views beside them, then
+# the comparison.
+CHECK_TIMING_SESSIONS := $(foreach level,$(HANDOFF_LEVELS) flat,$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(CHECK_OUT)/timing/$(level)_$(mode)_$(corner).result)))
-CHECK_FLAT_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(CHECK_OUT)/flat/$(mode)_$(corner).result))
 
 handoff-check-timing:
-	@rm -rf $(CHECK_OUT)/timing $(CHECK_OUT)/flat
-	@mkdir -p $(CHECK_OUT)/timing $(CHECK_OUT)/flat/top $(CHECK_OUT)/flat/part
-	@ln -sf $(abspath $(CHECK_VIEWS))/bfr_top/bfr_top.v $(CHECK_OUT)/flat/top/final.v
-	@ln -sf $(abspath $(CHECK_VIEWS))/bfr_top/bfr_top.spef $(CHECK_OUT)/flat/top/final.spef
-	@ln -sf $(abspath $(CHECK_VIEWS))/bfr_part/bfr_part.v $(CHECK_OUT)/flat/part/final.v
-	@ln -sf $(abspath $(CHECK_VIEWS))/bfr_part/bfr_part.spef $(CHECK_OUT)/flat/part/final.spef
-	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(CHECK_TIMING_SESSIONS) $(CHECK_FLAT_SESSIONS) || true
+	@rm -rf $(CHECK_OUT)/timing
+	@mkdir -p $(CHECK_OUT)/timing
+	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(CHECK_TIMING_SESSIONS) || true
 	$(CHECK_ENV) STEP=summary $(STA) check/handoff_timing.tcl
 
 # A session that fails still leaves its result, which the summary reads.
+$(CHECK_OUT)/timing/flat_%.result:
+	$(CHECK_ENV) STEP=session FLAT=1 LEVEL=bfr_top MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(STA) -threads 2 check/handoff_timing.tcl > $(CHECK_OUT)/timing/flat_$*.log 2>&1 || true
+
 $(CHECK_OUT)/timing/%.result:
 	$(CHECK_ENV) STEP=session LEVEL=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) MODE=$(word 3,$(subst _, ,$*)) \
 	  CORNER=$(word 4,$(subst _, ,$*)) $(STA) -threads 2 check/handoff_timing.tcl > $(CHECK_OUT)/timing/$*.log 2>&1 || true
-
-$(CHECK_OUT)/flat/%.result:
-	FLAT_TOP_BUILD=$(CHECK_OUT)/flat/top FLAT_PART_BUILD=$(CHECK_OUT)/flat/part FLAT_OUT=$(CHECK_OUT)/flat \
-	  FLAT_STEP=session FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(STA) -threads 2 check/flat_timing.tcl > $(CHECK_OUT)/flat/$*.log 2>&1 || true
 
 # BROKEN VIEWS
 # Each copy of build/handoff has one or two views broken, and its check must fail with the line named here.
 # The views that stay are hard links to the good ones.
 HANDOFF_FAULTS := build/handoff_fault
-HANDOFF_FAULT_CASES := lef pg scan spef gds budgets timing
+HANDOFF_FAULT_CASES := lef pg scan spef gds gds-top budgets timing
 
 define handoff_fault
 	@rm -rf $(HANDOFF_FAULTS)/$(1)
 	@mkdir -p $(HANDOFF_FAULTS)/$(1)
-	@cp -al $(HANDOFF)/bfr_part $(HANDOFF)/bfr_top $(HANDOFF_FAULTS)/$(1)/
+	@cp -al $(wildcard $(HANDOFF)/bfr_part $(HANDOFF)/bfr_top) $(HANDOFF_FAULTS)/$(1)/
 endef
 
 # A check run on a broken copy: it must fail, and with the expected line.
@@ -227,6 +220,16 @@ handoff-fault-gds:
 	  $(HANDOFF)/bfr_part/bfr_part.gds $(HANDOFF_FAULTS)/gds/bfr_part/bfr_part.gds
 	$(call handoff_fault_check,gds-bfr_part,gds,gds bfr_part: LEF pin cp_stall has no label)
 
+# The top's layout with one M3 shape of the partition's cell taken out.
+handoff-fault-gds-top:
+	$(call handoff_fault,gds-top)
+	rm $(HANDOFF_FAULTS)/gds-top/bfr_top/bfr_top.gds
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  shapes = layout.cell("bfr_part").shapes(layout.find_layer(30, 0)); shape = next(shapes.each()); \
+	  print(f"M3 shape at {shape.bbox()} taken out of bfr_part"); shapes.erase(shape); layout.write(sys.argv[2])' \
+	  $(HANDOFF)/bfr_top/bfr_top.gds $(HANDOFF_FAULTS)/gds-top/bfr_top/bfr_top.gds
+	$(call handoff_fault_check,gds-bfr_top,gds-top,gds bfr_top: 1 of [0-9]+ cells of block bfr_part differ)
+
 # The partition's budget table with the segment input's maximum delay at 500 ps in func.
 handoff-fault-budgets:
 	$(call handoff_fault,budgets)
@@ -243,6 +246,6 @@ handoff-fault-timing:
 	cp $(HANDOFF)/bfr_part/bfr_part_FF.lib $(HANDOFF_FAULTS)/timing/bfr_part/bfr_part_SS.lib
 	sed 's/get_ports {cp_stall}/get_ports {cp_stal}/' $(HANDOFF)/bfr_part/bfr_part_func.sdc \
 	  > $(HANDOFF_FAULTS)/timing/bfr_part/bfr_part_func.sdc
-	$(call handoff_fault_check,timing,timing,timing bfr_top: func SS setup slack)
+	$(call handoff_fault_check,timing,timing,timing bfr_top: func SS top setup slack)
 	@grep -E '^handoff-check: FAIL sdc bfr_part: ' $(HANDOFF_FAULTS)/timing.log || \
 	  { echo "handoff-check-faults: the misspelt port did not fail the SDC read-back"; exit 1; }
