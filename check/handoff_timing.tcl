@@ -204,7 +204,9 @@ proc run_session {level mode corner flat} {
   # Paths that end in the top, at its registers, macros and outputs, and paths that enter a block through its
   # data input pins, which are the model's own pins or, flat, the block's hierarchical pins. A path that ends
   # at a model's pin is taken as entering it too. The clock pin is left out, because a model's clock to output
-  # paths start there.
+  # paths start there. test_mode is left out too: in shift the clock gate workaround holds the model's pin but
+  # leaves the gates inside a flat block free, so the two sessions cannot time its paths alike, and in func and
+  # mbist it is held at the port.
   if {[llength $block_instances]} {
     set top_ends {}
     foreach pin [concat [all_registers -data_pins] [all_outputs]] {
@@ -215,7 +217,7 @@ proc run_session {level mode corner flat} {
     }
     set entries {}
     foreach pin [get_pins -of_objects [get_cells $block_instances] -filter "direction == input"] {
-      if {![sta::is_clock $pin]} {
+      if {![sta::is_clock $pin] && [get_name $pin] ne "test_mode"} {
         lappend entries $pin
       }
     }

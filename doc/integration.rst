@@ -158,3 +158,41 @@ Each level's ``build/LEVEL/`` then holds ``final.odb``, ``final.gds``,
 ``final.v`` (the netlist without physical-only cells), ``final.def`` and
 ``final.spef`` (one extraction, read at every corner). The SDC of each level
 is ``flow/LEVEL/LEVEL.sdc``, which selects its mode from ``SIGNOFF_MODE``.
+
+``make handoff`` gathers the views that an integrator needs into
+``build/handoff/LEVEL/`` for both levels and then runs ``make
+handoff-check``, which reads every view back in a fresh session.
+
+================================ ==============================================
+View                             How it is made
+================================ ==============================================
+``LEVEL.gds``                    the final stage's layout; the top's holds the
+                                 partition's layout, merged in by the final
+                                 stage
+``LEVEL.v``                      the final stage's netlist, without tap, fill
+                                 and decap cells
+``LEVEL_pg.v``                   ``write_verilog -include_pwr_gnd`` on the
+                                 final database, every instance kept for LVS
+``LEVEL.lef``                    ``write_abstract_lef``; the partition's is the
+                                 one that the top was built on
+``LEVEL_{SS,TT,FF}.lib``         ``write_timing_model``, one session for each
+                                 corner, without a driver on clocks or inputs;
+                                 the top's from its shift constraints with
+                                 every mode pin free
+``LEVEL.spef``                   the final stage's extraction, read at every
+                                 corner, since the kit's rules hold one
+``LEVEL_{func,mbist,shift}.sdc`` ``write_sdc`` after the level's SDC in that
+                                 mode, one session for each mode
+``LEVEL_final_timing.txt``       the final stage's setup and hold figures
+``LEVEL_scan_chains.txt``        ``make scan-lists-LEVEL``
+``bfr_top_block_chains.txt``     the partition chains that the top passes on
+                                 between its own scan pins
+``bfr_part_budgets.csv``         the partition's port delays, read from its
+                                 three SDCs
+================================ ==============================================
+
+The timing models carry the supply pins as inputs without arcs. The checks
+and their margins are in ``check/handoff_*``.
+
+``make handoff-check-faults`` breaks one view at a time in copies of
+``build/handoff`` and requires each check to fail on it.

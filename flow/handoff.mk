@@ -246,6 +246,6 @@ handoff-fault-timing:
 	cp $(HANDOFF)/bfr_part/bfr_part_FF.lib $(HANDOFF_FAULTS)/timing/bfr_part/bfr_part_SS.lib
 	sed 's/get_ports {cp_stall}/get_ports {cp_stal}/' $(HANDOFF)/bfr_part/bfr_part_func.sdc \
 	  > $(HANDOFF_FAULTS)/timing/bfr_part/bfr_part_func.sdc
-	$(call handoff_fault_check,timing,timing,timing bfr_top: func SS top setup slack)
+	$(call handoff_fault_check,timing,timing,timing bfr_top: func SS top hold slack)
 	@grep -E '^handoff-check: FAIL sdc bfr_part: ' $(HANDOFF_FAULTS)/timing.log || \
 	  { echo "handoff-check-faults: the misspelt port did not fail the SDC read-back"; exit 1; }
