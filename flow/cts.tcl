@@ -24,9 +24,10 @@ foreach inst [get_cells -filter "ref_name =~ fakeram7_*" *] {
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # A level with hardened blocks brings its own steps around the tree in flow/LEVEL/clock.tcl:
-# prepare_tree runs before the tree builder and finish_tree after the macro clock leaves, and tree_args
-# adds to the tree builder's options.
+# prepare_tree runs before the tree builder and finish_tree after the macro clock leaves, tree_args
+# adds to the tree builder's options, and dedicated_clock_nets lists branches that no macro joins.
 set tree_args {}
+set dedicated_clock_nets {}
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
 }
@@ -74,9 +75,13 @@ dict for {name pins} $branch_sinks {
 
 # Leaf nets of the register tree: nets of tree buffers that reach register clock pins. A leaf below a
 # clock gate is no place for a macro, so each candidate is traced back to the macro's own clock net,
-# through the tree's buffers and the wire buffers that the clock net repair puts on the root.
+# through the tree's buffers and the wire buffers that the clock net repair puts on the root. Nor is a
+# branch that a level keeps for some registers alone (dedicated_clock_nets), so the trace stops there.
 proc tree_root {net} {
   while {1} {
+    if {[$net getName] in $::dedicated_clock_nets} {
+      return $net
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return $net

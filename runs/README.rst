@@ -33,8 +33,10 @@ MS1 bfr_part, make signoff from a clean clone                final +9.5   0     
 MS1 bfr_top, same run                                        final -19.6  -382.5  +6.3 (FF)   0        0   --            44,326
 T10 bfr_top, register-only entry enables, on MS1's partition final +10.8  0       +8.4 (FF)   0        0   --            --
 L1  lane out_ready next state, proof and depth               RTL   --     --      --          --       --  --            --
-E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  --       0   --            --
+MS2 bfr_part, make signoff from a clean clone of c5fdc48    final -11.4  -26.2   +9.2 (FF)   0        0   4,213         --
+E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  0        0   4,213         --
 G1  gate-level fault selection, partition netlists of MS2    gates --     --      --          --       --  --            --
+L2  top port registers' own clock branch, on MS2's placement cts   -0.4   -0.4    -2.1 (FF)   --       --  --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -54,7 +56,8 @@ extraction of its first round. MS1's figures come from its
 ``final_modes.txt``, the area and cells from the sign-off command. T10's
 come from its ``final_modes.txt``, and so do E1's. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``m1`` (surviving mutants), ``c1`` (own
+T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
+port registers' clock branch), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 

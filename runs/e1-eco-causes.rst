@@ -235,3 +235,27 @@ Weaknesses and what was not run
   comment and the copy of the router report in a first round that changes
   no cell, a branch that E1 did not take; it changes the ECO stage's key,
   so a ``make`` in the same folder runs the ECO again.
+
+Full sign-off run on E1's partition
+-----------------------------------
+
+The sign-off command then ran in full on E1's database from the main
+checkout (bench and SRAM models of commit 6ced22d, with the fault selection
+of run G1), once plain and once with ``--record``, which wrote the
+partition's rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS bfr_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bfr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures: setup +13.4 ps at SS and hold +12.0 ps at FF in every mode,
+port skew 35.0 ps, clock slew 38.5 ps, IR drop 0.61% on VDD and 0.64% on
+VSS against 0.75%, 51.4 mW, 100% of lines and 98.9% of branches, mutants
+30 of 30 and 19 of 20 in control, gatesim 24 of 24. A first full run from
+the checkout's empty build folder failed the faults check, whose scan
+flush reads ``build/bfr_part/place.odb`` in the project, not the database
+that ``-D build=`` names; with E1's build folder copied there it passed.
+E1's partition is therefore signed off as a database. It is not the product
+of one ``make signoff``: its route stage is MS2's on the scripts of c5fdc48,
+its ECO ran on the scripts of dddb933, and the synthesis of a later commit
+(the lane's late select) changes the partition's netlist for the next
+build.

@@ -52,6 +52,11 @@ proc trace_scan_chains {} {
 # cluster, and each group gets its own copy of the gate, which drives it directly. The tree is then
 # built over the free flops and the gates alone, so that every gate is one cell ahead of its flops.
 # Copies are ICGx4, since an ICGx2 left 220 clock pins over the 60 ps slew limit at TT (run T4 trial).
+# The gates above port registers are not copied: a copy's delay follows its load of 1 to 12 flops, which
+# spread one lane's output registers over 70 ps (run L2). Each keeps its flops under a tree of its own.
+# The gate then sits about 160 ps ahead of its flops, and its enable from out_ready has that much less
+# time. Copies of 80 flops under trees of their own, and copies of exactly 10 flops at any width, tried to
+# win some of it back, spread the output registers over 100 and 90 ps (run L2).
 set clock_gate_sinks 12
 set clock_gate_span 24.0  ;# um
 set gate_cell ICGx4_ASAP7_75t_L
@@ -84,7 +89,7 @@ proc centre_on {inst group} {
   $inst setPlacementStatus PLACED
 }
 
-proc copy_clock_gates {} {
+proc copy_clock_gates {port_gates} {
   global clock_gate_sinks clock_gate_span gate_cell
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_cell]
@@ -94,6 +99,7 @@ proc copy_clock_gates {} {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     incr gates
     $gate swapMaster $master
+    if {[$gate getName] in $port_gates} continue
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach term [$gated getITerms] {
@@ -121,7 +127,7 @@ proc copy_clock_gates {} {
       incr copies
     }
   }
-  puts "clock: $copies copies of $gates clock gates"
+  puts "clock: $copies copies of $gates clock gates, [llength $port_gates] of them above port registers"
 }
 
 # SCAN ORDER BY CLOCK NET
@@ -206,6 +212,21 @@ proc regroup_scan_chains {} {
 set leaf_span 30.0  ;# um
 set split_buffer BUFx4_ASAP7_75t_L
 
+# The dedicated branch net above NET, through the tree's buffers, or nothing.
+proc dedicated_branch {net} {
+  while {[$net getName] ni $::dedicated_clock_nets} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return [$net getName]
+}
+
 proc split_wide_leaves {} {
   global leaf_span split_buffer
   set block [ord::get_db_block]
@@ -217,6 +238,9 @@ proc split_wide_leaves {} {
       dict set clock_nets [$net getName] $net
     }
   }
+  # A port branch keeps one depth: when one of its leaves is wide, every leaf below it takes a buffer.
+  set leaves {}
+  set wide_branches {}
   dict for {name net} $clock_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
@@ -227,8 +251,16 @@ proc split_wide_leaves {} {
       lappend sinks [list $term $x $y]
     }
     lassign [$driver getAvgXY] found x y
-    set spread [sink_groups [concat $sinks [list [list $driver $x $y]]] 1000000 [expr {2 * $leaf_span}]]
-    if {[llength $spread] < 2} continue
+    set wide [expr {[llength [sink_groups [concat $sinks [list [list $driver $x $y]]] 1000000 [expr {2 * $leaf_span}]]] > 1}]
+    set branch [dedicated_branch $net]
+    if {$wide && $branch ne ""} {
+      lappend wide_branches $branch
+    }
+    lappend leaves [list $name $sinks $wide $branch]
+  }
+  foreach leaf $leaves {
+    lassign $leaf name sinks wide branch
+    if {!$wide && ($branch eq "" || $branch ni $wide_branches)} continue
     set groups [sink_groups $sinks 1000000 $leaf_span]
     foreach group $groups {
       set pins [lmap sink $group {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
@@ -324,9 +356,190 @@ proc feed_from_port {head name} {
   return [buffer_loads $trunk_buffer [get_nets $port_net] [list [input_pin $head]] $port_x $port_y ${name}_port]
 }
 
+# PORT REGISTERS
+# Port skew is judged over the registers on port paths, 1,472 of the core clock's flops: the lanes' output
+# registers and control registers, in_ready and the ingress registers. Left to the tree builder among the
+# 12,000 queue flops of the east strip, they hung on leaves of every depth, and on run MS1's tree stage
+# (placement estimate) they spread from 680 to 774 ps about a mean of 716: the output registers' gate copies
+# of one lane over 84 ps, and lane 3's control registers behind wide leaf buffers up to 58 ps late. They
+# therefore get a branch of their own in each strip: one root for the clock gates above port registers and
+# one for the free port registers, each with its own tree, so that every port register sits at the same
+# depth. The two roots of a strip are balanced against each other and against the strip's other branches
+# like any branch (balance_clock).
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# Flops reached from the core clock's data inputs, or reaching its data outputs, through logic alone.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(in_valid|in_desc|out_ready)} $name]} {
+      lappend inputs [$bterm getNet]
+    } elseif {[regexp {^(in_ready|out_valid|out_copy)} $name]} {
+      lappend outputs [$bterm getNet]
+    }
+  }
+
+  # Forward from the inputs
+  set pending $inputs
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      if {[is_register $inst]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Backward from the outputs
+  set pending $outputs
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} {
+      dict set registers [$inst getName] $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Moves the port registers' clock pins, and the clock gates above port registers, from each strip's root
+# net to two port roots beside their loads, and returns the new roots' nets. The tree builder would take a
+# port root's input for one more sink and hang it on a leaf of the strip's tree, so the input is left open
+# while the trees are built and joins the strip's root again afterwards (join_port_branches).
+set port_branch_inputs {}
+# The clock gates whose flops include a port register.
+proc port_gates {} {
+  set gates {}
+  foreach inst [port_registers] {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gates [[$driver getInst] getName]
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+proc port_branches {roots} {
+  global region_root_buffer
+  set gates [dict create]
+  set free [dict create]
+  foreach inst [port_registers] {
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [$clock getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set gates [[$driver getInst] getName] [$driver getInst]
+    } else {
+      dict set free [$inst getName] $inst
+    }
+  }
+  set nets {}
+  dict for {side root} $roots {
+    set root_net [[$root findITerm Y] getNet]
+    foreach kind {gates free} {
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst [dict values [set $kind]] {
+        set term [$inst findITerm CLK]
+        if {[$term getNet] ne $root_net} continue
+        lappend loads [get_pins [$inst getName]/CLK]
+        lassign [$term getAvgXY] found x y
+        set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+        set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+      }
+      if {![llength $loads]} continue
+      set count [llength $loads]
+      set branch [buffer_loads $region_root_buffer [get_nets [$root_net getName]] $loads \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}] clock_${side}_port_$kind]
+      lappend nets [[[$branch findITerm Y] getNet] getName]
+      [$branch findITerm A] disconnect
+      lappend ::port_branch_inputs [list $branch $root]
+      puts [format "clock: %d port %s on the %s port branch %s" $count \
+        [expr {$kind eq "gates" ? "clock gates" : "registers"}] $side [$branch getName]]
+    }
+  }
+  if {![llength $nets]} {
+    error "clock: no port registers found on the region roots"
+  }
+  foreach gate [dict values $gates] {
+    lappend nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+  return $nets
+}
+
+# Arrival at the port registers on the parasitics loaded, as port skew is judged: each register against
+# the mean of all of them. Groups are the lanes' output registers (named after their ports), the lanes'
+# control registers and the west strip's registers.
+proc report_port_arrivals {stage file} {
+  sta::worst_slack -max
+  set groups [dict create]
+  set all {}
+  foreach inst [port_registers] {
+    set name [$inst getName]
+    set arrival [pin_arrival [get_pins $name/CLK]]
+    set group "west strip"
+    if {[regexp {^(u_lane\d)\.} $name -> lane]} {
+      set group "$lane control"
+    }
+    regexp {^\\?(out_copy\d|out_valid)} $name -> group
+    dict lappend groups $group $arrival
+    lappend all $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  set handle [open $file a]
+  puts $handle [format "%s: %d port registers, mean %.1f ps, from %.1f to %.1f, port skew %.1f ps" $stage \
+    [llength $all] $mean $low $high [expr {max($high - $mean, $mean - $low)}]]
+  dict for {group values} $groups {
+    puts $handle [format "%s:   %-16s %4d  mean %6.1f  from %6.1f to %6.1f ps" $stage $group [llength $values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+  close $handle
+}
+
+proc join_port_branches {} {
+  foreach entry $::port_branch_inputs {
+    lassign $entry branch root
+    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+  }
+}
+
 proc prepare_tree {} {
   global blocks block_clock_pins tree_args region_root_buffer feed_offset
-  copy_clock_gates
+  copy_clock_gates [port_gates]
   regroup_scan_chains
   foreach inst [get_cells -quiet -filter "ref_name == [join $blocks { || ref_name == }]" *] {
     foreach pin [get_pins -of_objects $inst] {
@@ -352,6 +565,7 @@ proc prepare_tree {} {
       [ord::dbu_to_microns $y]]
   }
   set clock_nets {}
+  set roots [dict create]
   foreach side {west east} {
     set entries [dict get $loads $side]
     if {![llength $entries]} {
@@ -362,8 +576,11 @@ proc prepare_tree {} {
     set root [buffer_loads $region_root_buffer [get_nets [$port_net getName]] [lmap entry $entries {lindex $entry 0}] \
       $x $y clock_${side}_root]
     lappend clock_nets [[[$root findITerm Y] getNet] getName]
+    dict set roots $side $root
     puts [format "clock: %d core clock loads on the %s tree, root at %.1f %.1f um" [llength $entries] $side $x $y]
   }
+  set ::dedicated_clock_nets [port_branches $roots]
+  lappend clock_nets {*}$::dedicated_clock_nets
 
   # Each root's feed is built before the tree, so that the net left on the port is short. Left long, it
   # took the tree builder's wire buffers straight across the partitions.
@@ -432,6 +649,7 @@ proc keep_port_nets {} {
 
 proc finish_tree {} {
   global block_clock_pins trunk_buffer out
+  join_port_branches
   split_wide_leaves
   keep_port_nets
   set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
@@ -480,6 +698,8 @@ proc finish_tree {} {
   estimate_parasitics -global_routing
   file delete $out/cts_clock_balance.txt
   balance_clock "tree stage" 0 $out/cts_clock_balance.txt
+  estimate_parasitics -global_routing
+  report_port_arrivals "tree stage" $out/cts_clock_balance.txt
 }
 
 # CLOCK BALANCE
@@ -528,6 +748,11 @@ proc mean_arrival {pins} {
 # chain of adjacent cells as the route does: at a branch, at a tree's root or at a block pin, wherever
 # the registers are earlier than the latest group by more than half a buffer's delay.
 set delay_step 25.0  ;# ps, one delay buffer at SS
+# The free port registers, most of them behind the inputs, are clocked this much ahead of the output
+# registers, which make most of the port registers' mean. An input then meets hold with its minimum
+# input delay of 0 through its input buffer alone (run L2's tree stage: -15.2 ps at head_remain[8] with
+# the branches level), and its 380 ps budget leaves the setup room.
+set port_input_lead 20.0  ;# ps
 
 proc delay_input {inst} {
   set term [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
@@ -555,7 +780,7 @@ proc delay_until {inst pins goal name} {
 }
 
 proc balance_clock {stage incremental report} {
-  global blocks delay_buffer delay_step
+  global blocks delay_buffer delay_step port_input_lead
   set latency [block_latency [lindex $blocks 0]]
   set roots [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -594,10 +819,11 @@ proc balance_clock {stage incremental report} {
   # BRANCHES
   dict for {side list} $branches {
     set estimated [mean_arrival [dict get $registers $side]]
-    set latest [tcl::mathfunc::max {*}[dict get $routed_branches $side]]
-    foreach entry $list routed_branch [dict get $routed_branches $side] {
+    set leads [lmap entry $list {expr {[string match clock_*_port_free* [[lindex $entry 0] getName]] ? $port_input_lead : 0.0}}]
+    set latest [tcl::mathfunc::max {*}[lmap value [dict get $routed_branches $side] lead $leads {expr {$value + $lead}}]]
+    foreach entry $list routed_branch [dict get $routed_branches $side] lead $leads {
       lassign $entry inst branch_pins
-      set goal [expr {[mean_arrival $branch_pins] + $latest - $routed_branch}]
+      set goal [expr {[mean_arrival $branch_pins] + $latest - $routed_branch - $lead}]
       lassign [delay_until $inst $branch_pins $goal clock_${side}_branch_delay] delays arrival
       puts $handle [format "%s: %s branch %s, %d registers at %.1f ps on the route, %d delay buffers, about %.1f ps after" \
         $stage $side [$inst getName] [llength $branch_pins] $routed_branch $delays [expr {$latest + $arrival - $goal}]]
