@@ -56,7 +56,7 @@ proc trace_scan_chains {} {
 # spread one lane's output registers over 70 ps (run L2). Each keeps its flops under a tree of its own.
 # The gate then sits about 160 ps ahead of its flops, and its enable from out_ready has that much less
 # time. Copies of 80 flops under trees of their own, and copies of exactly 10 flops at any width, tried to
-# win some of it back, spread the output registers over 100 and 90 ps (run L2).
+# win some of it back, gave a port skew of 96.5 and 68.1 ps at the tree stage (run L2).
 set clock_gate_sinks 12
 set clock_gate_span 24.0  ;# um
 set gate_cell ICGx4_ASAP7_75t_L
