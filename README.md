@@ -15,24 +15,27 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 ## Status
 
-**Not signed off.** Both levels are built to GDS by `make`. The table gives
-runs RT8 and T9, on which the partition's and the top's sign-off runs end
-SIGNOFF OPEN with 28 checks passed, open only on the gate-level fault runs
-that the sign-off command cannot plant a fault in (and, at the top, on
-`levels`). `make signoff` from a clean clone (run MS1) rebuilt both levels,
-and its top missed setup, slew and port skew. Run T10 built the top again
-on the lane change that followed (commit bef5e36, after the RTL freeze)
-with setup +10.8 ps at SS and hold +8.4 ps at FF in every mode, but has no
-sign-off run yet.
+**Not signed off.** The partition is signed off as a database: run E1, the
+routed partition of a clean build (run MS2) taken through the ECO with its
+known causes fixed, gives SIGNOFF PASS with 30 checks, gate-level fault
+runs included (run G1). It is not yet the product of one `make signoff`.
+The top's last full sign-off run (T9) ended SIGNOFF OPEN, and `make
+signoff` from a clean clone of commit c5fdc48 (run MS2) left the partition
+at setup -11.4 ps before E1 and had not finished the top when this was
+written. Changes made since MS2 and not yet built end to end are the
+lane's late `out_ready` select (run L1, an RTL change after the freeze),
+the ECO's causes fixed for both levels (run E1) and a clock branch of its
+own for the top's port registers (run L2, judged at the tree stage only).
 
 ## Targets
 
-Bench figures come from commit 1cb8792. Partition figures come from run RT8
-(the flow of commit 651cfc9 on the RTL of commit 576ced2) and the sign-off
-command's full run on it. Top figures come from run T9 (T8's flow of commits
-5749489, 231e65b and d697746 up to its ECO, then the fix stage of commit
-0badcc4) and the sign-off command's run on it. T9's top was built from the
-RTL before commit bef5e36.
+Bench figures come from commit 1cb8792. Partition figures come from run E1
+(MS2's route stage on the scripts of c5fdc48, the ECO of commit dddb933)
+and the sign-off command's full run on it with the bench of commit 6ced22d.
+Top figures come from run T9 (T8's flow of commits 5749489, 231e65b and
+d697746 up to its ECO, then the fix stage of commit 0badcc4) and the
+sign-off command's run on it. T9's top was built from the RTL before
+commits bef5e36 and acef0ee.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -41,14 +44,14 @@ RTL before commit bef5e36.
 | Loop iteration | at most 5 cycles | 5 | bench `latency` | met |
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,175 | bench `mbist` | met |
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, commit 1cb8792 | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +15.3 ps | run RT8, sign-off `slack` | met |
-| Partition hold at FF, every mode | slack at least 0 | +10.6 ps | run RT8, sign-off `slack` | met |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | none over | run RT8, sign-off `electrical` | met |
-| Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | sign-off `routing`, `drc`, `lvs` | met |
-| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | run RT8, sign-off `ir`, `power` | met |
-| Partition gate-level simulation | every run from random and all-ones starts | 20 of 24, the 4 misses are fault runs the command plants no fault in | sign-off `gatesim` | tool |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI, run E1 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, run E1 | met |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +13.4 ps (MS2 before E1: -11.4 ps) | run E1, sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +12.0 ps | run E1, sign-off `slack` | met |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | none over | run E1, sign-off `electrical` | met |
+| Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | run E1, sign-off `routing`, `drc`, `lvs` | met |
+| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | run E1, sign-off `ir`, `power` | met |
+| Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | run G1 (MS2's netlists), run E1, sign-off `gatesim` | met |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
 | Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
 | Top cells, synthesized | about 16,000 | 27,695 | synthesis | above, skid queues |
@@ -65,6 +68,7 @@ RTL before commit bef5e36.
 | Top port skew | 5% of the period (45.45 ps) | 41.3 ps at SS, 34.9 ps at TT, 30.3 ps at FF, latest `u_lane0.read_select_q[4]`, none of 1,472 port registers over (T8: 55.5 ps at SS) | run T9, sign-off `clocks` | met |
 | Cells placed in all | about 112,000 | 163,250 (partitions 29,868 each, top 43,778), 38 macros | cell check on the final databases of RT8 and T9 | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup +18.7 ps at SS, hold +3.0 ps at FF in every mode; no SPEF reader warning | flat timing script, runs RT8 and T9 | met |
+| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--record` wrote the partition's rows in `runs/signoff.csv` | run E1 | met |
 | Top sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: slack, clocks, electrical, LVS, DRC, routing, grid, placement, macros, power, IR, parasitics, corners, equivalence, structure, bench, coverage, mutants, crossings, sdc, constrained, exceptions, goals and faults among them; open: gatesim (fault runs, tool) and levels (the partition's run is OPEN on the same tool item); record rewrote the top's rows in `runs/signoff.csv` (T8: SIGNOFF FAIL) | run T9, `signoff run --record` | open |
 
 ## What is open
@@ -72,17 +76,24 @@ RTL before commit bef5e36.
 Rows of `signoff/pending` are marked (pending), and records are in
 [runs/](runs/README.rst).
 
-- Gate-level fault runs at both levels plant no fault (pending, `tool:`, runs RT8, T9, MS1).
-- The top's `levels` waits on the partition's OPEN run (pending).
-- Top setup -19.6 ps at SS on `out_ready[1]` (pending, run MS1).
-- One slew pin at 361.7 ps (pending, run MS1).
-- Port skew 74.8 ps at SS (pending, run MS1).
-- The `record` row, MS1's setup against T9's (pending, run MS1).
-- No sign-off run, own checks or flat timing on T10 yet (run T10).
-- The flow does not repeat exactly past the tree stage (run MS1).
-- Known causes in `flow/eco.tcl` fixed for both levels on run E1 (partition ECO and final only); the top has not been built on these scripts (run E1).
+- No `make signoff` has given SIGNOFF PASS at both levels; E1's partition
+  is signed off as a database, not as the product of one clean run (runs
+  MS2, E1).
+- The top's gate-level fault runs have not run with the fault selection of
+  run G1 (pending, `tool:` row kept until they run).
+- The top's `levels` waits on a partition run that passes in the same
+  `make signoff` (pending).
+- Top setup -19.6 ps at SS on `out_ready[1]`, one slew pin at 361.7 ps,
+  port skew 74.8 ps at SS, and the `record` row, all on run MS1 (pending);
+  the lane's select (L1) and the port clock branch (L2) answer them but
+  have not been built past the tree stage.
+- The top's timing on the partition's timing models reads partition inputs
+  up to 44 ps more optimistic than flat timing on a stand-in database
+  (`make handoff-check`, not yet run on a final top).
+- The flow does not repeat exactly past the tree stage (runs MS1, MS2).
 - Cell counts above the estimates from the lanes' skid queues (run T1).
-- Four surviving mutants (run M1).
+- Surviving mutants: one in the partition's control logic (run E1), three
+  at the top (run M1).
 
 ## Using it
 
@@ -101,6 +112,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform in
 | `make check-floorplan-bfr_part` | floorplan and scan targets on the placed partition |
 | `make scan-flush-bfr_part scan-flush-bfr_top` | flush simulation through every traced chain |
 | `make check-own` | four-state run after reset, SLVT share, cell and macro counts |
+| `make handoff` | hand-off views of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty per corner, SPEF, SDC per mode, scan chains, partition budgets), each read back by `make handoff-check` |
 | `make bump-sources` | the top's bump sources for the IR check, from its grid |
 | `make picture-final-bfr_part` | layout picture of the routed partition |
 
