@@ -2,20 +2,241 @@ Integration notes
 =================
 
 Aktaun-BFR is delivered as the top level ``bfr_top`` with four instances of
-the hardened partition ``bfr_part``. These notes give what chip integration
-and the partition's own closure need beyond the interface note: the port
-budgets of the partition, the power assumptions, scan, and the hand-off
-views.
+the hardened partition ``bfr_part``, ``u_part0`` (north) to ``u_part3``
+(south). These notes give chip integration what it needs beyond the
+interface note (Interface of Aktaun-BFR), which describes the ports,
+registers and resets in full.
+
+The design is not signed off. The partition is signed off as a database
+(run E1, SIGNOFF PASS). The top's last full sign-off run (T9) ended SIGNOFF
+OPEN. That top was built on the partition of run RT8, from the RTL before
+the two lane changes made after the freeze (the specification, section RTL
+freeze). Every figure that rests on the typical-only SRAM views (timing or
+power) or on the partition's abstract is marked as an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels into
+``build/handoff/LEVEL/``, writes the list of views with their sizes and
+checksums to ``build/handoff/views.txt``, and runs ``make handoff-check``.
+The views come from each level's final database, which the final stage
+writes after routing, the ECO and (at the top) the fix stage, in
+``build/LEVEL/`` unless ``LEVEL_HANDOFF_BUILD`` names another build folder.
+
+================================ ==============================================
+View                             How it is made
+================================ ==============================================
+``LEVEL.gds``                    the final stage's layout, the top's with the
+                                 partition's layout merged in
+``LEVEL.v``                      the final stage's netlist, without tap, fill
+                                 and decap cells
+``LEVEL_pg.v``                   ``write_verilog -include_pwr_gnd`` on the
+                                 final database, every instance kept for LVS
+``LEVEL.lef``                    ``write_abstract_lef``, the partition's being
+                                 the one that the top was built on
+``LEVEL_{SS,TT,FF}.lib``         ``write_timing_model``, one session for each
+                                 corner, without a driver on clocks or inputs,
+                                 the top's from its shift constraints with
+                                 every mode pin free
+``LEVEL.spef``                   the final stage's extraction, read at every
+                                 corner, since the kit's extraction rules hold
+                                 one process corner
+``LEVEL_{func,mbist,shift}.sdc`` ``write_sdc`` after the level's SDC in that
+                                 mode, one session for each mode
+``LEVEL_final_timing.txt``       the final stage's setup and hold at SS and FF
+                                 in every mode
+``LEVEL_scan_chains.txt``        ``make scan-lists-LEVEL`` on the final
+                                 database (see Scan)
+``bfr_top_block_chains.txt``     the partition chains that the top passes on
+                                 between its own scan pins
+``bfr_part_budgets.csv``         the partition's port delays, read from its
+                                 three SDCs
+================================ ==============================================
+
+The partition's abstract and its three timing models are written by ``make
+part`` from the routed database with its extraction and built clock tree.
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model takes the slow clock-to-output delays. A
+driving cell on the clock port would be counted into every arc, so the
+models are written without one. The timing models carry the supply pins as
+inputs without arcs.
+
+``make handoff-check`` reads every view back in a fresh session:
+
+- each netlist, plain and with supplies, linked against its LEF, Liberty and
+  scan chain list
+- each extraction against its netlist
+- each GDS against its LEF, and the top's against the partition's GDS
+- the partition's budget table against its netlist and sign-off
+  configuration
+- both levels timed on their own views under each written SDC in every
+  corner, and the top also flat on the partition's netlist and extraction,
+  where the two must agree within 10 ps
+
+``make handoff-check-faults`` breaks one view at a time in copies of
+``build/handoff`` and requires each check to fail on it. ``make
+handoff-check`` has not yet run on a final top (see Open items).
+
+Corners and modes
+-----------------
+
+=========== =================== ================================================
+Corner      Supply, temperature Used for
+=========== =================== ================================================
+SS          0.63 V, 100 C       setup and hold in every mode, worst setup
+TT          0.70 V, 25 C        power and static IR drop, clock pin slew (60 ps)
+FF          0.77 V, 0 C         setup and hold in every mode, worst hold
+=========== =================== ================================================
+
+Supplies and temperatures are those of the kit's Liberty files. Slew,
+capacitance and port skew are checked at every corner, with the extracted
+parasitics. The SRAM macros have a typical view only (0.70 V, 25 C), which
+is used at every corner with a 10% derate in place of the 5% on cells and
+nets, so every timing figure through a macro is an estimate.
+
+Each level has one SDC, which selects its mode from ``SIGNOFF_MODE``. The
+written views hold one SDC for each mode.
+
+======= ================ =========== ============ =========== ==================
+Mode    ``test_mode``,   BIST enable ``core_clk`` ``reg_clk`` Use
+        ``scan_en``
+======= ================ =========== ============ =========== ==================
+func    0                0           0.909 ns     10.0 ns     forwarding
+mbist   0                1           0.909 ns     10.0 ns     March C-
+shift   1                free        5.0 ns       5.0 ns      scan shift, resets
+                                                              held at 1
+======= ================ =========== ============ =========== ==================
+
+- ``test_mode`` and ``scan_en`` are set by case analysis. The BIST enable is
+  a register in the controller at the top and the port ``bist_en`` of the
+  partition, held by case analysis in ``func`` and ``mbist`` and free in
+  ``shift``, where its own transitions are timed.
+- Uncertainty is 30 ps for setup and 8 ps for hold.
+- Inputs are driven by a BUFx4 and outputs carry 5 fF. The top holds every
+  net to the kit's slew limit of 320 ps.
+- The constraints have no multicycle path. Their false paths cover only the
+  scan ports outside ``shift`` and the hold checks of the reset pins and
+  clock crossings. The reasons are given in the specification, section
+  Clocks, resets and modes.
+
+Clocks and resets
+-----------------
+
+============== ====== ========================= ==============================
+Port           Level  Kind                      Period or minimum length
+============== ====== ========================= ==============================
+``clk_core``   both   ``core_clk``              0.909 ns, 5.0 ns in shift
+``clk_reg``    top    ``reg_clk``, asynchronous 10.0 ns, 5.0 ns in shift
+``rst_core_n`` both   reset, active low         4 rising edges of ``clk_core``
+``rst_reg_n``  top    reset, active low         3 rising edges of ``clk_reg``
+============== ====== ========================= ==============================
+
+The minimum lengths are those of the interface note, section Resets, which
+also gives what each reset clears. Both reset pins of the top are
+asynchronous, and each is synchronised in its own domain. Only the
+synchronised core reset enters the partitions, where it acts
+synchronously. In ``func`` and ``mbist`` each reset pin is bounded by 909 ps
+from the pin and has no hold check. Under ``test_mode`` the synchronisers
+pass the pins straight through.
+
+The two clocks cross only through synchronisers or data qualified by them,
+and each direction is bounded by one core period (909 ps) with no hold
+check. The partition runs on ``core_clk`` alone.
+
+Every port budget counts from the mean arrival of ``core_clk`` (or
+``reg_clk``) at the level's registers, so the top and the partition meet at
+the same reference once the clock trees are built. The port registers must
+lie within 5% of the period (45.45 ps) of that mean. Run T9 read 41.3 ps at
+SS, and run E1 35.0 ps in the partition.
+
+Pins
+----
+
+Signals use M6 on the west and east edges and M7 on the north edge. Each
+group of pins is spread evenly over its span of the edge.
+
+Outlines
+~~~~~~~~
+
+The partition core is as high as a column of two 64x256 mask macros (46.8 um
+each) with a middle channel of at least four rows and the macro halos, and as
+wide as the cell and macro area at 52% requires. With the synthesized cell
+area of 2,956 um2 and 6,575 um2 of macros this gives a core of 189.1 by
+96.9 um, and the die adds a 1.08 um margin on every side (191.3 by 99.1 um,
+floorplan check at RTL freeze). Rows are kept to the centre, between the
+halos of the two macro columns.
+
+The top core is square. Its height is the stack of four partitions and three
+5.4 um channels (412.6 um), one channel and a 21.6 um north band, 439.6 um,
+and the die adds a 2.16 um margin (443.9 um a side, run T1). Each strip
+beside the stack is about 124 um wide.
+
+Top level
+~~~~~~~~~
+
+============== ========================================= ========= ==========
+Interface      Ports                                     Edge      Budget
+============== ========================================= ========= ==========
+ingress        ``in_valid``, ``in_ready``,               west, M6  380 ps in,
+               ``in_desc[63:0]``                                   450 ps out
+egress, lane p ``out_valid[p]``, ``out_ready[p]``,       east, M6  380 ps in,
+               ``out_copyP[319:0]``                                450 ps out
+register port  ``reg_req``, ``reg_we``,                  north, M7 4.5 ns
+               ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+               ``reg_ack``, ``reg_rdata[31:0]``
+clocks, resets ``clk_reg``, ``rst_reg_n``, ``clk_core``, north, M7 see Clocks
+               ``rst_core_n``                                      and resets
+test controls  ``test_mode``, ``scan_en``                north, M7 2.0 ns
+scan           ``scan_in[91:0]``, ``scan_out[91:0]``     north, M7 2.0 ns
+supplies       VDD, VSS                                  M9        --
+============== ========================================= ========= ==========
+
+- The ingress pins take 120 um centred on the stack, from north to south
+  ``in_valid``, ``in_ready`` and ``in_desc`` from bit 0 to bit 63.
+- The pins of lane p lie beside partition p, from north to south
+  ``out_valid[p]``, ``out_ready[p]`` and ``out_copyP`` from bit 0 to bit
+  319.
+- On the north edge the register port takes 5% to 40% of the edge from the
+  west, in name order. Clocks, resets and test controls take 46% to 54%, from
+  west to east in the order of the table. The scan pins take 60% to 95%,
+  ``scan_in`` 0 to 91 and then ``scan_out`` 0 to 91.
+- The supplies are M9 straps over the die, fed by bumps (see Power).
+
+Budgets are input and output delays from the mean clock arrival, with
+minimum delays of 0. The register port takes the scan pins' 2.0 ns in
+``shift``, where it is idle.
+
+Partition
+~~~~~~~~~
+
+============== ============================================== ===========
+Interface      Ports                                          Edge, layer
+============== ============================================== ===========
+test           ``scan_in[13:0]``, ``scan_out[13:0]``,         west, M6
+               ``scan_en``, ``test_mode``
+BIST           ``bist_*``                                     west, M6
+tables         ``cfg_*``                                      west, M6
+clock, reset   ``clk_core``, ``rst_core_n``                   west, M6
+segment        ``seg_credit``, ``seg_valid``,                 west, M6
+               ``seg_data[279:0]``
+copy           ``cp_stall``, ``cp_valid``, ``cp_data[287:0]`` east, M6
+supplies       VDD, VSS                                       M6 straps
+============== ============================================== ===========
+
+Each edge's pins fill 1% to 99% of it. They follow one another from north
+to south in the order of the table and of each row (``bist_*`` and
+``cfg_*`` in name order), and every bus runs from bit 0 at the north. Their
+budgets are given under Partition port budgets. The west pins cross the
+west macro column on M6. The partition routes on M1 to M6, so the top
+routes over it on M7 and above.
 
 Partition port budgets
 ----------------------
 
 The partition ``bfr_part`` is timed on its own against port budgets taken from
-the top floorplan. Every budget counts from the mean arrival of ``core_clk``
-at the partition's registers (``at_mean_arrival``), so that the top and the
-partition meet at the same reference once the clock trees are built. The
-clock period is 909 ps and the setup uncertainty 30 ps, which leaves 879 ps
-for each path that crosses the boundary.
+the top floorplan. The clock period is 909 ps and the setup uncertainty
+30 ps, which leaves 879 ps for each path that crosses the boundary.
 
 Estimates
 ~~~~~~~~~
@@ -78,121 +299,144 @@ the pin). Minimum delays are 0 ps at every port.
   from the north band to the farthest partition, and apply at the 5 ns
   shift clock.
 
-Floorplan sizes
-~~~~~~~~~~~~~~~
-
-The partition core is as high as a column of two 64x256 mask macros (46.8 um
-each) with a middle channel of at least four rows and the macro halos, and as
-wide as the cell and macro area at 52% requires. With the synthesised cell
-area of 2,466 um2 and 6,576 um2 of macros this gives a core of 179.4 by
-96.9 um, and the die adds a 1.08 um margin on every side (181.5 by 99.1 um).
-Rows are kept to the centre, between the halos of the two macro columns.
-
-The top core is square. Its height is the stack (412.6 um), one channel and a
-21.6 um north band, 439.6 um, and the die adds a 2.16 um margin (443.9 um a
-side). Each strip beside the stack is 129.0 um wide.
-
-The budgets rest on estimates and on a typical-only SRAM view, so they are
-estimates too, to be checked by flat timing across both levels.
+The budgets rest on estimates and on the typical-only SRAM view, so they
+are estimates too. Flat timing across both levels' final netlists and
+extractions (``make flat-timing``, runs RT8 and T9) checks them and read
+setup +18.7 ps at SS and hold +3.0 ps at FF in every mode, an estimate for
+the same reason.
 
 Power
 -----
 
-The static IR-drop limit of 3% of the supply per rail is shared as 0.75%
-inside a partition and 2.25% at the top, because the drops of the two levels
-add. The macro loads at full rate are 4 mW per 64x256, 1 mW per 64x28, 8 mW
-per 256x256 and 2 mW per 256x32 macro.
+The power figures are those of the sign-off command's power check: the
+final netlist with its extraction, at TT in ``func``, on the sustained
+stream of the bench's workload run at 0.909 ns. Every macro instance adds a
+fixed load at full rate: 4 mW per 64x256, 1 mW per 64x28, 8 mW per 256x256
+and 2 mW per 256x32 macro. The top counts each partition at its own run's
+power. Because the figures rest on these loads and on the typical-only SRAM
+views, and the top's on the partition's abstract as well, all of them are
+estimates.
 
-The top's supply sources model each bump as its pad footprint on the M9
-straps rather than as a point. We assume bumps of each rail on a 50 um pitch
-with a 16 um pad. The partition's supply pins are its M6 straps, which the
-top joins from M7.
+======= ================== ======================================
+Mode    bfr_part (run E1)  bfr_top with its partitions (run T9)
+======= ================== ======================================
+func    51.4 mW            264.6 mW
+mbist   no figure          no figure
+shift   no figure          no figure
+======= ================== ======================================
 
-The partition's static drop, with the workload's power at TT (51.4 mW) and
-the macro loads above, is 0.61% on VDD and 0.64% on VSS (run RT5), both at
-a map macro. The map macros' M5 straps are twice as dense as the mask
-macros' for that reason. The top's bump sources are generated from its grid
-by ``make bump-sources`` into ``signoff/bfr_top_sources.toml``, 81 bumps per
-rail.
+No run gives a power or IR-drop figure in ``mbist`` or ``shift``, and none
+at SS or FF.
 
-At the top, M9 is 0.4 ohm a square, so the drop is set by how many straps of
-each rail a pad covers and how far current runs on M8 to reach a pad column.
-With each rail on M8 every 21.6 um and on M9 every 10.8 um, a 16 um pad
-covered one or two straps of its rail, and run T6 read 3.44% on VDD and
-4.54% on VSS at the partitions' centres, where 51.4 mW each enters through
-their M6 pins. Both layers now repeat each rail every 5.4 um, so a pad covers
-three straps. A trial analysis of T6's layout with only the grid replaced,
-in OpenROAD's static solver with the same loads and pad sources, read 1.17%
-on VDD and 1.37% on VSS.
+The static IR-drop limit of 3% of the supply per rail is shared between the
+levels, because their drops add. The drops below are at the ``func`` power
+above, so they are estimates too.
+
+========== ======= ======= ======= =====
+Level      Share   VDD     VSS     Run
+========== ======= ======= ======= =====
+bfr_part   0.75%   0.61%   0.64%   E1
+bfr_top    2.25%   1.17%   1.37%   T9
+both       3%      1.78%   2.01%   --
+========== ======= ======= ======= =====
+
+The partition's supply pins are its M6 straps, which the top joins from M7.
+At the top, M8 and M9 each carry every rail every 5.4 um. The top's sources
+model each bump as its 16 um pad footprint on the M9 straps, with the bumps
+of each rail assumed on a 50 um pitch. ``make bump-sources`` generates them
+from the grid, 81 bumps per rail.
 
 Scan
 ----
 
-Each partition has 14 scan chains and the top 92 scan pins, of which 56 carry
-the partitions' chains (partition p on pins 14p to 14p + 13). The top's own
-flops are on pins 56 to 90 (``core_clk``) and 91 (``reg_clk``). The RTL ties
-``scan_out`` low, and the flow's stitch replaces the tie with each chain's
-end gated by ``test_mode``. The hand-off chain lists are traced in each
-level's final database by ``make scan-lists-LEVEL`` into
-``build/LEVEL/handoff/scan_chains.txt``. Each chain line gives the name,
-clock, scan pins, length and inversion parity (every SDFH stage inverts), and
-the flops follow from ``scan_in`` to ``scan_out``. The flush check traces the
-database that it simulates in the same way.
+============= ====== ============ ====================== ==========
+Level         Chains Clock        Scan pins              Longest
+============= ====== ============ ====================== ==========
+bfr_part      14     ``core_clk`` 0 to 13                351 flops
+bfr_top, own  35     ``core_clk`` 56 to 90               373 flops
+bfr_top, own  1      ``reg_clk``  91                     --
+partitions    56     ``core_clk`` partition p on 14p to  351 flops
+                                  14p + 13
+============= ====== ============ ====================== ==========
 
-The reset synchronisers' flops have an asynchronous reset and no scan twin,
-and the synchronisers' first stages are kept out of the chains, so these six
-flops of the top are not scanned.
+Chain counts and lengths are those of the scan chain trace on the final
+databases of runs RT8 and T9, against a limit of 400 flops. Run S1 gave the
+``reg_clk`` chain 84 flops at placement. No chain crosses a level or a
+clock. The scan flush passed 14 of 14 chains in the partition and 92 of 92
+at the top (``make scan-flush-bfr_part scan-flush-bfr_top``, runs RT8 and
+T9).
 
-Hand-off views
---------------
+Shift runs in mode ``shift`` with ``test_mode`` and ``scan_en`` high, both
+resets deasserted and both clocks at 5.0 ns (200 MHz). The top's scan pins
+are timed against ``core_clk``, except pin 91 against ``reg_clk``. In
+``func`` and ``mbist`` both controls are low, and ``test_mode`` gates every
+``scan_out`` low at both levels. ``test_mode`` also holds the clock gates
+open and takes the reset pins past their synchronisers.
 
-``make part`` builds the partition to GDS and writes its abstract
-(``bfr_part.lef``) and one timing model per corner (SS, TT and FF) from the
-routed database with its extracted parasitics and built clock tree. Each
-timing model is written in a session of its own, because with several
-corners loaded the fast model takes the slow clock-to-output delays. The
-models are written without a driving cell on the clock port, which would
-otherwise be counted into every arc.
+The flow's stitch replaces the RTL's tied ``scan_out`` with each chain's end
+gated by ``test_mode``. The hand-off chain lists are traced in each level's
+final database by ``make scan-lists-LEVEL`` and delivered as
+``build/handoff/LEVEL/LEVEL_scan_chains.txt``. Each chain line gives the
+name, clock, scan pins, length and inversion parity (every SDFH stage
+inverts), and the flops follow from ``scan_in`` to ``scan_out``. The flush
+check traces the database that it simulates in the same way.
 
-Each level's ``build/LEVEL/`` then holds ``final.odb``, ``final.gds``,
-``final.v`` (the netlist without physical-only cells), ``final.def`` and
-``final.spef`` (one extraction, read at every corner). The SDC of each level
-is ``flow/LEVEL/LEVEL.sdc``, which selects its mode from ``SIGNOFF_MODE``.
+Six flops of the top are not scanned: the four reset synchroniser flops,
+which have an asynchronous reset and no scan twin, and two synchroniser
+first stages, which are kept out of the chains (run S1).
 
-``make handoff`` gathers the views that an integrator needs into
-``build/handoff/LEVEL/`` for both levels and then runs ``make
-handoff-check``, which reads every view back in a fresh session.
+Memory BIST
+-----------
 
-================================ ==============================================
-View                             How it is made
-================================ ==============================================
-``LEVEL.gds``                    the final stage's layout; the top's holds the
-                                 partition's layout, merged in by the final
-                                 stage
-``LEVEL.v``                      the final stage's netlist, without tap, fill
-                                 and decap cells
-``LEVEL_pg.v``                   ``write_verilog -include_pwr_gnd`` on the
-                                 final database, every instance kept for LVS
-``LEVEL.lef``                    ``write_abstract_lef``; the partition's is the
-                                 one that the top was built on
-``LEVEL_{SS,TT,FF}.lib``         ``write_timing_model``, one session for each
-                                 corner, without a driver on clocks or inputs;
-                                 the top's from its shift constraints with
-                                 every mode pin free
-``LEVEL.spef``                   the final stage's extraction, read at every
-                                 corner, since the kit's rules hold one
-``LEVEL_{func,mbist,shift}.sdc`` ``write_sdc`` after the level's SDC in that
-                                 mode, one session for each mode
-``LEVEL_final_timing.txt``       the final stage's setup and hold figures
-``LEVEL_scan_chains.txt``        ``make scan-lists-LEVEL``
-``bfr_top_block_chains.txt``     the partition chains that the top passes on
-                                 between its own scan pins
-``bfr_part_budgets.csv``         the partition's port delays, read from its
-                                 three SDCs
-================================ ==============================================
+The register map and the run sequence are in the interface note, sections
+Address map and Memory BIST. A run is started over the register port and
+runs March C- on all 38 macros at the core clock, timed as mode ``mbist``.
+Note that a run leaves every table zero, so tables are written again after
+it.
 
-The timing models carry the supply pins as inputs without arcs. The checks
-and their margins are in ``check/handoff_*``.
+A run took 5,175 core cycles from the start write to done, the drain
+included, in the bench's ``mbist`` run, against the limit of 20,000. At
+0.909 ns that is about 4.7 us.
 
-``make handoff-check-faults`` breaks one view at a time in copies of
-``build/handoff`` and requires each check to fail on it.
+Cell counts
+-----------
+
+============ ========== ============ ========== ===========================
+Level        Estimate   Synthesized  Placed     Runs
+============ ========== ============ ========== ===========================
+bfr_part     24,000     20,746       29,868     sign-off record of E1, cell
+                                                check on RT8
+bfr_top      16,000     27,737       43,778     sign-off record and cell
+                                                check of T9
+in all       112,000    --           163,250    RT8 and T9, with 38 macros
+============ ========== ============ ========== ===========================
+
+The placed counts are those of the cell check on the final databases. They
+count logic cells and ties, not taps, fillers or decaps, and "in all"
+counts the partition four times. The top's synthesis gave 27,695 cells in
+run T3, and its count is above the estimate mainly because of the lanes'
+skid queues (run T1). A breakdown of the placed cells by class is to be
+added.
+
+Open items
+----------
+
+- No ``make signoff`` has given SIGNOFF PASS at both levels. E1's partition
+  is signed off as a database, not as the product of one clean run (runs
+  MS2 and E1).
+- The top's gate-level fault runs have not run with the fault selection of
+  run G1, and the top's ``levels`` check waits on a partition run that
+  passes in the same ``make signoff``.
+- On run MS1 the top missed setup by 19.6 ps at SS on ``out_ready[1]``, one
+  slew pin read 361.7 ps, port skew read 74.8 ps at SS, and its setup
+  differed from the sign-off record. The lane's select (run L1) and the
+  port registers' clock branch (run L2) answer these but have not been
+  built past the tree stage.
+- The top's timing on the partition's timing models read partition inputs
+  up to 44 ps more optimistic than flat timing on a stand-in database.
+  ``make handoff-check`` has not yet run on a final top.
+- The flow does not repeat exactly past the tree stage (runs MS1 and MS2).
+- Cell counts are above the estimates because of the lanes' skid queues
+  (run T1).
+- Mutants survive, one in the partition's control logic (run E1) and three
+  at the top (run M1).

@@ -76,6 +76,8 @@ written by ``signoff run signoff/bfr_part.toml --record`` on run RT5. Its
 verdict was SIGNOFF OPEN: every check passed but ``electrical`` and
 ``gatesim``, both listed in ``signoff/pending``. The full run on RT7 passed
 its ``record`` check against these figures, with the same two checks open.
+The full run on E1's partition (SIGNOFF PASS, see ``e1``) wrote the
+partition's rows again, and they now hold its figures.
 The top's rows were first written by ``signoff run signoff/bfr_top.toml
 --record`` on run T8 (SIGNOFF FAIL, see ``t8``) and written again on run
 T9 (SIGNOFF OPEN, see ``t9``), whose figures they now hold.
