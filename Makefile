@@ -138,7 +138,8 @@ check-floorplan-%: build/%/place.odb
 
 # CI
 # The sign-off command's function checks on both levels, the partition through global placement, the early
-# constraint checks of both levels, and the floorplan targets of the placed partition.
+# constraint checks of both levels with the depth of the out_ready paths, and the floorplan targets of the
+# placed partition.
 SIGNOFF := signoff run
 CI_OUT := build/ci
 
@@ -152,6 +153,7 @@ ci-function:
 ci-early: ci-place build/bfr_top/synth.v
 	$(SIGNOFF) signoff/bfr_part.toml --early build/bfr_part/ci_place.odb --out $(CI_OUT)/bfr_part.early
 	$(SIGNOFF) signoff/bfr_top.toml --early build/bfr_top/synth.v --out $(CI_OUT)/bfr_top.early
+	NETLIST=build/bfr_top/synth.v REPORT=$(CI_OUT)/ready_depth.txt sta -no_init -exit -threads $(THREADS) check/ready_depth.tcl
 
 ci-floorplan: ci-place
 	LEVEL=bfr_part FLOORPLAN_DB=build/bfr_part/floorplan.odb PLACE_DB=build/bfr_part/ci_place.odb \
