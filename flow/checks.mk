@@ -15,3 +15,28 @@ check-cells: build/bfr_part/place.odb build/bfr_top/place.odb
 	$(OPENROAD) check/cells.tcl
 
 check-own: check-xprop check-xprop-rtl check-vt-share check-cells
+
+# Cell count by class on both levels, and the cells added since synthesis on one level. A database
+# that ends in .v is a netlist, read into a database of its own under build/checks/cell_classes first.
+PART_DB ?= build/bfr_part/final.odb
+TOP_DB ?= build/bfr_top/final.odb
+ADDED_LEVEL ?= bfr_top
+ADDED_DB ?= build/$(ADDED_LEVEL)/final.odb
+ADDED_SYNTH ?= build/$(ADDED_LEVEL)/synth.v
+CLASS_DIR := build/checks/cell_classes
+class_db = $(if $(filter %.v,$(2)),$(CLASS_DIR)/$(1)_$(notdir $(basename $(2))).odb,$(2))
+netlist_db = $(if $(filter %.v,$(2)),LEVEL=$(1) NETLIST=$(2) DB=$(call class_db,$(1),$(2)) \
+  $(OPENROAD) check/netlist_db.tcl > $(CLASS_DIR)/$(1)_netlist.log 2>&1)
+
+.PHONY: cell-classes added-cells
+cell-classes: $(PART_DB) $(TOP_DB)
+	mkdir -p $(CLASS_DIR)
+	$(call netlist_db,bfr_part,$(PART_DB))
+	$(call netlist_db,bfr_top,$(TOP_DB))
+	PART_DB=$(call class_db,bfr_part,$(PART_DB)) TOP_DB=$(call class_db,bfr_top,$(TOP_DB)) \
+	  $(OPENROAD) check/cell_classes.tcl
+
+added-cells: $(ADDED_SYNTH) $(ADDED_DB)
+	mkdir -p $(CLASS_DIR)
+	$(call netlist_db,$(ADDED_LEVEL),$(ADDED_SYNTH))
+	SYNTH_DB=$(call class_db,$(ADDED_LEVEL),$(ADDED_SYNTH)) DB=$(ADDED_DB) $(OPENROAD) check/added_cells.tcl

@@ -1,0 +1,301 @@
+# Run as: openroad -no_init -exit check/added_cells.tcl, with SYNTH_DB (the synthesized netlist as a
+# database, from check/netlist_db.tcl) and DB (a later stage of the same level).
+source check/cell_class.tcl
+
+proc open_block {path} {
+  if {![file exists $path]} {
+    error "added_cells: no database $path"
+  }
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  return [[$database getChip] getBlock]
+}
+
+set synth [open_block $::env(SYNTH_DB)]
+set block [open_block $::env(DB)]
+set level [$block getName]
+if {[$synth getName] ne $level} {
+  error "added_cells: $::env(SYNTH_DB) holds [$synth getName], $::env(DB) holds $level"
+}
+set clocks [clock_nets $block [clock_ports $level]]
+set synth_clocks [clock_nets $synth [clock_ports $level]]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set classes {flop logic buffer delay clock_buffer gate tie}
+set repeaters {buffer delay clock_buffer}
+
+# NAME PREFIXES
+# The tools name new cells by a word and a number (place12, load_slew3, fix_hold_7, clkbuf_1_0__f_clk_core).
+# Copies of a clock gate keep the gate's name with _copyN after it.
+proc prefix {name} {
+  if {[regexp {_copy[0-9]+$} $name]} {
+    return "*_copy"
+  }
+  if {[regexp {^([A-Za-z]+(?:_[A-Za-z]+)*)} $name -> word]} {
+    return $word
+  }
+  return "(other)"
+}
+
+# ADDED AND REMOVED CELLS
+set added [dict create]
+set by_prefix [dict create]
+foreach inst [$block getInsts] {
+  set class [inst_class $inst $clocks]
+  if {$class in {physical macro block}} continue
+  if {[$synth findInst [$inst getName]] eq "NULL"} {
+    dict set added [$inst getName] $class
+    dict incr by_prefix [list [prefix [$inst getName]] $class]
+  }
+}
+set removed [dict create]
+foreach inst [$synth getInsts] {
+  set class [inst_class $inst $synth_clocks]
+  if {$class in {physical macro block}} continue
+  if {[$block findInst [$inst getName]] eq "NULL"} {
+    dict incr removed $class
+  }
+}
+
+puts "$level: $::env(DB) against $::env(SYNTH_DB)"
+puts "added [dict size $added] cells, removed [tcl::mathop::+ 0 {*}[dict values $removed]] ($removed)"
+puts ""
+puts [format "%-22s %6s %6s %6s %6s %6s %6s %6s %7s" prefix {*}{flop logic buffer delay clock gate tie} total]
+set totals [dict create]
+dict for {key count} $by_prefix {
+  dict incr totals [lindex $key 0] $count
+}
+foreach {name total} [lsort -stride 2 -index 1 -integer -decreasing $totals] {
+  set line [format "%-22s" $name]
+  foreach class $classes {
+    set count [expr {[dict exists $by_prefix [list $name $class]] ? [dict get $by_prefix [list $name $class]] : 0}]
+    append line [format " %6d" $count]
+  }
+  puts "$line [format %7d $total]"
+}
+
+# NETS UNDER THE ADDED REPEATERS
+# A repeater's root is the first driver above it that is not an added repeater, and its sinks are the
+# first loads below it that are not. Span is the half perimeter around the root and every sink of the
+# root's tree, and wire the routed length of all the tree's nets.
+proc is_added_repeater {inst} {
+  global added repeaters
+  return [expr {[dict exists $added [$inst getName]] && [dict get $added [$inst getName]] in $repeaters}]
+}
+
+proc input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  error "added_cells: [$inst getName] has no input net"
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  return $nets
+}
+
+proc pin_base {name} {
+  regsub {\[[0-9]+\]$} $name "" name
+  regsub {\\} $name "" name
+  return $name
+}
+
+# A terminal's kind: port, a block or macro pin by name, a flop, gate, tie or logic pin, and its location.
+proc iterm_kind {term} {
+  global clocks
+  set inst [$term getInst]
+  set class [inst_class $inst $clocks]
+  set pin [[$term getMTerm] getName]
+  switch -- $class {
+    block - macro { return "$class [pin_base $pin]" }
+    flop - gate { return "$class $pin" }
+    default { return $class }
+  }
+}
+
+proc iterm_xy {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc bterm_xy {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# {root_net driver_kind driver_xy} for the net that feeds INST.
+proc root_of {inst} {
+  global root_cache
+  set net [input_net $inst]
+  set walked {}
+  while {1} {
+    if {[info exists root_cache([$net getName])]} {
+      set root $root_cache([$net getName])
+      break
+    }
+    lappend walked [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_added_repeater [$driver getInst]]} {
+      set net [input_net [$driver getInst]]
+      continue
+    }
+    if {$driver ne "NULL"} {
+      set root [list $net "[iterm_kind $driver] [[$driver getInst] getName]" [iterm_xy $driver]]
+    } else {
+      set port ""
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] in {INPUT INOUT}} {
+          set port $term
+        }
+      }
+      if {$port eq ""} {
+        set root [list $net "undriven" {}]
+      } else {
+        set root [list $net "port [$port getName]" [bterm_xy $port]]
+      }
+    }
+    break
+  }
+  foreach name $walked {
+    set root_cache($name) $root
+  }
+  return $root
+}
+
+# {sink_kinds sink_xys nets} below NET, through added repeaters.
+proc tree_below {net} {
+  global tree_cache
+  if {[info exists tree_cache([$net getName])]} {
+    return $tree_cache([$net getName])
+  }
+  set kinds {}
+  set points {}
+  set nets [list $net]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[is_added_repeater $inst]} {
+      foreach output [output_nets $inst] {
+        lassign [tree_below $output] more_kinds more_points more_nets
+        lappend kinds {*}$more_kinds
+        lappend points {*}$more_points
+        lappend nets {*}$more_nets
+      }
+    } else {
+      lappend kinds [iterm_kind $term]
+      lappend points [iterm_xy $term]
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] in {OUTPUT INOUT}} {
+      lappend kinds "port [pin_base [$term getName]]"
+      lappend points [bterm_xy $term]
+    }
+  }
+  set tree_cache([$net getName]) [list $kinds $points $nets]
+  return $tree_cache([$net getName])
+}
+
+proc span {points} {
+  global micron
+  if {[llength $points] < 2} {
+    return 0.0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dbu [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$dbu / $micron}]
+}
+
+proc wire_length {nets} {
+  global micron
+  set dbu 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr dbu [$wire getLength]
+    }
+  }
+  return [expr {$dbu / $micron}]
+}
+
+proc summary {kinds} {
+  set counts [dict create]
+  foreach kind $kinds {
+    dict incr counts $kind
+  }
+  set text {}
+  foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    lappend text "$count $kind"
+  }
+  return [join $text ", "]
+}
+
+proc span_of_root {root} {
+  global root_info
+  lassign $root_info($root) root_net driver driver_xy
+  set points [lindex [tree_below $root_net] 1]
+  if {[llength $driver_xy]} {
+    lappend points $driver_xy
+  }
+  return [span $points]
+}
+
+set groups [dict create]
+dict for {name class} $added {
+  if {$class ni $repeaters} continue
+  set inst [$block findInst $name]
+  lassign [root_of $inst] root_net driver driver_xy
+  set sinks {}
+  foreach net [output_nets $inst] {
+    lappend sinks {*}[lsort -unique [lindex [tree_below $net] 0]]
+  }
+  set group [prefix $name]
+  dict lappend groups $group [list [$root_net getName] [lindex $driver 0] [lsort -unique $sinks]]
+  set root_info([$root_net getName]) [list $root_net $driver $driver_xy]
+}
+
+set sizes [dict create]
+dict for {group cells} $groups {
+  dict set sizes $group [llength $cells]
+}
+foreach {group size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
+  set cells [dict get $groups $group]
+  set by_root [dict create]
+  set drivers {}
+  set sinks {}
+  foreach cell $cells {
+    lassign $cell root driver sink_kinds
+    dict incr by_root $root
+    lappend drivers $driver
+    set sink [join [lmap kind $sink_kinds {lrange $kind 0 1}] " + "]
+    lappend sinks [expr {$sink eq "" ? "no load" : $sink}]
+  }
+  set spans [lsort -real [lmap root [dict keys $by_root] {span_of_root $root}]]
+  set middle [lindex $spans [expr {[llength $spans] / 2}]]
+  puts ""
+  puts [format "%s: %d repeaters on %d nets, span median %.1f um, longest %.1f um, at most %d repeaters a net" \
+    $group [llength $cells] [dict size $by_root] $middle [lindex $spans end] \
+    [tcl::mathfunc::max {*}[dict values $by_root]]]
+  puts "  drivers: [summary $drivers]"
+  puts "  sinks:   [summary $sinks]"
+  foreach {root count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by_root] 0 9] {
+    lassign $root_info($root) root_net driver driver_xy
+    lassign [tree_below $root_net] kinds points nets
+    puts [format "  %4d  %-40s from %-44s to %4d loads, span %6.1f um, wire %7.1f um, %d nets" $count $root \
+      $driver [llength $kinds] [span_of_root $root] [wire_length $nets] [llength $nets]]
+  }
+}
