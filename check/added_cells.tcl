@@ -135,7 +135,7 @@ proc bterm_xy {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# {root_net driver_kind driver_xy} for the net that feeds INST.
+# {root_net driver_kind driver_xy driver_term} for the net that feeds INST.
 proc root_of {inst} {
   global root_cache
   set net [input_net $inst]
@@ -152,7 +152,7 @@ proc root_of {inst} {
       continue
     }
     if {$driver ne "NULL"} {
-      set root [list $net "[iterm_kind $driver] [[$driver getInst] getName]" [iterm_xy $driver]]
+      set root [list $net "[iterm_kind $driver] [[$driver getInst] getName]" [iterm_xy $driver] $driver]
     } else {
       set port ""
       foreach term [$net getBTerms] {
@@ -161,9 +161,9 @@ proc root_of {inst} {
         }
       }
       if {$port eq ""} {
-        set root [list $net "undriven" {}]
+        set root [list $net "undriven" {} ""]
       } else {
-        set root [list $net "port [$port getName]" [bterm_xy $port]]
+        set root [list $net "port [$port getName]" [bterm_xy $port] ""]
       }
     }
     break
@@ -174,7 +174,7 @@ proc root_of {inst} {
   return $root
 }
 
-# {sink_kinds sink_xys nets} below NET, through added repeaters.
+# {sink_kinds sink_xys nets sink_terms} below NET, through added repeaters.
 proc tree_below {net} {
   global tree_cache
   if {[info exists tree_cache([$net getName])]} {
@@ -183,19 +183,22 @@ proc tree_below {net} {
   set kinds {}
   set points {}
   set nets [list $net]
+  set terms {}
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
     if {[is_added_repeater $inst]} {
       foreach output [output_nets $inst] {
-        lassign [tree_below $output] more_kinds more_points more_nets
+        lassign [tree_below $output] more_kinds more_points more_nets more_terms
         lappend kinds {*}$more_kinds
         lappend points {*}$more_points
         lappend nets {*}$more_nets
+        lappend terms {*}$more_terms
       }
     } else {
       lappend kinds [iterm_kind $term]
       lappend points [iterm_xy $term]
+      lappend terms $term
     }
   }
   foreach term [$net getBTerms] {
@@ -204,7 +207,7 @@ proc tree_below {net} {
       lappend points [bterm_xy $term]
     }
   }
-  set tree_cache([$net getName]) [list $kinds $points $nets]
+  set tree_cache([$net getName]) [list $kinds $points $nets $terms]
   return $tree_cache([$net getName])
 }
 
@@ -254,18 +257,64 @@ proc span_of_root {root} {
   return [span $points]
 }
 
+# Between two flops, whether the launching and the capturing flop share a clock net.
+proc clock_net_of {inst} {
+  set term [$inst findITerm CLK]
+  return [expr {$term eq "NULL" || [$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}]
+}
+
+proc flop_link {driver_term sink_terms} {
+  global clocks
+  if {$driver_term eq "" || [inst_class [$driver_term getInst] $clocks] ne "flop"} {
+    return ""
+  }
+  set launch [clock_net_of [$driver_term getInst]]
+  set links {}
+  foreach term $sink_terms {
+    if {[inst_class [$term getInst] $clocks] eq "flop"} {
+      lappend links [expr {[clock_net_of [$term getInst]] eq $launch ? "same clock net" : "other clock net"}]
+    }
+  }
+  return [lsort -unique $links]
+}
+
 set groups [dict create]
 dict for {name class} $added {
   if {$class ni $repeaters} continue
   set inst [$block findInst $name]
-  lassign [root_of $inst] root_net driver driver_xy
+  lassign [root_of $inst] root_net driver driver_xy driver_term
   set sinks {}
+  set sink_terms {}
   foreach net [output_nets $inst] {
-    lappend sinks {*}[lsort -unique [lindex [tree_below $net] 0]]
+    lassign [tree_below $net] kinds points nets terms
+    lappend sinks {*}[lsort -unique $kinds]
+    lappend sink_terms {*}$terms
   }
   set group [prefix $name]
-  dict lappend groups $group [list [$root_net getName] [lindex $driver 0] [lsort -unique $sinks]]
+  set link [flop_link $driver_term $sink_terms]
+  dict lappend groups $group [list [$root_net getName] [lindex $driver 0] [lsort -unique $sinks] $link]
   set root_info([$root_net getName]) [list $root_net $driver $driver_xy]
+}
+
+# SCAN LINKS
+# Each flop's SI traced back through added repeaters to the flop before it in its chain.
+set scan_links [dict create]
+foreach inst [$block getInsts] {
+  set term [$inst findITerm SI]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || [inst_class $inst $clocks] ne "flop"} continue
+  set driver [[$term getNet] getFirstOutput]
+  set padded [expr {$driver ne "NULL" && [is_added_repeater [$driver getInst]]}]
+  set driver_term [lindex [expr {$padded ? [root_of [$driver getInst]] : [list {} {} {} $driver]}] 3]
+  if {$driver_term eq "" || $driver_term eq "NULL"} continue
+  set link [flop_link $driver_term [list $term]]
+  if {[llength $link]} {
+    dict incr scan_links [list $link [expr {$padded ? "with repeaters" : "direct"}]]
+  }
+}
+puts ""
+puts "scan links from flop to flop:"
+foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $scan_links] {
+  puts [format "  %5d  %s, %s" $count [join [lindex $key 0] " and "] [lindex $key 1]]
 }
 
 set sizes [dict create]
@@ -277,9 +326,13 @@ foreach {group size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
   set by_root [dict create]
   set drivers {}
   set sinks {}
+  set links {}
   foreach cell $cells {
-    lassign $cell root driver sink_kinds
+    lassign $cell root driver sink_kinds link
     dict incr by_root $root
+    if {[llength $link]} {
+      lappend links "flop to flop, [join $link { and }]"
+    }
     lappend drivers $driver
     set sink [join [lmap kind $sink_kinds {lrange $kind 0 1}] " + "]
     lappend sinks [expr {$sink eq "" ? "no load" : $sink}]
@@ -292,6 +345,9 @@ foreach {group size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
     [tcl::mathfunc::max {*}[dict values $by_root]]]
   puts "  drivers: [summary $drivers]"
   puts "  sinks:   [summary $sinks]"
+  if {[llength $links]} {
+    puts "  links:   [summary $links]"
+  }
   foreach {root count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by_root] 0 9] {
     lassign $root_info($root) root_net driver driver_xy
     lassign [tree_below $root_net] kinds points nets
