@@ -223,13 +223,25 @@ proc span {points} {
   return [expr {$dbu / $micron}]
 }
 
+# The wire's length is not readable from Tcl, so its segments are summed along their centre lines.
 proc wire_length {nets} {
   global micron
   set dbu 0
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
   foreach net $nets {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      incr dbu [$wire getLength]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box isVia]} continue
+        set dx [expr {[$box xMax] - [$box xMin]}]
+        set dy [expr {[$box yMax] - [$box yMin]}]
+        incr dbu [expr {max($dx, $dy) - min($dx, $dy)}]
+      }
     }
   }
   return [expr {$dbu / $micron}]
