@@ -97,15 +97,21 @@ proc clock_nets {block ports} {
   return $found
 }
 
-# The class of an instance, with buffers and inverters split by whether they drive a clock net.
+# The class of an instance, with buffers and inverters split by whether they sit on a clock net. The input
+# decides, since the tree builder's dummy loads have no output net.
+proc on_clock {inst clocks} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $clocks [[$term getNet] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc inst_class {inst clocks} {
   set class [master_class [$inst getMaster]]
-  if {$class eq "buffer"} {
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [dict exists $clocks [[$term getNet] getName]]} {
-        return clock_buffer
-      }
-    }
+  if {$class eq "buffer" && [on_clock $inst $clocks]} {
+    return clock_buffer
   }
   return $class
 }

@@ -38,8 +38,13 @@ foreach level {bfr_part bfr_top} {
   dict for {key text} $rows {
     set count($level,$key) 0
   }
+  set clock_delay($level) 0
   foreach inst [$block getInsts] {
-    incr count($level,[inst_class $inst $clocks])
+    set class [inst_class $inst $clocks]
+    incr count($level,$class)
+    if {$class eq "delay" && [on_clock $inst $clocks]} {
+      incr clock_delay($level)
+    }
   }
   foreach key $counted {
     incr count($level,total) $count($level,$key)
@@ -67,5 +72,8 @@ puts "bfr_top:  [dict get $databases bfr_top]"
 foreach level {bfr_part bfr_top} {
   if {$clock_logic($level) > 0} {
     puts "$level: $clock_logic($level) logic cells take a clock net on an input and end the trace there"
+  }
+  if {$clock_delay($level) > 0} {
+    puts "$level: $clock_delay($level) delay cells sit on clock nets"
   }
 }
