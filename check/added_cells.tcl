@@ -253,8 +253,16 @@ proc summary {kinds} {
     dict incr counts $kind
   }
   set text {}
+  set others 0
   foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
-    lappend text "$count $kind"
+    if {[llength $text] < 8} {
+      lappend text "$count $kind"
+    } else {
+      incr others $count
+    }
+  }
+  if {$others > 0} {
+    lappend text "$others other"
   }
   return [join $text ", "]
 }
@@ -360,6 +368,13 @@ foreach {group size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
   if {[llength $links]} {
     puts "  links:   [summary $links]"
   }
+  set bands [dict create]
+  foreach cell $cells {
+    set length [span_of_root [lindex $cell 0]]
+    set band [expr {$length < 50 ? "under 50 um" : $length < 200 ? "50 to 200 um" : $length < 500 ? "200 to 500 um" : "500 um or more"}]
+    dict incr bands $band
+  }
+  puts "  spans:   [summary [concat {*}[lmap {band count} $bands {lrepeat $count $band}]]]"
   foreach {root count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by_root] 0 9] {
     lassign $root_info($root) root_net driver driver_xy
     lassign [tree_below $root_net] kinds points nets
