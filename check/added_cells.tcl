@@ -313,7 +313,7 @@ dict for {name class} $added {
   set group [prefix $name]
   set link [flop_link $driver_term $sink_terms]
   dict lappend groups $group [list [$root_net getName] [lindex $driver 0] [lsort -unique $sinks] $link]
-  set root_info([$root_net getName]) [list $root_net $driver $driver_xy]
+  set root_info([$root_net getName]) [list $root_net $driver $driver_xy $driver_term]
 }
 
 # SCAN LINKS
@@ -347,6 +347,7 @@ foreach {group size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
   set drivers {}
   set sinks {}
   set links {}
+  set driver_cells {}
   foreach cell $cells {
     lassign $cell root driver sink_kinds link
     dict incr by_root $root
@@ -354,6 +355,9 @@ foreach {group size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
       lappend links "flop to flop, [join $link { and }]"
     }
     lappend drivers $driver
+    set driver_term [lindex $root_info($root) 3]
+    lappend driver_cells [expr {$driver_term eq "" ? "port" \
+      : [regsub {_ASAP7_75t_.*$} [[[$driver_term getInst] getMaster] getName] ""]}]
     set sink [join [lmap kind $sink_kinds {lrange $kind 0 1}] " + "]
     lappend sinks [expr {$sink eq "" ? "no load" : $sink}]
   }
@@ -364,17 +368,23 @@ foreach {group size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
     $group [llength $cells] [dict size $by_root] $middle [lindex $spans end] \
     [tcl::mathfunc::max {*}[dict values $by_root]]]
   puts "  drivers: [summary $drivers]"
+  puts "  cells:   [summary $driver_cells]"
   puts "  sinks:   [summary $sinks]"
   if {[llength $links]} {
     puts "  links:   [summary $links]"
   }
-  set bands [dict create]
+  set spans {}
+  set fanouts {}
   foreach cell $cells {
-    set length [span_of_root [lindex $cell 0]]
-    set band [expr {$length < 50 ? "under 50 um" : $length < 200 ? "50 to 200 um" : $length < 500 ? "200 to 500 um" : "500 um or more"}]
-    dict incr bands $band
+    set root [lindex $cell 0]
+    set length [span_of_root $root]
+    lappend spans [expr {$length < 50 ? "under 50 um" : $length < 200 ? "50 to 200 um" \
+      : $length < 500 ? "200 to 500 um" : "500 um or more"}]
+    set loads [llength [lindex [tree_below [lindex $root_info($root) 0]] 0]]
+    lappend fanouts [expr {$loads < 8 ? "under 8" : $loads < 64 ? "8 to 63" : "64 or more"}]
   }
-  puts "  spans:   [summary [concat {*}[lmap {band count} $bands {lrepeat $count $band}]]]"
+  puts "  spans:   [summary $spans]"
+  puts "  loads:   [summary $fanouts]"
   foreach {root count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by_root] 0 9] {
     lassign $root_info($root) root_net driver driver_xy
     lassign [tree_below $root_net] kinds points nets
