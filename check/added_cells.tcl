@@ -312,7 +312,11 @@ dict for {name class} $added {
   }
   set group [prefix $name]
   set link [flop_link $driver_term $sink_terms]
-  dict lappend groups $group [list [$root_net getName] [lindex $driver 0] [lsort -unique $sinks] $link]
+  set kind [lindex $driver 0]
+  if {$kind in {port block macro}} {
+    set kind "$kind [pin_base [lindex $driver 1]]"
+  }
+  dict lappend groups $group [list [$root_net getName] $kind [lsort -unique $sinks] $link]
   set root_info([$root_net getName]) [list $root_net $driver $driver_xy $driver_term]
 }
 
