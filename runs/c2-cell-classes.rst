@@ -9,8 +9,8 @@ top of synthesis and what each added group does.
 All figures come from the databases of one clean ``make signoff
 THREADS=8`` run of commit c5fdc48 in a clone of its own, read in place
 and never written. The counts were made with the checks below, from
-commit d66f977 of this repository; the flow scripts they read are those
-of c5fdc48.
+commit d66f977 of this repository. The flow scripts that made the
+databases are those of c5fdc48.
 
 Classes
 -------
@@ -33,10 +33,8 @@ own by ``check/netlist_db.tcl``. The class is taken from the master name:
 
 A clock net is found by tracing from the ports of the level's
 ``create_clock`` commands through buffers, inverters, delay cells and
-clock gate outputs. On the partition's final database the trace and the
-timing engine's own clock network (``sta::is_clock`` after reading the
-func constraints) agree on all 627 cell outputs that carry the clock
-(585 buffers and 42 clock gates). The tree builder's dummy loads have no
+clock gate outputs, and it agrees with the timing engine's own clock
+network (see the checks below). The tree builder's dummy loads have no
 output net, so the input net decides, and they count with the clock
 tree. Any master outside these lists stops the script.
 
@@ -47,7 +45,7 @@ Whole design
 ------------
 
 ``make cell-classes`` on the partition's final database and the top's
-route database:
+routed database:
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +88,7 @@ route database:
      - 6
      - 38
    * - Partitions
-     - --
+     - 0
      - 4
      - 4
    * - Tie cells
@@ -371,11 +369,11 @@ The groups, on the final database, in the order of their size:
   Most of the rest are on logic nets with 256 loads (``_08782_``,
   ``_08794_``, 28 cells each). Placement's repair put in 199 of them
   (``Inserted 199 buffers in 11 nets``), the route stage 577 under the
-  fanout limit of 64 that it sets since run RT4, and the ECO 8.
-- **Clock tree, 742 cells.** 367 leaf buffers, 172 branch buffers, 33
-  delay buffers on ``clk_core`` ahead of 27 clock gates, 13 buffers of the
-  flow's own for macro clock pins and wide branches, and 157 dummy loads
-  (``clkload``) that the tree builder hangs on 38 nets to balance them.
+  fanout limit of 64 that it has set since run RT4, and the ECO 8.
+- **Clock tree, 742 cells.** The tree builder's 367 leaf and 173 branch
+  buffers, its 33 delay buffers on ``clk_core`` ahead of 27 clock gates
+  and its 157 dummy loads (``clkload``) that balance 38 nets, and 12
+  buffers of the flow's own for the macro clock pins and wide branches.
 - **Port buffers, 675 cells.** One buffer on each input (341, median 61
   um from port to flop) and each output (331), and one for each of the
   three case-held inputs.
@@ -410,7 +408,7 @@ partition::
     all added                    5,908  13,195  14,648
 
 
-The groups, on the route database:
+The groups, on the routed database:
 
 - **Hold delay chains, 5,315 cells** (``hold``). 3,276 of them end at a
   scan input, 689 at a flop's D, 670 at logic and 199 at macro inputs.
