@@ -364,10 +364,11 @@ The groups, on the final database, in the order of their size:
   ``c3_slot[3]`` and ``c3_slot[4]``, 12 cells each, 259 loads, 152 um
   span, about 1,050 um of wire).
 - **Mode nets and the other wide nets, 784 cells** (``load_slew`` 435,
-  ``wire`` 288, ``fanout`` 61). 364 of them are on ``scan_en`` (4,909
-  loads, 246 um span, 6.2 mm of wire in 365 nets) and 18 on ``bist_en``.
-  Most of the rest are on logic nets with 256 loads (``_08782_``,
-  ``_08794_``, 28 cells each). Placement's repair put in 199 of them
+  ``wire`` 288, ``fanout`` 61). 363 of them are on ``scan_en`` (4,909
+  loads, 246 um span, 6.2 mm of wire in 365 nets) and 17 on ``bist_en``.
+  Of the rest, 141 sit on logic nets of 64 loads or more (``_08782_`` and
+  ``_08794_``, 256 loads, 28 cells each) and 263 on nets with fewer
+  loads, most of them 50 to 200 um long. Placement's repair put in 199 of them
   (``Inserted 199 buffers in 11 nets``), the route stage 577 under the
   fanout limit of 64 that it has set since run RT4, and the ECO 8.
 - **Clock tree, 742 cells.** The tree builder's 367 leaf and 173 branch
@@ -497,7 +498,7 @@ the changes below was tried, and no cell was timed on its own.
   to 630 um. Those wires are set by where the floorplan puts the ports and
   the partitions, and each repeater drives a real load.
 
-The mode nets' trees (364 cells on ``scan_en`` in each partition, 977 at
+The mode nets' trees (363 cells on ``scan_en`` in each partition, 977 at
 the top) carry a signal that is constant in function mode and slow in
 shift, but every net has to meet the slew limit, so they are needed as
 the limits stand. The clock gate copies, the port buffers and the
