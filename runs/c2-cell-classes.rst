@@ -368,7 +368,7 @@ The groups, on the final database, in the order of their size:
   loads, 246 um span, 6.2 mm of wire in 365 nets) and 17 on ``bist_en``.
   Of the rest, 141 sit on logic nets of 64 loads or more (``_08782_`` and
   ``_08794_``, 256 loads, 28 cells each) and 263 on nets with fewer
-  loads, most of them 50 to 200 um long. Placement's repair put in 199 of them
+  loads. Placement's repair put in 199 of them
   (``Inserted 199 buffers in 11 nets``), the route stage 577 under the
   fanout limit of 64 that it has set since run RT4, and the ECO 8.
 - **Clock tree, 742 cells.** The tree builder's 367 leaf and 173 branch
