@@ -461,6 +461,26 @@ The groups, on the routed database:
   replace the 2 of synthesis, and the setup repair's ``rebuffer``
   (28, mostly on the lanes' ``out_load`` nets).
 
+The ECO's first round on the top had ended when this record was closed,
+but its database had not been written. Its log (``eco.log`` and
+``eco_clock_balance.txt``) reads::
+
+    [INFO RSZ-0032] Inserted 763 hold buffers.
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    [INFO RSZ-0038] Inserted 5 buffers in 6 nets.
+    extracted route: west tree, 1106 registers at 732.0 ps, 1 delay buffers, 755.7 ps after
+    extracted route: east tree, 11989 registers at 697.5 ps, 2 delay buffers, 747.3 ps after
+    extracted route: 71 endpoints under 30 ps of hold, 71 padded with 71 delay cells
+    extracted route: 123 endpoints under 20 ps of hold, 96 padded with 181 delay cells
+    eco: round 1, 1032 cells moved, resized or added, 43615 wires removed for rerouting
+
+These additions sum to 1,032 cells: 772 hold cells of the repair on
+extracted wires (12 ps margin), 252 hold pads behind the partitions'
+outputs (30 ps) and the functional inputs (20 ps), 5 slew buffers and 3
+clock delay buffers. If none of the 1,032 is a move or a resize, the
+first round brings the top to about 43,450 cells, with about 6,340 in
+hold chains and pads.
+
 Cells that look like they serve no function
 -------------------------------------------
 
