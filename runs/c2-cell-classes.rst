@@ -444,12 +444,11 @@ The groups, on the routed database:
   um span, 979 nets), 83 on ``test_mode`` (1,450 loads) and 22 on the
   BIST enable register's output (717 loads). Placement put in 414 of
   them, the tree stage 182 and the route stage, with its fanout limit of
-  64, 1,146. The ``wire`` group also
-  holds 145 repeaters on the ``scan_in`` ports and 59 behind the
-  partitions' ``scan_out`` pins, on scan wires of 200 um and more.
-- **Clock gate copies, 1,362 cells** (``*_copy``). Each of the 44 clock
-  gates is copied, as an ICGx4, for every group of at most 12 of its
-  flops, so that a gate drives its flops directly (runs T3 and T4).
+  64, 1,146. The ``wire`` group also holds 145 repeaters on the
+  ``scan_in`` ports and 59 behind the partitions' ``scan_out`` pins.
+- **Clock gate copies, 1,362 cells** (``*_copy``). The tree stage copies
+  a clock gate, as an ICGx4, for every group of at most 12 of its flops,
+  so that a gate drives its flops directly (runs T3 and T4).
 - **Clock tree, 708 cells.** 453 leaf and 77 branch buffers of the tree
   builder, 108 dummy loads, 68 buffers of the flow's own that split wide
   leaves, delay the west and east trees and feed the partitions' clock
