@@ -436,9 +436,15 @@ The groups, on the routed database:
   200 um (456 over 500 um). 974 lead to the ``out_copy`` ports, 787 to
   the partitions' ``seg_data`` inputs, 293 to macro write data, and 2,113
   hang from synthesis inverters (``INVx4``, ``INVx1``) that drive those
-  nets. The largest groups are on ``core_rst_n`` (18 cells, 279 loads,
-  621 um span) and on the lanes' 320-wide enable nets (13 to 15 cells
-  each).
+  nets. The largest groups are on ``core_rst_n`` and on the lanes'
+  320-wide enable nets (``make added-cells`` on the routed database)::
+
+      18 core_rst_n from buffer _27292_ to 279 loads, span 621.2 um, wire 1515.1 um, 21 nets
+      15 _18563_ from logic _30434_ to 320 loads, span 137.5 um, wire 942.5 um, 16 nets
+      15 _16213_ from logic _27308_ to 315 loads, span 123.3 um, wire 972.9 um, 16 nets
+      14 _17381_ from logic _28864_ to 312 loads, span 132.5 um, wire 1035.9 um, 15 nets
+      13 _19744_ from logic _32003_ to 323 loads, span 129.1 um, wire 964.8 um, 14 nets
+
 - **Mode nets and the other wide nets, 1,742 cells** (``load_slew``,
   ``wire``, ``fanout``). 977 of them are on ``scan_en`` (13,122 loads, 866
   um span, 979 nets), 83 on ``test_mode`` (1,450 loads) and 22 on the
