@@ -45,7 +45,7 @@ Whole design
 ------------
 
 ``make cell-classes`` on the partition's final database and the top's
-routed database:
+ECO round 1 database:
 
 .. list-table::
    :header-rows: 1
@@ -65,24 +65,24 @@ routed database:
      - 66,478
    * - Buffers and inverters, signal
      - 5,352
-     - 10,861
-     - 32,269
+     - 10,862
+     - 32,270
    * - Delay cells
      - 4,954
-     - 5,292
-     - 25,108
+     - 6,320
+     - 26,136
    * - Buffers and inverters, clock
      - 742
-     - 708
-     - 3,676
+     - 711
+     - 3,679
    * - Clock gates
      - 42
      - 1,406
      - 1,574
    * - Total
      - 29,862
-     - 42,417
-     - 161,865
+     - 43,449
+     - 162,897
    * - Macros
      - 8
      - 6
@@ -97,8 +97,8 @@ routed database:
      - 6
    * - Taps, fillers, decaps
      - 241,410
-     - 3,400,613
-     - 4,366,253
+     - 3,397,511
+     - 4,363,151
    * - Estimate (specification)
      - 24,000
      - 16,000
@@ -107,9 +107,9 @@ routed database:
 Synthesis gives 20,745 cells for the partition and 27,779 for the top,
 110,759 in all, 1% under the estimate of 112,000, although the top alone
 is 1.7 times its estimate of 16,000. The back end then adds 9,117 cells
-to each partition (44%) and 14,638 to the top (53%), 51,106 in all,
-which brings the design to 161,865. Hold delay chains are the largest
-share in both levels (26,027 cells in all, 51% of what the back end
+to each partition (44%) and 15,670 to the top (56%), 52,138 in all,
+which brings the design to 162,897. Hold delay chains are the largest
+share in both levels (27,051 cells in all, 52% of what the back end
 adds).
 
 Partition by stage
@@ -222,14 +222,16 @@ Top by stage
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 10 10 10
+   :widths: 28 10 10 10 10 10
 
    * - Class
      - synth
      - place
      - cts
      - route
+     - ECO round 1
    * - Flops
+     - 13,124
      - 13,124
      - 13,124
      - 13,124
@@ -239,24 +241,29 @@ Top by stage
      - 11,026
      - 11,026
      - 11,026
+     - 11,026
    * - Buffers and inverters, signal
      - 3,621
      - 9,483
      - 9,679
      - 10,861
+     - 10,862
    * - Delay cells
      - 0
      - 0
      - 5,022
      - 5,292
+     - 6,320
    * - Buffers and inverters, clock
      - 0
      - 0
      - 707
      - 708
+     - 711
    * - Clock gates
      - 44
      - 44
+     - 1,406
      - 1,406
      - 1,406
    * - Total
@@ -264,7 +271,9 @@ Top by stage
      - 33,677
      - 40,964
      - 42,417
+     - 43,449
    * - Macros
+     - 6
      - 6
      - 6
      - 6
@@ -274,8 +283,10 @@ Top by stage
      - 4
      - 4
      - 4
+     - 4
    * - Tie cells
      - 2
+     - 6
      - 6
      - 6
      - 6
@@ -284,11 +295,13 @@ Top by stage
      - 14,105
      - 14,105
      - 3,400,613
+     - 3,397,511
    * - Top + 4 x partition (final)
      - 147,227
      - 153,125
      - 160,412
      - 161,865
+     - 162,897
 
 Cells added to the partition
 ----------------------------
@@ -388,25 +401,26 @@ Cells added to the top
 ``make added-cells ADDED_LEVEL=bfr_top``, on the same terms as for the
 partition::
 
-    Prefix                       place     cts   route  class at route
-    hold                             -   5,031   5,315  23 buffer, 5,292 delay
-    place                        3,900   3,899   3,899  buffer
-    output                       1,374   1,374   1,374  buffer
-    *_copy                           -   1,362   1,362  gate
-    load_slew                      151     237     851  buffer
-    wire                           263     361     724  722 buffer, 2 clock
-    clkbuf_leaf                      -     453     453  clock
-    input                          174     174     174  buffer
-    fanout                           -       -     169  buffer
-    clkload                          -     108     108  clock
-    clkbuf                           -      75      75  clock
-    clock buffers of the flow        -      67      68  clock
-    scan_out_gate                   36      36      36  logic
-    rebuffer                         -       6      28  buffer
-    tie cells                        6       6       6  tie
-    port case buffers                4       4       4  buffer
-    clkbuf_regs                      -       2       2  clock
-    all added                    5,908  13,195  14,648
+    Prefix                       place     cts   route   ECO 1  class at ECO 1
+    hold                             -   5,031   5,315   6,087  23 buffer, 6,064 delay
+    place                        3,900   3,899   3,899   3,899  buffer
+    output                       1,374   1,374   1,374   1,374  buffer
+    *_copy                           -   1,362   1,362   1,362  gate
+    load_slew                      151     237     851     851  buffer
+    wire                           263     361     724     729  723 buffer, 4 delay, 2 clock
+    clkbuf_leaf                      -     453     453     453  clock
+    hold_pad                         -       -       -     252  delay
+    input                          174     174     174     174  buffer
+    fanout                           -       -     169     169  buffer
+    clkload                          -     108     108     108  clock
+    clkbuf                           -      75      75      75  clock
+    clock buffers of the flow        -      67      68      71  clock
+    scan_out_gate                   36      36      36      36  logic
+    rebuffer                         -       6      28      28  buffer
+    tie cells                        6       6       6       6  tie
+    port case buffers                4       4       4       4  buffer
+    clkbuf_regs                      -       2       2       2  clock
+    all added                    5,908  13,195  14,648  15,680
 
 
 The groups, on the routed database:
@@ -466,9 +480,8 @@ The groups, on the routed database:
   replace the 2 of synthesis, and the setup repair's ``rebuffer``
   (28, mostly on the lanes' ``out_load`` nets).
 
-The ECO's first round on the top had ended when this record was closed,
-but its database had not been written. Its log (``eco.log`` and
-``eco_clock_balance.txt``) reads::
+The ECO's first round (``eco_round1.odb``) adds 1,032 cells, as its log
+reads::
 
     [INFO RSZ-0032] Inserted 763 hold buffers.
     [INFO RSZ-0032] Inserted 9 hold buffers.
@@ -479,12 +492,10 @@ but its database had not been written. Its log (``eco.log`` and
     extracted route: 123 endpoints under 20 ps of hold, 96 padded with 181 delay cells
     eco: round 1, 1032 cells moved, resized or added, 43615 wires removed for rerouting
 
-These additions sum to 1,032 cells: 772 hold cells of the repair on
-extracted wires (12 ps margin), 252 hold pads behind the partitions'
-outputs (30 ps) and the functional inputs (20 ps), 5 slew buffers and 3
-clock delay buffers. If none of the 1,032 is a move or a resize, the
-first round brings the top to about 43,450 cells, with about 6,340 in
-hold chains and pads.
+They are 772 hold cells of the repair on extracted wires (12 ps margin),
+252 hold pads (``hold_pad``) behind the partitions' outputs (30 ps) and
+the functional inputs (20 ps), 5 slew repeaters and 3 clock delay
+buffers. This brings the hold chains and pads of the top to 6,339 cells.
 
 Cells that look like they serve no function
 -------------------------------------------
@@ -570,7 +581,7 @@ Checks of the scripts
 Not measured
 ------------
 
-- The top's ECO rounds, fix stage and final databases (``eco_rounds.odb``, ``eco.odb``, ``final.odb``) had not been written when this record was closed, so the top's figures stop at its routed database (``route.odb``).
+- The top's ECO second round, fix stage and final databases (``eco_rounds.odb``, ``eco.odb``, ``final.odb``) had not been written when this record was closed, so the top's figures stop at its first ECO round (``eco_round1.odb``). The group readings of the top are made on its routed database.
 - Whether each hold chain is still needed. The readings above come from
   the structure of the netlist (where a chain sits, which clock nets its
   flops are on), not from a timing run without the chain. The chain order
