@@ -415,8 +415,13 @@ The placed counts are those of the cell check on the final databases. They
 count logic cells and ties, not taps, fillers or decaps, and "in all"
 counts the partition four times. The top's synthesis gave 27,695 cells in
 run T3, and its count is above the estimate mainly because of the lanes'
-skid queues (run T1). A breakdown of the placed cells by class is to be
-added.
+skid queues (run T1). Run C2 breaks the cells down by class on the
+partition of run MS2 and the top after its first ECO round: synthesis gives
+110,759 cells in all, close to the estimate, and the back end adds 9,117 a
+partition and 15,670 at the top, about half of them hold delay cells, most
+on scan links between flops of different clock leaves. These are the
+figures that a corrected size would start from; no corrected size is given
+until the causes that C2 names have been tried.
 
 Open items
 ----------

@@ -37,6 +37,7 @@ MS2 bfr_part, make signoff from a clean clone of c5fdc48    final -11.4  -26.2  
 E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  0        0   4,213         --
 G1  gate-level fault selection, partition netlists of MS2    gates --     --      --          --       --  --            --
 L2  top port registers' own clock branch, on MS2's placement cts   -0.4   -0.4    -2.1 (FF)   --       --  --            --
+C2  cells by class, MS2's part final, top ECO round 1           count  --     --      --          --       --  --            162,897
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -57,7 +58,7 @@ extraction of its first round. MS1's figures come from its
 come from its ``final_modes.txt``, and so do E1's. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
 T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
-port registers' clock branch), ``m1`` (surviving mutants), ``c1`` (own
+port registers' clock branch), ``c2`` (cells by class), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
