@@ -151,3 +151,8 @@ run that covers it.
      - serious
      - Fixed in the shared ECO scripts for both levels, with changed nets routed alone
      - run E1: the same routed partition ends at setup +13.4 ps and hold +12.0 ps; the top has not been built on these scripts
+   * - I4
+     - Port skew was mended after routing by clock edits of the fix stage (41.3 ps on T9, 48.3 ps on T10 after one fix round, 74.8 ps on MS1, against 45.45 ps): the output registers sat behind gate copies of 1 to 12 flops at any depth of the strip's tree, and control registers behind wide leaf buffers
+     - serious
+     - The port registers get a clock branch of their own in each strip at one depth, with the free ones 20 ps ahead of the output registers so that inputs meet hold through their buffers
+     - run L2: tree stage on MS2's placement, port skew 20.2 ps on the global route (58.0 ps on the placement estimate before); not built past the tree stage
