@@ -271,6 +271,22 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
   constraints have no multicycle path, and their false paths cover only
   the scan ports outside ``shift`` and the hold checks of the reset pins
   and clock crossings.
+- The collar paths through the macro edge are timed in ``mbist`` like any
+  other. On the signed-off partition (run E1, the sign-off command's own
+  reports, worst over each macro type's pins, estimates since the macros'
+  views are typical only):
+
+  ============ ============================= =============== ==============
+  Macro type   Path                          Setup at SS     Hold at FF
+  ============ ============================= =============== ==============
+  64x28 (map)  collar register to macro pin  +455.4 ps       +15.3 ps
+  64x28 (map)  macro output to capture       +248.0 ps       +168.7 ps
+  64x256       collar register to macro pin  +54.9 ps        +17.0 ps
+  64x256       macro output to capture       +400.2 ps       +171.4 ps
+  ============ ============================= =============== ==============
+
+  The store (256x256) and adjacency (256x32) collars sit at the top, whose
+  current scripts have no sign-off run yet.
 - The case value on the BIST enable register leaves the enable's own
   transitions untimed in ``func`` and ``mbist``. They are timed in
   ``shift`` at 5.0 ns. Each happens while the engine is drained and no
