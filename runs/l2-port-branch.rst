@@ -90,6 +90,27 @@ and cts4 (-15.2 ps at ``head_remain[8]``) came from the west strip's port
 registers, which sat level with the output registers; the 20 ps lead of
 cts6 took them to -2.9 ps before any route.
 
+On the current RTL
+------------------
+
+A scratch build of the top from synthesis to the tree stage on the
+scripts and RTL of commit 8e1b04c (the lane of run L1, the select kept as
+its own module in synthesis), on MS2's partition views and with
+``THREADS=4``, ran through synthesis, floorplan, grid, placement and the
+tree stage without an error. Placement read setup +48.1 ps on its estimate
+(MS2's top: +9.7 ps). The tree stage's own report on the global route::
+
+    tree stage: 1472 port registers, mean 706.8 ps, from 669.1 to 744.1, port skew 37.7 ps
+    tree stage:   west strip        116  mean  675.2  from  669.1 to  695.7 ps
+    tree stage:   out_copy1         320  mean  727.4  from  712.8 to  744.1 ps
+    tree stage:   out_copy2         320  mean  697.2  from  685.6 to  731.3 ps
+
+That is inside the 45.45 ps limit but not well inside it: on this
+placement the west strip's branch came out 31 ps ahead of the mean, more
+than the 20 ps lead, and two lanes' output registers 14 to 21 ps after it.
+The branch balance works in 25 ps steps of one delay buffer, which is
+coarse against a 45 ps limit; a finer last step is the next thing to try.
+
 What was not run
 ----------------
 
