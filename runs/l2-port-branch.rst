@@ -105,7 +105,10 @@ tree stage without an error. Placement read setup +48.1 ps on its estimate
     tree stage:   out_copy1         320  mean  727.4  from  712.8 to  744.1 ps
     tree stage:   out_copy2         320  mean  697.2  from  685.6 to  731.3 ps
 
-That is inside the 45.45 ps limit but not well inside it: on this
+After its repairs the tree stage met setup and hold in every mode
+(``cts_modes.txt``: setup +11.7 ps at SS in func and +10.0 ps in mbist,
+hold +5.2 ps at FF; MS2's tree stage read +18.4 and +6.2 ps). Port skew
+is inside the 45.45 ps limit but not well inside it: on this
 placement the west strip's branch came out 31 ps ahead of the mean, more
 than the 20 ps lead, and two lanes' output registers 14 to 21 ps after it.
 The branch balance works in 25 ps steps of one delay buffer, which is
