@@ -46,8 +46,38 @@ ECO and ended at +13.4 ps.
 Top
 ---
 
-The top's flow started at 09:27 on MS2's partition views. The route stage
-ended with no router marker, and its extraction read setup +16.3 ps at SS
-and hold -43.4 ps at SS and -30.1 ps at FF before the ECO, which then put
-181 delay cells on 96 input paths for hold. The rest of the top's flow and
-its sign-off run are reported below when they end.
+The top's flow started at 09:27 on MS2's partition views and wrote its
+final database at about 14:15, in about 4 h 50 min at 8 threads. The route
+stage ended with no router marker, and its extraction read setup +16.3 ps
+at SS and hold -43.4 ps at SS and -30.1 ps at FF before the ECO. The ECO
+put 181 delay cells on 96 input paths for hold and rerouted every net in
+each round (43,615 nets for 1,032 changed cells, then 45,573 for 10), and
+its first round's hold repair left setup at -99.3 ps at SS behind HB4
+cells on ingress inputs, as on T10. The fix stage stepped those cells down
+in its first round (15 edits, among them a port-skew step on
+``clock_east_repeater12805``) and made none in its second::
+
+    fix_counts.txt          edits 15  cells_changed 8  nets_rerouted 16  drc_markers 20
+    fix_round2_counts.txt   edits 0   cells_changed 0  nets_rerouted 0   drc_markers 20
+    final_modes.txt         func SS setup +10.7  hold FF +7.7; mbist as func with hold FF +9.5;
+                            shift setup +698.0, hold FF +9.5
+
+Timing is met in every mode, T10's figures again (+10.8 and +8.4 ps), but
+the fix stage's route of its 16 nets left 20 router markers, which the
+sign-off command's routing and DRC checks would judge. The top's sign-off
+run, the own checks and flat timing start after the final stage and need
+about two more hours, which this session did not have; they are not
+recorded here.
+
+Summary
+-------
+
+=============================== ============================ =================================
+Item                            Partition                    Top
+=============================== ============================ =================================
+Build, 8 threads                6,135 s                      about 17,400 s
+Setup at SS, final report       -11.4 ps (E1 after: +13.4)   +10.7 ps
+Hold at FF, final report        +9.2 ps (E1 after: +12.0)    +7.7 ps
+Router markers                  0                            20 (fix stage, first round)
+Sign-off run                    FAIL: slack, record          not reached
+=============================== ============================ =================================
