@@ -75,7 +75,7 @@ Summary
 =============================== ============================ =================================
 Item                            Partition                    Top
 =============================== ============================ =================================
-Build, 8 threads                6,135 s                      about 17,400 s
+Build, 8 threads                6,135 s                      about 17,300 s
 Setup at SS, final report       -11.4 ps (E1 after: +13.4)   +10.7 ps
 Hold at FF, final report        +9.2 ps (E1 after: +12.0)    +7.7 ps
 Router markers                  0                            20 (fix stage, first round)

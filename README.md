@@ -21,8 +21,9 @@ known causes fixed, gives SIGNOFF PASS with 30 checks, gate-level fault
 runs included (run G1). It is not yet the product of one `make signoff`.
 The top's last full sign-off run (T9) ended SIGNOFF OPEN, and `make
 signoff` from a clean clone of commit c5fdc48 (run MS2) left the partition
-at setup -11.4 ps before E1 and had not finished the top when this was
-written. Changes made since MS2 and not yet built end to end are the
+at setup -11.4 ps before E1, and its top reached its final database with
+timing met in every mode (setup +10.7 ps, hold +7.7 ps) but 20 router
+markers from the fix stage; its top sign-off run was not reached. Changes made since MS2 and not yet built end to end are the
 lane's late `out_ready` select (run L1, an RTL change after the freeze),
 the ECO's causes fixed for both levels (run E1) and a clock branch of its
 own for the top's port registers (run L2, judged at the tree stage only).
