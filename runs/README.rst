@@ -37,6 +37,7 @@ MS2 bfr_part, make signoff from a clean clone of c5fdc48    final -11.4  -26.2  
 MS2 bfr_top, same run, to its final database               final +10.7  0       +7.7 (FF)   0        20  --            --
 E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  0        0   4,213         --
 G1  gate-level fault selection, partition netlists of MS2    gates --     --      --          --       --  --            --
+G1  the same bench on the top's netlists of MS2               gates --     --      --          --       --  --            --
 L2  top port registers' own clock branch, on MS2's placement cts   -0.4   -0.4    -2.1 (FF)   --       --  --            --
 C2  cells by class, MS2's part final, top ECO round 1           count  --     --      --          --       --  --            162,897
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======

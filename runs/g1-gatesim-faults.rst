@@ -68,3 +68,26 @@ Each run read ``BIST_STATUS`` 0x6 (done, fail) after 5,141 cycles. The
 partition's pending row is removed. The top's gate-level runs need the top's
 final netlist, which the build of run MS2 had not reached when this was
 written, so the top's row stays until its run shows the same.
+
+Top
+---
+
+``signoff run signoff/bfr_top.toml --only gatesim`` on the synthesized and
+final netlists of MS2's top (commit c5fdc48), from a clone of commit
+5be9743, whose bench is that of this change::
+
+    FAIL  gatesim      24 of 25 items passed, 683 s
+            fail pending/*fault*: nothing fails under the pending row bfr_top:gatesim:*fault*: remove the row
+
+Every test passed from three random starts and from all ones on both
+netlists, and each fault run set the same flags as in the table above. In
+the final netlist the bench found the store's macro as
+``bfr_tb.dut.u_u_store.u_mem1.u_macro``::
+
+    SRAM model: stuck-at-0 fault in bfr_tb.dut.u_u_store.u_mem1.u_macro.fault_select at address 3 bit 255
+    BIST status 0x00000006, partition fails 0x00000000, top fails 0x00000002, 5141 cycles
+
+The only failing item is the pending row itself, so the row is removed.
+The top's netlist of MS2 predates the lane select of run L1, which the lane
+equivalence proof of that run shows to have the same cycle behaviour; the
+next top sign-off run repeats these tests on its own netlists.

@@ -53,6 +53,7 @@ commits bef5e36 and acef0ee.
 | Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | run E1, sign-off `routing`, `drc`, `lvs` | met |
 | Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | run E1, sign-off `ir`, `power` | met |
 | Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | run G1 (MS2's netlists), run E1, sign-off `gatesim` | met |
+| Top gate-level simulation | every run from random and all-ones starts | 24 of 24 on MS2's netlists with the bench of commit 5be9743, each fault run on its own macro's flag alone | run G1 (top section), sign-off `gatesim` | met |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
 | Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
 | Top cells, synthesized | about 16,000 | 27,695 | synthesis | above, skid queues |
@@ -80,8 +81,6 @@ Rows of `signoff/pending` are marked (pending), and records are in
 - No `make signoff` has given SIGNOFF PASS at both levels; E1's partition
   is signed off as a database, not as the product of one clean run (runs
   MS2, E1).
-- The top's gate-level fault runs have not run with the fault selection of
-  run G1 (pending, `tool:` row kept until they run).
 - The top's `levels` waits on a partition run that passes in the same
   `make signoff` (pending).
 - Top setup -19.6 ps at SS on `out_ready[1]`, one slew pin at 361.7 ps,
