@@ -40,3 +40,9 @@ added-cells: $(ADDED_SYNTH) $(ADDED_DB)
 	mkdir -p $(CLASS_DIR)
 	$(call netlist_db,$(ADDED_LEVEL),$(ADDED_SYNTH))
 	SYNTH_DB=$(call class_db,$(ADDED_LEVEL),$(ADDED_SYNTH)) DB=$(ADDED_DB) $(OPENROAD) check/added_cells.tcl
+
+# Hold cells, skew and slack on the scan links of the partition, by the clock nets of their two flops.
+SCAN_LINKS_DB ?= build/bfr_part/cts.odb
+.PHONY: scan-links
+scan-links: $(SCAN_LINKS_DB)
+	LEVEL=bfr_part DB=$(SCAN_LINKS_DB) THREADS=$(THREADS) $(OPENROAD) check/scan_links.tcl
