@@ -93,7 +93,8 @@ set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  dict lappend flops [clock_of [[$inst findITerm CLK] getNet]] [list $inst $x $y]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend flops [clock_of $clock_net] [list $inst $x $y [$clock_net getName]]
 }
 
 # SCAN PORTS OF THIS LEVEL
@@ -156,9 +157,118 @@ while {$assigned < $chain_count} {
   incr assigned
 }
 
+# ORDER BY CLOCK GATE
+# The flops behind one clock gate share its output net, and the tree builder gives each such net a tree of
+# its own, so a link between two gates' flops sees the skew between two trees and takes hold cells. With
+# scan_order set to clock_gate, each gate's flops are visited in one pass, in strips across the group, the
+# groups follow one another nearest end first from the scan ports, and the sequence is cut into chains of
+# equal length. Other levels keep the bands by location.
+proc strip_path {members} {
+  set xs [lmap entry $members {lindex $entry 1}]
+  set ys [lmap entry $members {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set run [expr {$width >= $height ? 1 : 2}]
+  set across [expr {$run == 1 ? 2 : 1}]
+  set depth [expr {$run == 1 ? $height : $width}]
+  set low [tcl::mathfunc::min {*}[lmap entry $members {lindex $entry $across}]]
+
+  # A strip of sqrt(3 A / n) gives the shortest path for flops spread evenly over the area A.
+  set pitch [expr {sqrt(3.0 * max($width, 1) * max($height, 1) / [llength $members])}]
+  set strips [expr {max(1, round($depth / $pitch))}]
+  set keyed {}
+  foreach entry $members {
+    set strip [expr {min($strips - 1, int(($strips * ([lindex $entry $across] - $low)) / max($depth, 1)))}]
+    set key [expr {$strip % 2 ? -[lindex $entry $run] : [lindex $entry $run]}]
+    lappend keyed [list $strip $key $entry]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Reverses any stretch of the path that shortens it (2-opt), with both ends kept, which takes about a fifth off
+# the strips' length.
+proc distance {a b} {
+  return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+}
+
+proc untangle {path} {
+  set count [llength $path]
+  set changed 1
+  for {set pass 0} {$changed && $pass < 20} {incr pass} {
+    set changed 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        set a [lindex $path $i]
+        set b [lindex $path [expr {$i + 1}]]
+        set c [lindex $path $j]
+        set d [lindex $path [expr {$j + 1}]]
+        if {[distance $a $c] + [distance $b $d] < [distance $a $b] + [distance $c $d]} {
+          set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] [lrange $path [expr {$j + 1}] end]]
+          set changed 1
+        }
+      }
+    }
+  }
+  return $path
+}
+
+proc gate_sequence {members start_x start_y} {
+  set paths {}
+  foreach entry $members {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  dict for {net group} $groups {
+    lappend paths [untangle [strip_path $group]]
+  }
+  set sequence {}
+  set x $start_x
+  set y $start_y
+  while {[llength $paths]} {
+    set best 0
+    set best_gap -1
+    set best_reversed 0
+    set index 0
+    foreach path $paths {
+      foreach end {0 end} reversed {0 1} {
+        lassign [lrange [lindex $path $end] 1 2] end_x end_y
+        set gap [expr {abs($end_x - $x) + abs($end_y - $y)}]
+        if {$best_gap < 0 || $gap < $best_gap} {
+          set best $index
+          set best_gap $gap
+          set best_reversed $reversed
+        }
+      }
+      incr index
+    }
+    set path [lindex $paths $best]
+    set paths [lreplace $paths $best $best]
+    if {$best_reversed} {
+      set path [lreverse $path]
+    }
+    lappend sequence {*}$path
+    lassign [lrange [lindex $path end] 1 2] x y
+  }
+  return $sequence
+}
+
 set chains {}
 dict for {clock members} $flops {
   set count [dict get $chains_of $clock]
+  if {[info exists scan_order] && $scan_order eq "clock_gate"} {
+    set sequence [gate_sequence $members [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set total [llength $sequence]
+    for {set part 0} {$part < $count} {incr part} {
+      set members_of_chain [lrange $sequence [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+      set centre 0.0
+      foreach entry $members_of_chain {
+        set centre [expr {$centre + [lindex $entry $along]}]
+      }
+      lappend chains [list [expr {$centre / [llength $members_of_chain]}] $clock \
+        [lmap entry $members_of_chain {lindex $entry 0}]]
+    }
+    continue
+  }
   set sorted [lsort -integer -index $along $members]
   set total [llength $sorted]
   for {set band 0} {$band < $count} {incr band} {

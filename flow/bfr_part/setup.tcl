@@ -12,4 +12,5 @@ set clock_min_layer M4
 # PLACEMENT
 set place_density 0.60
 set repair_passes 3
+set scan_order clock_gate
 set case_ports {bist_en test_mode scan_en}
