@@ -40,6 +40,8 @@ G1  gate-level fault selection, partition netlists of MS2    gates --     --    
 G1  the same bench on the top's netlists of MS2               gates --     --      --          --       --  --            --
 L2  top port registers' own clock branch, on MS2's placement cts   -0.4   -0.4    -2.1 (FF)   --       --  --            --
 C2  cells by class, MS2's part final, top ECO round 1           count  --     --      --          --       --  --            162,897
+C3  bfr_part, scan chains by location as before, 4 threads   cts   +16.5  0       -0.4 (FF)   --       --  3,989         27,452
+C3  bfr_part, scan chains by clock gate                      cts   +16.2  0       +0.5 (FF)   --       --  3,814         25,042
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -57,10 +59,11 @@ the sign-off command and flat timing (-4.2 ps), for the reason in ``t9``.
 T9a's figures are its second round's ``fix_round2_before.txt``, the
 extraction of its first round. MS1's figures come from its
 ``final_modes.txt``, the area and cells from the sign-off command. T10's
-come from its ``final_modes.txt``, and so do E1's. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
+come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage's
+``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
 T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
-port registers' clock branch), ``c2`` (cells by class), ``m1`` (surviving mutants), ``c1`` (own
+port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
