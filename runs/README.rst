@@ -33,13 +33,13 @@ MS1 bfr_part, make signoff from a clean clone                final +9.5   0     
 MS1 bfr_top, same run                                        final -19.6  -382.5  +6.3 (FF)   0        0   --            44,326
 T10 bfr_top, register-only entry enables, on MS1's partition final +10.8  0       +8.4 (FF)   0        0   --            --
 L1  lane out_ready next state, proof and depth               RTL   --     --      --          --       --  --            --
-MS2 bfr_part, make signoff from a clean clone of c5fdc48    final -11.4  -26.2   +9.2 (FF)   0        0   4,213         --
-MS2 bfr_top, same run, to its final database               final +10.7  0       +7.7 (FF)   0        20  --            --
+MS2 bfr_part, make signoff from a clean clone of c5fdc48     final -11.4  -26.2   +9.2 (FF)   0        0   4,213         --
+MS2 bfr_top, same run, to its final database                 final +10.7  0       +7.7 (FF)   0        20  --            --
 E1  bfr_part, ECO causes fixed, changed nets routed alone    final +13.4  0       +12.0 (FF)  0        0   4,213         --
 G1  gate-level fault selection, partition netlists of MS2    gates --     --      --          --       --  --            --
-G1  the same bench on the top's netlists of MS2               gates --     --      --          --       --  --            --
+G1  the same bench on the top's netlists of MS2              gates --     --      --          --       --  --            --
 L2  top port registers' own clock branch, on MS2's placement cts   -0.4   -0.4    -2.1 (FF)   --       --  --            --
-C2  cells by class, MS2's part final, top ECO round 1           count  --     --      --          --       --  --            162,897
+C2  cells by class, MS2's part final, top ECO round 1        count --     --      --          --       --  --            162,897
 C3  bfr_part, scan chains by location as before, 4 threads   cts   +16.5  0       -0.4 (FF)   --       --  3,989         27,452
 C3  bfr_part, scan chains by clock gate                      cts   +16.2  0       +0.5 (FF)   --       --  3,814         25,042
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======

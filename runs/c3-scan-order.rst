@@ -12,7 +12,7 @@ that each clock gate's flops follow one another in a chain.
 
 Both builds ran in one clone from synthesis through the tree stage
 (``make build/bfr_part/cts.odb THREADS=4``): the unchanged flow of commit
-5be9743 (before), and the flow with the new order of commit c0acc97
+5be9743 (before), and the flow with the new order of commit 2729844
 (after). Synthesis gave the same netlist in both (same checksum of
 ``synth.v``). The clean ``make signoff`` of the same commit that ran
 beside them uses 8 threads, so its databases were not compared.
@@ -20,7 +20,7 @@ beside them uses 8 threads, so its databases were not compared.
 Hold cells on the scan links
 ----------------------------
 
-``make scan-links`` (``check/scan_links.tcl``, commit 62b327a) traces every
+``make scan-links`` (``check/scan_links.tcl``, commit 9ca4553) traces every
 scan input back through repeaters to the flop before it, counts the hold
 repair's cells (``hold*``) on the link, and classes the link by the clock
 nets of its two flops. A flop's gate is the clock gate that its leaf net
@@ -157,7 +157,7 @@ largest move is on ``rst_core_n`` to ``c3_slot[2]``, 38.2 ps before and
 are no longer beside the scan pins, and keeps 2.2 ns.
 
 The after build ran on the stitch script before a variable in it was
-renamed. Built again from c0acc97, the place stage wrote a database equal
+renamed. Built again from 2729844, the place stage wrote a database equal
 byte for byte to that build's, so make left its tree stage in place.
 
 Checks
