@@ -160,10 +160,10 @@ if unknown:
     fail(f"{len(unknown)} labels name no LEF pin, first {unknown[0]}")
 
 # BLOCKS
-# Each hardened block's cell and every cell below it have the block's own geometry, labels and placements,
-# and every instance in the netlist is placed in the layout. The final stage reads the kit's cells before
-# the block's layout, which adds the block's copy of each kit cell to the kit's own, so geometry is compared
-# merged and identical shapes that come twice are counted apart.
+# Each hardened block's cell and every cell below it have the block's own geometry, labels, placements and
+# number of shapes, and every instance in the netlist is placed in the layout. Geometry is compared merged,
+# so a cell whose shapes were read in twice (the block's copy of a kit cell added to the kit's own) shows
+# only in its count of shapes.
 def layer_map(layout):
     return {layout.get_info(index).to_s(): index for index in layout.layer_indexes()}
 
@@ -201,7 +201,7 @@ for entry in arguments.block:
     block_layers = layer_map(block_layout)
     names = [block_layout.cell(index).name for index in block_layout.cell(name).called_cells()] + [name]
     differing = []
-    doubled = 0
+    doubled = []
     for cell_name in names:
         merged_cell = layout.cell(cell_name)
         if merged_cell is None:
@@ -218,9 +218,11 @@ for entry in arguments.block:
         elif own[2] != reference[2]:
             differing.append(f"{cell_name} placements")
         elif own[3] != reference[3]:
-            doubled += 1
+            doubled.append(f"{cell_name} with {own[3]} shapes, {reference[3]} in the block")
     if differing:
         fail(f"{len(differing)} of {len(names)} cells of block {name} differ from {path}, first {differing[0]}")
+    if doubled:
+        fail(f"{len(doubled)} of {len(names)} cells of block {name} hold more shapes than in {path}, first {doubled[0]}")
     placed = sum(1 for instance in top.each_inst() if instance.cell.name == name)
     listed = 0
     if arguments.netlist:
@@ -228,8 +230,8 @@ for entry in arguments.block:
             listed = len(re.findall(rf"^\s*{re.escape(name)}\s+\S+\s*\(", handle.read(), re.MULTILINE))
         if placed != listed:
             fail(f"{placed} instances of {name} in {arguments.gds}, {listed} in {arguments.netlist}")
-    blocks.append(f"{placed} instances of {name}, whose {len(names)} cells have the block's own geometry"
-                  f" ({doubled} of them with shapes that come twice)")
+    blocks.append(f"{placed} instances of {name}, whose {len(names)} cells have the block's own geometry and"
+                  f" number of shapes")
 
 finish(f"extent {size[0]} by {size[1]} um as in the LEF, {rect_count} port rectangles of {len(pins)} pins on their"
        f" pin shapes with labels, no other pin shape or label" + "".join(f", {text}" for text in blocks))

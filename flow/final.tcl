@@ -22,29 +22,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $out/final.v
 
 # GDS
-# The layer map sits in the platform's KLayout technology, and its LEF paths count from the DEF's
-# folder, so the technology is written beside the DEF. Cells stay instances of the kit's GDS, and
-# the fakeram macros, which have no layout, stay empty cells.
-set layout_lefs [list $tech_lef {*}$cell_lefs]
-foreach macro [concat $macros $block_macros] {
-  lappend layout_lefs [macro_lef $macro]
-}
-foreach block $blocks {
-  lappend layout_lefs [block_lef $block]
-}
-set layout_gds {}
-foreach tag $vt_tags {
-  lappend layout_gds $kit_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
-}
-foreach block $blocks {
-  lappend layout_gds build/$block/final.gds
-}
-exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $kit_dir/KLayout/asap7.lyt \
-  --output $out/final.lyt --reference-dir $out --lef-files {*}$layout_lefs
-set ::env(GDS_ALLOW_EMPTY) {fakeram7_.*}
-exec klayout -zz -rd design_name=$design -rd in_def=$out/final.def -rd in_files=[join $layout_gds] \
-  -rd seal_file= -rd out_file=$out/final.gds -rd tech_file=$out/final.lyt -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py >& $out/final_gds.log
+source flow/final_gds.tcl
 
 # PARASITICS
 # Extraction drops the router's patches from the database, which was written above.

@@ -90,7 +90,7 @@ endif
 
 $$($(1)_BUILD)/final.key: $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) FORCE
 	@$(STAMP) $$@ $$($(1)_BUILD)/eco.odb $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds) \
-	  $(FLOW_COMMON) flow/routed.tcl flow/final.tcl flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
+	  $(FLOW_COMMON) flow/routed.tcl flow/final.tcl flow/final_gds.tcl flow/gds_blocks.py flow/report.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_BUILD)/final.odb: $$($(1)_BUILD)/final.key
 	$$($(1)_ENV) $(OPENROAD) flow/final.tcl > $$($(1)_BUILD)/final.log 2>&1
