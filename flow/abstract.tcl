@@ -18,6 +18,80 @@ set_drive 0 [all_inputs]
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
-} else {
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+  exit
 }
+set model $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# DERATED CHECKS
+# write_timing_model sets the SDC's derates aside while it times the block, and the top derates no check
+# arc, so the model's setup and hold values would leave out the 5% on the partition's own data and clock
+# paths that flat timing counts (15 to 94 ps at SS on MS2's partition, run H2). Each value is taken again
+# with the derates in place, in the same way: from an input delay of 0, the latest data arrival less the
+# earliest capture clock plus the check for setup, the earliest data less the latest clock plus the check
+# for hold, the worst over the endpoints. It is written over the model's.
+set handle [open $model]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set checks {}
+set pin ""
+set type ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {$type in {setup_rising hold_rising} && [regexp {^\s*(rise|fall)_constraint} $line -> transition]} {
+    dict set checks $pin 1
+  }
+}
+if {![dict size $checks] || [llength [all_clocks]] != 1} {
+  error "abstract.tcl: [dict size $checks] pins with checks in $model, [llength [all_clocks]] clocks"
+}
+set_input_delay 0 -clock [all_clocks] [get_ports [dict keys $checks]]
+
+set margins {}
+foreach pin [dict keys $checks] {
+  foreach transition {rise fall} {
+    foreach side {max min} type {setup_rising hold_rising} {
+      set worst ""
+      foreach end [find_timing_paths -path_delay $side -${transition}_from [get_ports $pin] -group_path_count 100 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {![$end is_check] && ![$end is_gated_clock]} continue
+        set arrival [$end data_arrival_time]
+        set latency [$end target_clk_delay]
+        set value [expr {$side eq "max" ? $arrival - $latency : $latency - $arrival}]
+        set value [sta::time_sta_ui [expr {$value + [$end margin]}]]
+        if {$worst eq "" || $value > $worst} {
+          set worst $value
+        }
+      }
+      if {$worst ne ""} {
+        dict set margins $pin $transition $type [format %.5f $worst]
+      }
+    }
+  }
+}
+
+set written 0
+set pin ""
+set type ""
+set transition ""
+set handle [open $model w]
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {$type in {setup_rising hold_rising} && [regexp {^\s*(rise|fall)_constraint} $line -> transition]} {
+  } elseif {$transition ne "" && [regexp {^(\s*)values\("[^"]*"\);$} $line -> indent]} {
+    if {![dict exists $margins $pin $transition $type]} {
+      close $handle
+      error "abstract.tcl: no derated $type value for $pin $transition"
+    }
+    set line "${indent}values(\"[dict get $margins $pin $transition $type]\");"
+    set transition ""
+    incr written
+  }
+  puts $handle $line
+}
+close $handle
+puts "abstract: $written setup and hold values of $model taken with the derates"
