@@ -120,10 +120,15 @@ if {$kind eq "pg"} {
 set instances 0
 set physical 0
 set unpowered {}
+set timed {}
 foreach inst [$block getInsts] {
   incr instances
   set master [$inst getMaster]
-  if {![$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} {
+  set name [$master getName]
+  if {![dict exists $timed $name]} {
+    dict set timed $name [expr {[$master isBlock] || [llength [get_lib_cells -quiet */$name]]}]
+  }
+  if {![dict get $timed $name]} {
     incr physical
     if {$kind eq "v"} {
       fail "physical-only cell [plain [$inst getName]] ([$master getName]) in $netlist"
