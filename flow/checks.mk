@@ -46,3 +46,12 @@ SCAN_LINKS_DB ?= build/bfr_part/cts.odb
 .PHONY: scan-links
 scan-links: $(SCAN_LINKS_DB)
 	LEVEL=bfr_part DB=$(SCAN_LINKS_DB) THREADS=$(THREADS) $(OPENROAD) check/scan_links.tcl
+
+# Collar paths through the macro edge of a level's own macro types in mbist, on its final database in
+# MACRO_EDGE_BUILD (build/LEVEL unless set).
+MACRO_EDGE_BUILD ?=
+macro-edge-%: $(if $(MACRO_EDGE_BUILD),$(MACRO_EDGE_BUILD),build/%)/final.odb
+	LEVEL=$* OUT=$(or $(MACRO_EDGE_BUILD),build/$*) THREADS=$(THREADS) REPORT=build/$*/macro_edge.txt \
+	  $(OPENROAD) check/macro_edge.tcl > build/$*/macro_edge.log 2>&1 || { tail -3 build/$*/macro_edge.log; exit 1; }
+	cat build/$*/macro_edge.txt
+	grep '^macro-edge:' build/$*/macro_edge.log
