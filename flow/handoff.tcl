@@ -39,7 +39,7 @@ if {$view eq "sdc"} {
 # TIMING MODEL
 # The top is written from its shift constraints with every mode pin free. Its func and mbist constraints cut
 # the scan ports' setup arcs and hold the BIST enable register, so a model written from them would lose those
-# arcs. Clocks keep no driver (TIMING_VIEW) and inputs none either, as in the partition's models.
+# arcs. Clocks and inputs keep no driver (TIMING_VIEW), as in the partition's models.
 if {$view eq "lib"} {
   set corner $::env(CORNER)
   read_timing $corner
@@ -51,7 +51,6 @@ if {$view eq "lib"} {
   foreach port $case_ports {
     unset_case_analysis [get_ports $port]
   }
-  set_drive 0 [all_inputs]
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
   exit
 }

@@ -31,12 +31,11 @@ if {$mode ne "shift"} {
 }
 
 # BOUNDARY
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_load 5 [all_outputs]
-# The clock ports get the outside driver too, except in the session that writes a timing view, where the driver
-# would be counted into every arc of the view.
+# The ports get the outside driver, except in the session that writes a timing view, where the driver would
+# be counted into every arc of the view. A set_drive 0 there leaves a driving cell in place (run H2).
 if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_core]
 }
 

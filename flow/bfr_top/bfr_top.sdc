@@ -34,15 +34,15 @@ if {$mode ne "shift"} {
 }
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 # The partitions' timing views give their input pins no slew limit, so the nets into the blocks were
 # left unrepaired: run T7 read up to 3.0 ns at u_part3/scan_in[9] once its ECO lowered the design's
 # limit. The kit's own limit of 320 ps is set on the design, which holds those pins to it as well.
 set_max_transition 320 [current_design]
-# The clock ports get the outside driver too, except in the session that writes a timing view, where the driver
-# would be counted into every arc of the view.
+# The ports get the outside driver, except in the session that writes a timing view, where the driver would
+# be counted into every arc of the view. A set_drive 0 there leaves a driving cell in place (run H2).
 if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_reg}]
 }
 
