@@ -158,7 +158,7 @@ $(CHECK_OUT)/timing/%.result:
 # Each copy of build/handoff has one or two views broken, and its check must fail with the line named here.
 # The views that stay are hard links to the good ones.
 HANDOFF_FAULTS := build/handoff_fault
-HANDOFF_FAULT_CASES := lef pg scan spef gds gds-top budgets timing
+HANDOFF_FAULT_CASES := lef pg scan spef gds gds-top gds-double budgets timing
 
 define handoff_fault
 	@rm -rf $(HANDOFF_FAULTS)/$(1)
@@ -229,6 +229,20 @@ handoff-fault-gds-top:
 	  print(f"M3 shape at {shape.bbox()} taken out of bfr_part"); shapes.erase(shape); layout.write(sys.argv[2])' \
 	  $(HANDOFF)/bfr_top/bfr_top.gds $(HANDOFF_FAULTS)/gds-top/bfr_top/bfr_top.gds
 	$(call handoff_fault_check,gds-bfr_top,gds-top,gds bfr_top: 1 of [0-9]+ cells of block bfr_part differ)
+
+# The top's layout with the shapes of one kit cell of the partition in it twice, as the final stage's merge
+# once left every kit cell and via that both levels use.
+handoff-fault-gds-double:
+	$(call handoff_fault,gds-double)
+	rm $(HANDOFF_FAULTS)/gds-double/bfr_top/bfr_top.gds
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = min((layout.cell(index) for index in layout.cell("bfr_part").called_cells()), \
+	  key=lambda cell: (not cell.name.endswith("_ASAP7_75t_L"), cell.name)); \
+	  copies = {index: db.Region(cell.shapes(index)) for index in layout.layer_indexes()}; \
+	  [cell.shapes(index).insert(region) for index, region in copies.items()]; \
+	  print(f"shapes of {cell.name} put in twice"); layout.write(sys.argv[2])' \
+	  $(HANDOFF)/bfr_top/bfr_top.gds $(HANDOFF_FAULTS)/gds-double/bfr_top/bfr_top.gds
+	$(call handoff_fault_check,gds-bfr_top,gds-double,gds bfr_top: 1 of [0-9]+ cells of block bfr_part hold more shapes)
 
 # The partition's budget table with the segment input's maximum delay at 500 ps in func.
 handoff-fault-budgets:
