@@ -9,11 +9,13 @@ source flow/platform.tcl
 
 # The models stand only for paths that cross a partition's boundary, so the comparison takes the worst slack
 # of two sets of paths: those that end in the top, from its own or a partition's registers, and those that
-# enter a partition. The top on the models may differ from flat timing by this much in either. A model cannot
-# take common clock path pessimism out across the partition's clock pin, and it times each arc at the slew and
-# load that it was written at, not at those of the top's wire. Runs MS1 and T9 read the top's final report
-# within 6.0 ps of flat timing.
-set margin 10.0
+# enter a partition. The top on the models may differ from flat timing by this much in either. Two limits of
+# the models remain. They take the partition's clock insertion from an ideal edge at its clock pin, where the
+# top brings about 40 ps of slew, so a capture inside reads about 10 ps early at SS. Their clock to output
+# arcs hold the latest arrival of each output, 13 to 37 ps after the earliest at SS, so hold of a path that
+# leaves a partition reads later on the models. On MS2's top the two sets read from 12.8 ps below to 9.2 ps
+# above flat timing (run H2).
+set margin 15.0
 
 set failures {}
 proc fail {reason} {
@@ -237,6 +239,62 @@ proc run_session {level mode corner flat} {
       fail "no path for a boundary figure: $figures"
     }
     lappend lines "boundary [join $figures] ps"
+
+    # BOUNDARY PATHS
+    set file $out/timing/${tag}_boundary.txt
+    set report_args {-format full_clock_expanded -fields {slew cap input_pin} -digits 1}
+    sta::redirect_file_begin $file
+    foreach side {max min} {
+      report_checks -path_delay $side -to $top_ends {*}$report_args
+      report_checks -path_delay $side -through $entries {*}$report_args
+    }
+    sta::redirect_file_end
+
+    # PORTS
+    # Worst setup and hold slack through each port of each block, which the summary sets against flat timing
+    # port by port. An input is the model's own pin, or flat the leaf loads of its net inside the block. An
+    # output is the leaf loads of its net outside the block in both sessions.
+    set handle [open $out/timing/${tag}_ports.txt w]
+    foreach instance $block_instances {
+      foreach pin [get_pins -of_objects [get_cells $instance]] {
+        set port [get_name $pin]
+        set input [expr {[get_property $pin direction] eq "input"}]
+        if {[sta::is_clock $pin] || $port in {test_mode VDD VSS}} {
+          continue
+        }
+        set loads {}
+        if {$input && !$flat} {
+          lappend loads $pin
+        } else {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net eq ""} {
+            continue
+          }
+          set pins [$net connected_pin_iterator]
+          while {[$pins has_next]} {
+            set load [$pins next]
+            if {[$load is_leaf] && [$load is_load]
+                && ([string first $instance/ [get_full_name $load]] == 0) == $input} {
+              lappend loads $load
+            }
+          }
+          $pins finish
+        }
+        set slacks {}
+        foreach property {slack_max slack_min} {
+          set worst ""
+          foreach load $loads {
+            set value [get_property $load $property]
+            if {[string is double -strict $value] && abs($value) < 1e20 && ($worst eq "" || $value < $worst)} {
+              set worst $value
+            }
+          }
+          lappend slacks [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+        }
+        puts $handle "$instance $port [expr {$input ? "input" : "output"}] [join $slacks]"
+      }
+    }
+    close $handle
   }
   return $lines
 }
@@ -408,6 +466,77 @@ proc run_summary {} {
     }
   }
   puts $handle [format "largest difference %+.1f ps over %d slacks, margin %.1f ps" $largest $compared $margin]
+  puts $handle ""
+
+  # PORT BY PORT
+  # The slack through each block port on the models less its flat slack, by port group. The verdict rests on
+  # the boundary figures above; this table says where the models part from flat timing.
+  set columns "%-6s %-6s %-22s %-6s %5s %8s %8s %-28s %8s %8s %-28s"
+  puts $handle "Slack through each block port on the models less flat, smallest and largest of each group, in ps"
+  puts $handle [format $columns mode corner group dir ports "setup lo" "setup hi" "at" "hold lo" "hold hi" "at"]
+  set port_table [open $out/timing_ports.txt w]
+  puts $port_table [format "%-6s %-6s %-8s %-24s %-6s %9s %9s %9s %9s %9s %9s" mode corner instance port dir \
+    "setup" "flat" "diff" "hold" "flat" "diff"]
+  foreach mode $modes {
+    foreach corner $corners {
+      set sessions {}
+      foreach source {bfr_top flat} {
+        set file $out/timing/${source}_${mode}_${corner}_ports.txt
+        if {![file isfile $file]} {
+          fail "no port slacks $file"
+          continue
+        }
+        set slacks {}
+        foreach line [split [string trimright [read_text $file] \n] \n] {
+          if {[llength $line] != 5} {
+            fail "unparsed line in $file: $line"
+            continue
+          }
+          lassign $line instance port direction setup hold
+          dict set slacks [list $instance $port $direction] [list $setup $hold]
+        }
+        dict set sessions $source $slacks
+      }
+      if {[dict size $sessions] != 2} continue
+      set groups {}
+      dict for {key model} [dict get $sessions bfr_top] {
+        if {![dict exists $sessions flat $key]} {
+          fail "$mode $corner port [join $key /] has no flat slack"
+          continue
+        }
+        lassign $key instance port direction
+        set reference [dict get $sessions flat $key]
+        set differences {}
+        foreach value $model flat_value $reference {
+          lappend differences [expr {[string is double -strict $value] && [string is double -strict $flat_value] \
+            ? [format %.1f [expr {$value - $flat_value}]] : "-"}]
+        }
+        puts $port_table [format "%-6s %-6s %-8s %-24s %-6s %9s %9s %9s %9s %9s %9s" $mode $corner $instance $port \
+          $direction [lindex $model 0] [lindex $reference 0] [lindex $differences 0] [lindex $model 1] \
+          [lindex $reference 1] [lindex $differences 1]]
+        set group [list [regsub {\[[0-9]+\]$} $port ""] $direction]
+        if {![dict exists $groups $group]} {
+          dict set groups $group {0 {} {} {} {} {} {}}
+        }
+        lassign [dict get $groups $group] count setup_low setup_high setup_at hold_low hold_high hold_at
+        incr count
+        lassign $differences setup hold
+        if {$setup ne "-"} {
+          if {$setup_low eq "" || $setup < $setup_low} {set setup_low $setup}
+          if {$setup_high eq "" || $setup > $setup_high} {set setup_high $setup; set setup_at $instance/$port}
+        }
+        if {$hold ne "-"} {
+          if {$hold_low eq "" || $hold < $hold_low} {set hold_low $hold}
+          if {$hold_high eq "" || $hold > $hold_high} {set hold_high $hold; set hold_at $instance/$port}
+        }
+        dict set groups $group [list $count $setup_low $setup_high $setup_at $hold_low $hold_high $hold_at]
+      }
+      foreach group [lsort [dict keys $groups]] {
+        puts $handle [format $columns $mode $corner {*}$group {*}[dict get $groups $group]]
+      }
+    }
+  }
+  close $port_table
   foreach reason $::failures {
     puts $handle "FAIL $reason"
   }
