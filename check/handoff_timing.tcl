@@ -11,7 +11,7 @@ source flow/platform.tcl
 # of two sets of paths: those that end in the top, from its own or a partition's registers, and those that
 # enter a partition. The top on the models may differ from flat timing by this much in either. Two limits of
 # the models remain. They take the partition's clock insertion from an ideal edge at its clock pin, where the
-# top brings about 40 ps of slew, so a capture inside reads about 10 ps early at SS. Their clock to output
+# top brings about 36 ps of slew, so a capture inside reads about 8 ps early at SS. Their clock to output
 # arcs hold the latest arrival of each output, 13 to 37 ps after the earliest at SS, so hold of a path that
 # leaves a partition reads later on the models. On MS2's top the two sets read from 12.8 ps below to 9.2 ps
 # above flat timing (run H2).
