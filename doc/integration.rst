@@ -28,7 +28,8 @@ writes after routing, the ECO and (at the top) the fix stage, in
 View                             How it is made
 ================================ ==============================================
 ``LEVEL.gds``                    the final stage's layout, the top's with the
-                                 partition's layout merged in
+                                 partition's own cells placed in, each cell
+                                 defined once
 ``LEVEL.v``                      the final stage's netlist, without tap, fill
                                  and decap cells
 ``LEVEL_pg.v``                   ``write_verilog -include_pwr_gnd`` on the
@@ -38,7 +39,9 @@ View                             How it is made
 ``LEVEL_{SS,TT,FF}.lib``         ``write_timing_model``, one session for each
                                  corner, without a driver on clocks or inputs,
                                  the top's from its shift constraints with
-                                 every mode pin free
+                                 every mode pin free, the partition's setup
+                                 and hold values taken again with the derates
+                                 as tables over the input slew
 ``LEVEL.spef``                   the final stage's extraction, read at every
                                  corner, since the kit's extraction rules hold
                                  one process corner
@@ -58,9 +61,18 @@ The partition's abstract and its three timing models are written by ``make
 part`` from the routed database with its extraction and built clock tree.
 Each timing model is written in a session of its own, because with several
 corners loaded the fast model takes the slow clock-to-output delays. A
-driving cell on the clock port would be counted into every arc, so the
-models are written without one. The timing models carry the supply pins as
-inputs without arcs.
+driving cell on a port would be counted into every arc, so the SDCs set
+none while a model is written (``set_drive 0`` does not take one away).
+``write_timing_model`` times the block without the SDC's derates and gives
+each setup and hold check a single value, so the flow takes these values
+again with the derates in place, at input slews of 10 to 320 ps, and writes
+them as tables over the slew at the pin. The timing models carry the supply
+pins as inputs without arcs.
+
+The top's layout leaves the partition's cell empty in def2stream and then
+copies in only the partition's own cells. Kit cells and vias that both
+levels use are the top's, and they must match the partition's, so every
+cell is defined once.
 
 ``make handoff-check`` reads every view back in a fresh session:
 
@@ -72,11 +84,34 @@ inputs without arcs.
   configuration
 - both levels timed on their own views under each written SDC in every
   corner, and the top also flat on the partition's netlist and extraction,
-  where the two must agree within 10 ps
+  where the worst slack of the paths that end in the top and of those that
+  enter a partition must agree within 15 ps (see below)
 
 ``make handoff-check-faults`` breaks one view at a time in copies of
-``build/handoff`` and requires each check to fail on it. ``make
-handoff-check`` has not yet run on a final top (see Open items).
+``build/handoff`` and requires each check to fail on it, a kit cell of the
+partition put twice in the top's layout among them.
+
+Run H2 ran both on the final top of run MS2. Every view was written and
+read back. On the models that the top was built on, entries into the
+partitions read up to 44.7 ps more optimistic than flat timing. With the
+models written as above the worst slacks read between 12.8 ps more
+pessimistic and 9.2 ps more optimistic. The 15 ps margin on them allows for
+two limits that remain in the models:
+
+- The partition's clock insertion is taken from an ideal edge at its clock
+  pin. The top brings about 36 ps of slew there, so a capture inside reads
+  about 8 ps early at SS.
+- A clock-to-output arc holds the latest arrival of its output, which at
+  SS lies 13 to 37 ps after the earliest. The hold of a path that leaves a
+  partition reads up to 50 ps later on the models than flat at SS, and
+  39.5 ps on the one with the least flat slack (16.2 ps), so flat timing
+  is the reference for those paths.
+
+Port by port, an input with a long wire inside the partition also reads
+apart, because the model's pin carries the wire's capacitance and its
+checks time the wire again: up to 57 ps pessimistic in setup and 54 ps
+optimistic in hold on MS2's top, on pins with more than 58 ps of flat
+slack.
 
 Corners and modes
 -----------------
@@ -437,9 +472,16 @@ Open items
   differed from the sign-off record. The lane's select (run L1) and the
   port registers' clock branch (run L2) answer these but have not been
   built past the tree stage.
-- The top's timing on the partition's timing models read partition inputs
-  up to 44 ps more optimistic than flat timing on a stand-in database.
-  ``make handoff-check`` has not yet run on a final top.
+- Flat timing of MS2's top misses setup by 15.2 ps at SS in func and mbist
+  on paths into ``u_part3`` (``cfg_wdata``), which the top's flow read as
+  met on the partition's earlier models (run H2). No top has been built on
+  the models written with the derates and the slew tables.
+- The partition's models still take an ideal clock edge at their clock pin,
+  the latest arrival in their clock-to-output arcs and the wire inside at
+  their input pins as a lumped load (run H2). The hand-off check's 15 ps
+  margin on the worst slacks allows for the first two on MS2's top.
+- The top's own hand-off timing models of run H2 were written with a BUFx4
+  on its inputs. The views of a later run are written without.
 - The flow does not repeat exactly past the tree stage (runs MS1 and MS2).
 - Cell counts are above the estimates because of the lanes' skid queues
   (run T1).

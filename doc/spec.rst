@@ -285,8 +285,20 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
   64x256       macro output to capture       +400.2 ps       +171.4 ps
   ============ ============================= =============== ==============
 
-  The store (256x256) and adjacency (256x32) collars sit at the top, whose
-  current scripts have no sign-off run yet.
+  The store (256x256) and adjacency (256x32) collars sit at the top, which
+  has no sign-off run of its current scripts. On the final top of run MS2
+  (``make macro-edge-bfr_top``, run H2, estimates for the same reason):
+
+  ============ ============================= =============== ==============
+  Macro type   Path                          Setup at SS     Hold at FF
+  ============ ============================= =============== ==============
+  256x256      collar register to macro pin  +69.2 ps        +14.8 ps
+  256x256      macro output to capture       +336.0 ps       +226.0 ps
+  256x32       collar register to macro pin  +473.6 ps       +12.1 ps
+  256x32       macro output to capture       +334.4 ps       +168.4 ps
+  ============ ============================= =============== ==============
+
+  Hold at SS reads +73.9, +255.1, +68.1 and +179.5 ps in the same order.
 - The case value on the BIST enable register leaves the enable's own
   transitions untimed in ``func`` and ``mbist``. They are timed in
   ``shift`` at 5.0 ns. Each happens while the engine is drained and no

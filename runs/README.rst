@@ -42,6 +42,7 @@ L2  top port registers' own clock branch, on MS2's placement cts   -0.4   -0.4  
 C2  cells by class, MS2's part final, top ECO round 1        count --     --      --          --       --  --            162,897
 C3  bfr_part, scan chains by location as before, 4 threads   cts   +16.5  0       -0.4 (FF)   --       --  3,989         27,452
 C3  bfr_part, scan chains by clock gate                      cts   +16.2  0       +0.5 (FF)   --       --  3,814         25,042
+H2  hand-off views of MS2's top, flat timing                 final -15.2  -69.4   +5.8 (FF)   --       --  --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -60,10 +61,12 @@ T9a's figures are its second round's ``fix_round2_before.txt``, the
 extraction of its first round. MS1's figures come from its
 ``final_modes.txt``, the area and cells from the sign-off command. T10's
 come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage's
-``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
+``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``. H2's are flat
+timing's on MS2's top in every mode (``make handoff-check``). Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
 T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
-port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``m1`` (surviving mutants), ``c1`` (own
+port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``h2`` (hand-off views and their read-back on
+MS2's top), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 

@@ -87,9 +87,11 @@ Rows of `signoff/pending` are marked (pending), and records are in
   port skew 74.8 ps at SS, and the `record` row, all on run MS1 (pending);
   the lane's select (L1) and the port clock branch (L2) answer them but
   have not been built past the tree stage.
-- The top's timing on the partition's timing models reads partition inputs
-  up to 44 ps more optimistic than flat timing on a stand-in database
-  (`make handoff-check`, not yet run on a final top).
+- Flat timing of MS2's top misses setup by 15.2 ps at SS in func and mbist
+  on paths into `u_part3`, which the top's flow read as met on the
+  partition's models of that run: those models left out the derates and
+  the top's input slews (run H2, `make handoff-check`). No top has been
+  built on the models that now carry them.
 - The flow does not repeat exactly past the tree stage (runs MS1, MS2).
 - Cell counts above the estimates from the lanes' skid queues (run T1).
 - Surviving mutants: one in the partition's control logic (run E1), three
