@@ -5,8 +5,8 @@ H2: hand-off views and their read-back on a final top
 final top: the top of run MS2, built from commit c5fdc48, with the MS2
 partition that it was built on. Both databases were copied into build
 folders of their own and named with ``bfr_part_HANDOFF_BUILD`` and
-``bfr_top_HANDOFF_BUILD``. Sessions ran at ``THREADS=4``, one top session
-at a time. The top's ``scan_excluded.txt`` of MS2 was copied beside them,
+``bfr_top_HANDOFF_BUILD``. Sessions ran with at most four threads, one top
+session at a time. The top's ``scan_excluded.txt`` of MS2 was copied beside them,
 since the scan trace reads it from ``build/bfr_top``.
 
 Views
@@ -118,8 +118,8 @@ flat timing misses setup in func and mbist at SS::
     flat    adj_wdata[16] -> u_part3/table_map_wdata[16]   -15.2 ps   (TNS -69.4 ps)
     models  the same pin, u_part3/cfg_wdata[16]            +46.5 ps
 
-The top's own flow, which times the partitions on their models, read
-+10.7 ps there. On that path the top's net brings 242 ps of slew to the
+The top's own flow times the partitions on these models, and its final
+report read +10.7 ps as the worst setup. On that path the top's net brings 242 ps of slew to the
 pin, and the partition's first cell, a hold buffer, takes 121 ps instead
 of the 69 ps that it takes with the partition's own input driver.
 
@@ -227,7 +227,7 @@ to ``u_store.u_mem0.u_macro/wd_in[219]``, the worst adjacency hold at FF
 from ``u_lane2.u_collar.cmd_addr_q[4]`` to its macro's ``addr_in[4]``. A
 macro's outputs also feed functional registers, which are timed in mbist
 as well: the adjacency's worst setup ends at ``out_copy0[318]``. The same
-target on MS2's partition read the map and mask types within 2.3 ps of
+target on MS2's partition read the map and mask types within 3.3 ps of
 run E1's figures except the map's output setup (+182.7 ps against E1's
 +248.0 ps), which is a different database.
 
@@ -241,4 +241,7 @@ Not run or open
 - ``make handoff-check-faults`` ran only the new ``gds-double`` case. The
   other cases were not run on this top, and the ``timing`` case, which
   needs 27 timing sessions, was not run with the 15 ps margin.
-- The sign-off command was not run.
+- The sign-off command and ``make ci`` were not run.
+- The partition's models still lump the wire inside at their input pins,
+  and still take an ideal clock edge and the latest clock-to-output
+  arrival (see above).
