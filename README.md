@@ -115,6 +115,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform in
 | `make scan-flush-bfr_part scan-flush-bfr_top` | flush simulation through every traced chain |
 | `make check-own` | four-state run after reset, SLVT share, cell and macro counts |
 | `make handoff` | hand-off views of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty per corner, SPEF, SDC per mode, scan chains, partition budgets), each read back by `make handoff-check` |
+| `make macro-edge-bfr_top` | worst setup and hold in mbist of the collar paths through the macro edge of each top macro type, on the final database (`MACRO_EDGE_BUILD` names another) |
 | `make bump-sources` | the top's bump sources for the IR check, from its grid |
 | `make picture-final-bfr_part` | layout picture of the routed partition |
 
