@@ -236,8 +236,10 @@ Not run or open
 
 - MS2's top was not built again on the new models. Its flat setup of
   -15.2 ps at SS in func and mbist stands as a miss of that database.
-- The top's own timing models were written by the old session, with a
-  BUFx4 on its inputs. The views of a later run pick up the fix.
+- The top's own timing models in the views were written by the old
+  session, with a BUFx4 on its inputs. The fixed session, tried once at SS
+  outside the views, gives ``in_desc[60]`` a hold value 9.7 ps larger. The
+  views of a later run pick up the fix.
 - ``make handoff-check-faults`` ran only the new ``gds-double`` case. The
   other cases were not run on this top, and the ``timing`` case, which
   needs 27 timing sessions, was not run with the 15 ps margin.
