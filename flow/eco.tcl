@@ -70,6 +70,7 @@ proc repair_hold_checked {modes} {
         lappend added $inst
       }
     }
+    move_to_loads $added
     set input_nets [take_back_hold_buffers $added]
     puts "eco: hold pass $pass, [llength $added] buffers added, loads taken back on [llength $input_nets] nets"
     if {![llength $input_nets]} break
@@ -82,6 +83,37 @@ proc repair_hold_checked {modes} {
   }
   foreach net $kept_nets {
     $net setDoNotTouch 0
+  }
+}
+
+# HOLD BUFFERS BESIDE THEIR LOADS
+# The repair places a buffer between its driver and its loads, so on a long wire a delay cell drives
+# part of the wire, and its new nets have no extracted wire until the round is routed. On run MS3 the
+# partition's first round put an HB4xp67 61 um from the input buffer of seg_data[268], which read
+# about 60 ps before routing and 216 ps after it, and setup missed by 124.8 ps. Each new buffer is
+# moved to the middle of its loads before it is judged, so that the long wire stays on the stronger
+# driver that had it before. A chain of buffers is moved from its last buffer back.
+proc move_to_loads {buffers} {
+  for {set sweep 0} {$sweep < 4} {incr sweep} {
+    foreach inst [lreverse $buffers] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads 0
+      foreach term [[$output getNet] getITerms] {
+        if {[$term getInst] eq $inst} continue
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+          lassign [[$term getInst] getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+      if {!$loads} continue
+      $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    }
   }
 }
 
