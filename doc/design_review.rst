@@ -145,7 +145,7 @@ run that covers it.
      - The gate-level fault runs planted no fault at either level: the models matched ``+sram_fault`` only after a scope boundary, and the sign-off command's flat netlist names a macro ``\u_u_bank1.u_map.u_macro``, so BIST ran clean and every fault run failed
      - serious
      - The path is matched one instance name at a time, a name may carry the netlist's ``u_`` prefix, and a fault run fails unless it planted exactly the faults it names
-     - run G1: partition gatesim 24 of 24 on the clean build of c5fdc48, each fault on its own flag; top not run yet
+     - run G1: gatesim 24 of 24 on the partition's and the top's netlists of the clean build of c5fdc48, each fault on its own flag
    * - I3
      - The ECO's known causes (modes read in one session, delay cells free to the slew repair, a hold repair that checks the best setup slack of the loads it moves, no setup or hold repair in the last round) left the clean build of c5fdc48 at setup -11.4 ps at SS on the partition, behind an HB4 hold buffer on a setup path
      - serious
@@ -156,3 +156,13 @@ run that covers it.
      - serious
      - The port registers get a clock branch of their own in each strip at one depth, with the free ones 20 ps ahead of the output registers so that inputs meet hold through their buffers
      - run L2: tree stage on MS2's placement, port skew 20.2 ps on the global route (58.0 ps on the placement estimate before); not built past the tree stage
+   * - I5
+     - The partition's timing models left out the SDC's derates, counted the outside driving cell into every arc and gave each check at one input slew, so the top on MS2's models read setup +10.7 ps where flat timing of the same layout reads -15.2 ps at SS on paths into ``u_part3`` (44.7 ps apart)
+     - serious
+     - The views are written with no driving cell on any port, and every setup and hold value of the model is taken again with the derates, as a table over the input slew; the hand-off check holds the models to flat timing within 15 ps
+     - run H2: on MS2's top the models read -17.9 ps against flat -15.2 ps; no top has been built on the new models yet
+   * - I6
+     - The ECO's hold repair placed a delay cell between driver and load on a long wire, where its new net had no extracted wire while the round ran, and MS3's partition lost 128.9 ps of setup in its first round (HB4xp67 at 216 ps on ``seg_data[268]``), which the second round repaired
+     - minor
+     - Every new hold buffer is moved to the middle of its loads before its setup check
+     - run E2: the same routed partition read -23.3 ps after its first round instead of -125.3 ps, and +13.5 ps at the final stage; the top has not run it
