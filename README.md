@@ -15,28 +15,28 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 ## Status
 
-**Not signed off.** The partition is signed off as a database: run E1, the
-routed partition of a clean build (run MS2) taken through the ECO with its
-known causes fixed, gives SIGNOFF PASS with 30 checks, gate-level fault
-runs included (run G1). It is not yet the product of one `make signoff`.
-The top's last full sign-off run (T9) ended SIGNOFF OPEN, and `make
-signoff` from a clean clone of commit c5fdc48 (run MS2) left the partition
-at setup -11.4 ps before E1, and its top reached its final database with
-timing met in every mode (setup +10.7 ps, hold +7.7 ps) but 20 router
-markers from the fix stage; its top sign-off run was not reached. Changes made since MS2 and not yet built end to end are the
-lane's late `out_ready` select (run L1, an RTL change after the freeze),
-the ECO's causes fixed for both levels (run E1) and a clock branch of its
-own for the top's port registers (run L2, judged at the tree stage only).
+**Not signed off.** The partition of a clean `make signoff` (run MS3,
+commit 5be9743) passes sign-off: its run failed only the `record` check
+against the figures of an earlier build, and the `--record` run on the same
+database gave SIGNOFF PASS with 29 checks, the locked limits compared. The
+top of the same run is still in its flow at the time of writing (see
+run MS3), and no top sign-off run has been made on the current scripts.
+The top's last full sign-off run (T9) ended SIGNOFF OPEN. Flat timing of
+MS2's top (run H2) showed that the partition's timing models of every run
+up to MS3 were up to 44.7 ps optimistic on paths into the partitions, so a
+top closed on them can miss flat timing. The models now carry the derates
+and the input slew (run H2), and the partition's scan chains follow its
+clock gates (run C3, 2,410 cells fewer); neither has been built end to
+end yet, and MS3 was built before them.
 
 ## Targets
 
-Bench figures come from commit 1cb8792. Partition figures come from run E1
-(MS2's route stage on the scripts of c5fdc48, the ECO of commit dddb933)
-and the sign-off command's full run on it with the bench of commit 6ced22d.
-Top figures come from run T9 (T8's flow of commits 5749489, 231e65b and
-d697746 up to its ECO, then the fix stage of commit 0badcc4) and the
-sign-off command's run on it. T9's top was built from the RTL before
-commits bef5e36 and acef0ee.
+Bench figures come from commit 1cb8792. Partition figures come from run MS3
+(the partition of a clean `make signoff` of commit 5be9743) and the
+sign-off command's `--record` run on it. Top figures come from run T9 (T8's
+flow of commits 5749489, 231e65b and d697746 up to its ECO, then the fix
+stage of commit 0badcc4) and the sign-off command's run on it. T9's top was
+built from the RTL before commits bef5e36 and acef0ee.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -47,12 +47,12 @@ commits bef5e36 and acef0ee.
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI, run E1 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, run E1 | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +13.4 ps (MS2 before E1: -11.4 ps) | run E1, sign-off `slack` | met |
-| Partition hold at FF, every mode | slack at least 0 | +12.0 ps | run E1, sign-off `slack` | met |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | none over | run E1, sign-off `electrical` | met |
-| Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | run E1, sign-off `routing`, `drc`, `lvs` | met |
-| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.4 mW | run E1, sign-off `ir`, `power` | met |
-| Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | run G1 (MS2's netlists), run E1, sign-off `gatesim` | met |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +16.1 ps | run MS3, sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +12.0 ps | run MS3, sign-off `slack` | met |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | none over | run MS3, sign-off `electrical` | met |
+| Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | run MS3, sign-off `routing`, `drc`, `lvs` | met |
+| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.2 mW | run MS3, sign-off `ir`, `power` | met |
+| Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | run G1 (MS2's netlists), run MS3, sign-off `gatesim` | met |
 | Top gate-level simulation | every run from random and all-ones starts | 24 of 24 on MS2's netlists with the bench of commit 5be9743, each fault run on its own macro's flag alone | run G1 (top section), sign-off `gatesim` | met |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
 | Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
@@ -70,7 +70,7 @@ commits bef5e36 and acef0ee.
 | Top port skew | 5% of the period (45.45 ps) | 41.3 ps at SS, 34.9 ps at TT, 30.3 ps at FF, latest `u_lane0.read_select_q[4]`, none of 1,472 port registers over (T8: 55.5 ps at SS) | run T9, sign-off `clocks` | met |
 | Cells placed in all | about 112,000 | 163,250 (partitions 29,868 each, top 43,778), 38 macros | cell check on the final databases of RT8 and T9 | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup +18.7 ps at SS, hold +3.0 ps at FF in every mode; no SPEF reader warning | flat timing script, runs RT8 and T9 | met |
-| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--record` wrote the partition's rows in `runs/signoff.csv` | run E1 | met |
+| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with `--record` writing the partition's rows in `runs/signoff.csv`; the `make signoff` run itself failed `record` against E1's rows (wire length 2.8% apart) | run MS3 | met |
 | Top sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: slack, clocks, electrical, LVS, DRC, routing, grid, placement, macros, power, IR, parasitics, corners, equivalence, structure, bench, coverage, mutants, crossings, sdc, constrained, exceptions, goals and faults among them; open: gatesim (fault runs, tool) and levels (the partition's run is OPEN on the same tool item); record rewrote the top's rows in `runs/signoff.csv` (T8: SIGNOFF FAIL) | run T9, `signoff run --record` | open |
 
 ## What is open
@@ -78,9 +78,9 @@ commits bef5e36 and acef0ee.
 Rows of `signoff/pending` are marked (pending), and records are in
 [runs/](runs/README.rst).
 
-- No `make signoff` has given SIGNOFF PASS at both levels; E1's partition
-  is signed off as a database, not as the product of one clean run (runs
-  MS2, E1).
+- No `make signoff` has given SIGNOFF PASS at both levels. MS3's
+  partition passes once its figures are recorded; MS3's top has no sign-off
+  run yet (run MS3).
 - The top's `levels` waits on a partition run that passes in the same
   `make signoff` (pending).
 - Top setup -19.6 ps at SS on `out_ready[1]`, one slew pin at 361.7 ps,
@@ -91,7 +91,9 @@ Rows of `signoff/pending` are marked (pending), and records are in
   on paths into `u_part3`, which the top's flow read as met on the
   partition's models of that run: those models left out the derates and
   the top's input slews (run H2, `make handoff-check`). No top has been
-  built on the models that now carry them.
+  built on the models that now carry them, MS3's included.
+- The ECO's first round can lose setup that its second round repairs, from
+  delay cells on long wires (run E2, partition only).
 - The flow does not repeat exactly past the tree stage (runs MS1, MS2).
 - Cell counts above the estimates from the lanes' skid queues (run T1).
 - Surviving mutants: one in the partition's control logic (run E1), three
