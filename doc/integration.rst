@@ -461,12 +461,10 @@ until the causes that C2 names have been tried.
 Open items
 ----------
 
-- No ``make signoff`` has given SIGNOFF PASS at both levels. E1's partition
-  is signed off as a database, not as the product of one clean run (runs
-  MS2 and E1).
-- The top's gate-level fault runs have not run with the fault selection of
-  run G1, and the top's ``levels`` check waits on a partition run that
-  passes in the same ``make signoff``.
+- No ``make signoff`` has given SIGNOFF PASS at both levels. The partition
+  of run MS3 passes once its own figures are recorded; the top of that run
+  has no sign-off run, and the top's ``levels`` check waits on a partition
+  run that passes in the same ``make signoff``.
 - On run MS1 the top missed setup by 19.6 ps at SS on ``out_ready[1]``, one
   slew pin read 361.7 ps, port skew read 74.8 ps at SS, and its setup
   differed from the sign-off record. The lane's select (run L1) and the
