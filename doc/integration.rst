@@ -439,11 +439,11 @@ Cell counts
 ============ ========== ============ ========== ===========================
 Level        Estimate   Synthesized  Placed     Runs
 ============ ========== ============ ========== ===========================
-bfr_part     24,000     20,746       29,868     sign-off record of E1, cell
-                                                check on RT8
+bfr_part     24,000     20,661       29,248     cell check and sign-off run
+                                                on MS3
 bfr_top      16,000     27,737       43,778     sign-off record and cell
                                                 check of T9
-in all       112,000    --           163,250    RT8 and T9, with 38 macros
+in all       112,000    --           160,770    MS3 and T9, with 38 macros
 ============ ========== ============ ========== ===========================
 
 The placed counts are those of the cell check on the final databases. They
@@ -455,8 +455,11 @@ partition of run MS2 and the top after its first ECO round: synthesis gives
 110,759 cells in all, close to the estimate, and the back end adds 9,117 a
 partition and 15,670 at the top, about half of them hold delay cells, most
 on scan links between flops of different clock leaves. These are the
-figures that a corrected size would start from; no corrected size is given
-until the causes that C2 names have been tried.
+figures that a corrected size would start from. Run C3 ordered the
+partition's chains by clock gate, which took the hold cells on its scan
+links from 2,465 to 79 and the partition from 27,452 to 25,042 cells at the
+tree stage; no routed build with that order has been counted yet, so no
+corrected size is given.
 
 Open items
 ----------
