@@ -41,11 +41,15 @@ added-cells: $(ADDED_SYNTH) $(ADDED_DB)
 	$(call netlist_db,$(ADDED_LEVEL),$(ADDED_SYNTH))
 	SYNTH_DB=$(call class_db,$(ADDED_LEVEL),$(ADDED_SYNTH)) DB=$(ADDED_DB) $(OPENROAD) check/added_cells.tcl
 
-# Hold cells, skew and slack on the scan links of the partition, by the clock nets of their two flops.
-SCAN_LINKS_DB ?= build/bfr_part/cts.odb
+# Hold cells, skew and slack on the scan links of a level, by the clock nets of their two flops. SCAN_LINKS_SPEF,
+# when set, replaces the placement estimate with the database's extraction.
+SCAN_LINKS_LEVEL ?= bfr_part
+SCAN_LINKS_DB ?= build/$(SCAN_LINKS_LEVEL)/cts.odb
+SCAN_LINKS_SPEF ?=
 .PHONY: scan-links
-scan-links: $(SCAN_LINKS_DB)
-	LEVEL=bfr_part DB=$(SCAN_LINKS_DB) THREADS=$(THREADS) $(OPENROAD) check/scan_links.tcl
+scan-links: $(SCAN_LINKS_DB) $(SCAN_LINKS_SPEF)
+	LEVEL=$(SCAN_LINKS_LEVEL) DB=$(SCAN_LINKS_DB) $(if $(SCAN_LINKS_SPEF),SPEF=$(SCAN_LINKS_SPEF)) THREADS=$(THREADS) \
+	  $(OPENROAD) check/scan_links.tcl
 
 # Collar paths through the macro edge of a level's own macro types in mbist, on its final database in
 # MACRO_EDGE_BUILD (build/LEVEL unless set).
