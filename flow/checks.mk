@@ -51,6 +51,13 @@ scan-links: $(SCAN_LINKS_DB) $(SCAN_LINKS_SPEF)
 	LEVEL=$(SCAN_LINKS_LEVEL) DB=$(SCAN_LINKS_DB) $(if $(SCAN_LINKS_SPEF),SPEF=$(SCAN_LINKS_SPEF)) THREADS=$(THREADS) \
 	  $(OPENROAD) check/scan_links.tcl
 
+# Scan links by class, leaf and gate changes and scan wire of a tree stage database, with its chains ordered
+# again in memory by the stitch's and the regroup's procedures.
+SCAN_ORDER_DB ?= build/bfr_top/cts.odb
+.PHONY: scan-order-model
+scan-order-model: $(SCAN_ORDER_DB)
+	DB=$(SCAN_ORDER_DB) $(OPENROAD) check/scan_order_model.tcl
+
 # Collar paths through the macro edge of a level's own macro types in mbist, on its final database in
 # MACRO_EDGE_BUILD (build/LEVEL unless set).
 MACRO_EDGE_BUILD ?=
