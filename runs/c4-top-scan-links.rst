@@ -227,6 +227,14 @@ buffers on scan nets can be left so.
 Checks
 ------
 
+On MS3's partition tree database (``make scan-links`` with the
+partition's default level, 4 minutes) the changed check prints run C3's
+table before the change in every figure, with an empty row for copies of
+one gate, and places the hold cells as run C3 counted them::
+
+    scan_links: 14 chains of 4909 flops from scan flop to scan flop, on 441 leaf nets, 373 of them in more than one chain
+    scan_links: 3669 hold cells in the level, 2465 on flop to flop scan links (67.2%), 15 on other scan paths (0.4%), 1189 on functional paths (32.4%), 0 on scan and functional paths (0.0%), 0 on nothing (0.0%)
+
 ``make scan-links`` stopped with an error on each bad input:
 
 - a copy of MS3's top tree database, in this clone's build folder, with
