@@ -117,9 +117,10 @@ Why the regroup leaves them
 
 - **The chains keep the band order's flops.** The regroup moves flops
   only within a chain. Each of the core clock's 35 bands takes a 35th of
-  the die along the scan pin edge, so one copy's 12 flops within 24 um
-  fall into three or four chains on average: 1,204 of the 1,442 leaf nets have flops in more than one chain,
-  and a chain reaches 142 leaf nets and 19 gate groups on average. No
+  its flops in order along the scan pin edge, a strip across the die, so
+  one copy's 12 flops within 24 um fall into three or four chains on
+  average: 1,204 of the 1,442 leaf nets have flops in more than one
+  chain, and a chain reaches 142 leaf nets and 19 gate groups on average. No
   order of a chain's own flops gets below 5,073 leaf changes, against
   5,793 on the tree.
 - **The groups follow in the order that the chain first reaches them.**
