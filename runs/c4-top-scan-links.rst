@@ -16,7 +16,7 @@ All figures come from the top of run MS3 (a clean ``make signoff`` of
 commit 5be9743), read in place and never written: the tree stage
 database ``cts.odb`` and the route stage database ``route.odb`` with its
 extraction ``route.spef``, with MS3's partition views. The checks are
-those of commits b6627d2 and 70bd503 and ran with two threads, one
+those of commits e1a544f and ec48980 and ran with two threads, one
 session at a time.
 
 What ran
@@ -200,7 +200,7 @@ pins.
 The change (not built)
 ----------------------
 
-Commit 8218f28:
+The change is kept off the main line until a build of the top has judged it:
 
 - ``set scan_order clock_gate`` in the top's setup, so the top stitches
   by clock gate as the partition does. ``flow/scan_stitch.tcl`` is not
