@@ -340,6 +340,18 @@ foreach chain $chains port_entry $port_order {
     set previous [$output getNet]
   }
 
+  # SCAN INPUT BUFFER
+  # The RTL leaves scan_in unread, so buffer_ports passed over it and the port met the chain's first flop
+  # directly. Hold repair had put a delay cell there on every chain before the chains followed the clock
+  # gates; on run MS4 one chain needed none, and the port reached its flop with no buffer between.
+  # The buffer stands at the first flop, since the port lies where no row reaches.
+  set port_net [[$block findBTerm scan_in\[$index\]] getNet]
+  if {[buffered_net scan_in\[$index\]] eq $port_net} {
+    lassign [[lindex $order 0] getLocation] x y
+    insert_buffer -net [$port_net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_in${index}_buffer \
+      -net_name scan_in${index}_buffered -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+
   # SCAN OUTPUT GATE
   # The RTL ties scan_out low through pass buffers; the tie is cut where it enters the first of
   # them, and a gate on test_mode drives the path from the chain's last flop instead.
