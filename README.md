@@ -18,16 +18,18 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 **Not signed off.** The partition of a clean `make signoff` (run MS3,
 commit 5be9743) passes sign-off: its run failed only the `record` check
 against the figures of an earlier build, and the `--record` run on the same
-database gave SIGNOFF PASS with 29 checks, the locked limits compared. The
-top of the same run is still in its flow at the time of writing (see
-run MS3), and no top sign-off run has been made on the current scripts.
-The top's last full sign-off run (T9) ended SIGNOFF OPEN. Flat timing of
-MS2's top (run H2) showed that the partition's timing models of every run
-up to MS3 were up to 44.7 ps optimistic on paths into the partitions, so a
-top closed on them can miss flat timing. The models now carry the derates
-and the input slew (run H2), and the partition's scan chains follow its
-clock gates (run C3, 2,410 cells fewer); neither has been built end to
-end yet, and MS3 was built before them.
+database gave SIGNOFF PASS with 29 checks, the locked limits compared. No
+top has had a sign-off run on the current scripts; the top's last full
+sign-off run (T9) ended SIGNOFF OPEN.
+
+Since MS3, the partition's timing models carry the derates and the input
+slew (run H2: the old models read paths into the partitions up to 44.7 ps
+more optimistic than flat timing), the partition's scan chains follow its
+clock gates (run C3, about 2,700 cells fewer once routed), the ECO places
+hold buffers beside their loads (run E2), and each scan input gets a
+buffer (run MS4, whose partition failed the port buffer check without
+it). Run MS5, a clean `make signoff` of commit cd4baca with all of these,
+was in progress when this was written.
 
 ## Targets
 
