@@ -51,4 +51,28 @@ recorded: setup +16.1 ps at SS, hold +12.0 ps at FF, 4,148.4 um2 of cells,
 Top
 ---
 
-The top's flow started at 15:52 on MS3's partition views.
+The top's flow started at 15:52 on MS3's partition views. Its tree stage
+met setup (+13.6 ps) and hold (+6.5 ps at FF) after its repairs, with the
+port registers at 633.5 to 678.9 ps about a mean of 649.5 ps on the global
+route (``cts_clock_balance.txt``). The route stage took 70 minutes, 47 of
+them in the repairs on the global route, and ended with no router marker::
+
+    route_modes.txt         func SS setup  +3.9  hold FF  +9.7   (global route estimate)
+    eco_before.txt          func SS setup  +2.9  hold FF -26.4   (route extraction)
+
+On the route's extraction the port registers spread from 625.2 to 704.5 ps
+about a mean of 637.5 ps over every core register, 67.0 ps from it: the
+west strip's free port registers (``u_ingress``, the ingress head) came out
+about 40 ps behind the lanes' output registers, which the global route had
+put 8 ps apart. The ECO's first round moved the strips as wholes (east tree
++151 ps, west +74 ps, to the partitions' 772.8 ps), added 1,022 hold
+buffers and changed 2,270 cells. On its extraction the west port registers
+lay 749.5 to 784.0 ps and the output registers up to 825.0 ps (lane 2's
+output clock leaves) about a mean of 785.8 ps, 39.2 ps from it, inside the
+limit of 45.45 ps but not by much. Setup read -60.4 ps at SS there, which
+the second round repaired to +34.4 ps before routing. This round ran the
+ECO of commit 5be9743, without run E2's fix.
+
+The figures of port skew here come from a script of the session's own on
+the databases, with each register's late arrival at SS in func; the
+sign-off command takes the mean of early and late.
