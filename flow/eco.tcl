@@ -256,6 +256,10 @@ if {$last} {
 # reference build: setup -7.9 ps at SS on the first round's extraction, -11.4 ps at the final stage).
 # So each mode is read again after the last round's other repairs, and where its setup or hold is
 # under the margin, that mode is repaired, hold with the same check as in the first round.
+# The last round's own edits are routed with no round after them, and their nets lose the extracted
+# wire while it runs: on run MS5 two resized cells left the partition at +12.2 ps before routing and
+# -5.6 ps after it. Setup is therefore repaired to a wider margin here.
+set last_setup_margin 25  ;# ps
 if {$last} {
   set hold_modes {}
   foreach mode {func mbist shift} {
@@ -264,8 +268,8 @@ if {$last} {
     lassign [dict get $start_slacks $mode] start_setup start_hold
     puts [format "eco: %s after the slew repairs, setup %.1f ps (%.1f at the start), hold %.1f ps (%.1f)" \
       $mode $setup $start_setup $hold $start_hold]
-    if {$setup < $setup_margin} {
-      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+    if {$setup < $last_setup_margin} {
+      repair_timing -setup -setup_margin $last_setup_margin -repair_tns 100 -max_passes $repair_passes
     }
     if {$hold < $hold_margin} {
       lappend hold_modes $mode
