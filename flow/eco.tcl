@@ -258,7 +258,9 @@ if {$last} {
 # under the margin, that mode is repaired, hold with the same check as in the first round.
 # The last round's own edits are routed with no round after them, and their nets lose the extracted
 # wire while it runs: on run MS5 two resized cells left the partition at +12.2 ps before routing and
-# -5.6 ps after it. Setup is therefore repaired to a wider margin here.
+# -5.6 ps after it. Setup is therefore repaired to a wider margin here. Buffer removal stays out of
+# this repair: on the same partition at this margin it stopped OpenROAD (signal 11 in
+# rsz::Resizer::stitchTrees, from UnbufferMove), and a removed buffer routes its whole net again.
 set last_setup_margin 25  ;# ps
 if {$last} {
   set hold_modes {}
@@ -269,7 +271,8 @@ if {$last} {
     puts [format "eco: %s after the slew repairs, setup %.1f ps (%.1f at the start), hold %.1f ps (%.1f)" \
       $mode $setup $start_setup $hold $start_hold]
     if {$setup < $last_setup_margin} {
-      repair_timing -setup -setup_margin $last_setup_margin -repair_tns 100 -max_passes $repair_passes
+      repair_timing -setup -setup_margin $last_setup_margin -repair_tns 100 -max_passes $repair_passes \
+        -skip_buffer_removal
     }
     if {$hold < $hold_margin} {
       lappend hold_modes $mode
