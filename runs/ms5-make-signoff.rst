@@ -25,3 +25,28 @@ wires. The earlier clean builds lost 0.2 ps (MS3) and 0.1 ps (MS4) there,
 this one 17.8 ps. The last round now repairs setup to 25 ps instead of
 10 ps (commit c4d3736), and the run was stopped at 19:23, while its top
 was being placed, for run MS6 from a fresh clone of that commit.
+
+The last round of MS5's partition was then run again from its first
+round's database with that margin, in a copy of its build folder at
+4 threads. OpenROAD stopped in the setup repair::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver slot_residual\[1289\]$_DFF_P_/QN
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+With buffer removal left out of that repair (``-skip_buffer_removal``,
+commit 95667cb) the round ran through:
+
+=================================== =========== ===========
+Last round (ps, SS setup, FF hold)  MS5         Again
+=================================== =========== ===========
+Before the round's repairs          -3.2        -3.2
+Before routing                      +12.2       +27.7
+Cells changed, nets routed          2, 6        32, 120
+Final setup, every mode             -5.6        +17.5
+Final hold, every mode              +12.0       +12.0
+Router markers                      0           0
+=================================== =========== ===========
+
+MS6 took up this change at its ECO stage (see its record).

@@ -1,0 +1,19 @@
+MS6: make signoff of commit c4d3736, resumed on commit 95667cb
+==============================================================
+
+``make signoff THREADS=8`` of commit c4d3736 started in a fresh clone that
+reaches the limits' locked copy, with empty build folders, at 19:23 UTC.
+It carries every change since MS3: the partition's chains in clock-gate
+order (run C3), hold buffers beside their loads (run E2), the partition's
+models with derates and input slew tables (run H2), a buffer on every scan
+input (run MS4) and a last ECO round that repairs setup to 25 ps (run MS5).
+
+When the last-round margin was found to stop OpenROAD in buffer removal
+(run MS5), the run was stopped once its partition's route stage had ended,
+and ``make signoff`` was started again in the same clone on commit
+95667cb. The stages up to the route stage kept their results by their
+content keys, which that commit leaves unchanged, and the partition's ECO
+ran from its start on the new ``flow/eco.tcl``.
+
+The run was still going when the session's records were written. The next
+session resumes it in the same clone and build folder.

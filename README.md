@@ -26,10 +26,14 @@ Since MS3, the partition's timing models carry the derates and the input
 slew (run H2: the old models read paths into the partitions up to 44.7 ps
 more optimistic than flat timing), the partition's scan chains follow its
 clock gates (run C3, about 2,700 cells fewer once routed), the ECO places
-hold buffers beside their loads (run E2), and each scan input gets a
-buffer (run MS4, whose partition failed the port buffer check without
-it). Run MS5, a clean `make signoff` of commit cd4baca with all of these,
-was in progress when this was written.
+hold buffers beside their loads (run E2), each scan input gets a buffer
+(run MS4, whose partition failed the port buffer check without it), and
+the ECO's last round repairs setup to 25 ps without buffer removal (run
+MS5, whose partition missed setup by 5.6 ps after that round's route). Run
+MS6, a clean `make signoff` with all of these, was in progress when this
+was written. MS3's top, built on the old models, met its own timing at the
+final stage (setup +34.4 ps, hold +9.9 ps) in 11,958 s, and was stopped
+before its sign-off run.
 
 ## Targets
 
