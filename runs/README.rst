@@ -70,7 +70,7 @@ come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage
 ``cts_modes.txt`` of MS3's top. H2's are flat
 timing's on MS2's top in every mode (``make handoff-check``). Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736 and 95667cb, in progress), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
+T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a, in progress), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
 MS2's top), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6

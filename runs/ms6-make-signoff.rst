@@ -1,4 +1,4 @@
-MS6: make signoff of commit c4d3736, resumed on commit 95667cb
+MS6: make signoff of commit c4d3736, resumed on commit db2f21a
 ==============================================================
 
 ``make signoff THREADS=8`` of commit c4d3736 started in a fresh clone that
@@ -10,10 +10,13 @@ input (run MS4) and a last ECO round that repairs setup to 25 ps (run MS5).
 
 When the last-round margin was found to stop OpenROAD in buffer removal
 (run MS5), the run was stopped once its partition's route stage had ended,
-and ``make signoff`` was started again in the same clone on commit
-95667cb. The stages up to the route stage kept their results by their
-content keys, which that commit leaves unchanged, and the partition's ECO
-ran from its start on the new ``flow/eco.tcl``.
+and ``make signoff`` was started again in the same clone at 19:56 on commit
+db2f21a (the flow of commit 95667cb, with records after it). The stages up
+to the route stage kept their results by their content keys, which that
+commit leaves unchanged, and the partition's ECO ran from its start on the
+new ``flow/eco.tcl``. The route stage's extraction read as MS5's to the
+tenth of a picosecond (setup -3.7 ps at SS, hold -0.1 ps at FF), as the
+same flow at the same thread count should.
 
 The run was still going when the session's records were written. The next
 session resumes it in the same clone and build folder.
