@@ -44,6 +44,7 @@ C3  bfr_part, scan chains by location as before, 4 threads   cts   +16.5  0     
 C3  bfr_part, scan chains by clock gate                      cts   +16.2  0       +0.5 (FF)   --       --  3,814         25,042
 H2  hand-off views of MS2's top, flat timing                 final -15.2  -69.4   +5.8 (FF)   --       --  --            --
 MS3 bfr_part, make signoff from a clean clone of 5be9743     final +16.1  0       +12.0 (FF)  0        0   4,148         --
+MS3 bfr_top, same run, to its final database                 final +34.4  0       +9.9 (FF)   0        0   --            --
 E2  bfr_part, MS3's route, hold buffers beside their loads   final +13.5  0       +12.1 (FF)  0        0   --            --
 MS4 bfr_part, make signoff of 92a992e, stopped after it      final +12.3  0       +12.1 (FF)  0        0   3,947         26,521
 MS5 bfr_part, make signoff of cd4baca, stopped after it      final -5.6   -10.2   +12.0 (FF)  0        0   --            --

@@ -73,6 +73,19 @@ limit of 45.45 ps but not by much. Setup read -60.4 ps at SS there, which
 the second round repaired to +34.4 ps before routing. This round ran the
 ECO of commit 5be9743, without run E2's fix.
 
+The second round changed 23 cells and routed 47 nets with no router
+marker. The fix stage read setup +34.4 ps and hold +9.9 ps on its
+extraction and made no edit in either round, since every register on a
+port path lay inside its own port skew window (mean 785.8 ps, limit
+40.5 ps after its 5 ps margin). The final stage wrote the top at 19:08::
+
+    final_modes.txt         func SS setup +34.4  hold FF +9.9   (every mode; shift setup +699.4)
+
+The top's flow took 11,958 s (MS2: 17,116 s). Its sign-off run was not
+started by ``make signoff``: the run was stopped at 19:12, since its top
+stands on the partition models that run H2 found up to 44.7 ps optimistic
+and run MS5 had begun with the corrected ones.
+
 The figures of port skew here come from a script of the session's own on
 the databases, with each register's late arrival at SS in func; the
 sign-off command takes the mean of early and late.
