@@ -89,3 +89,24 @@ and run MS5 had begun with the corrected ones.
 The figures of port skew here come from a script of the session's own on
 the databases, with each register's late arrival at SS in func; the
 sign-off command takes the mean of early and late.
+
+Top sign-off run, in part
+-------------------------
+
+``signoff run -j 6 signoff/bfr_top.toml`` with every check but ``drc``,
+``bench``, ``coverage``, ``mutants`` and ``record`` ran on MS3's top from
+a clone of commit 41702f9 that reaches the lock, from 19:13. When these
+records were written it had reported::
+
+    PASS  lock, size, structure, equiv, design, rtl, gatesim (24 of 24), grid, crossings, lvs,
+          placement, macros, parasitics, corners, power
+    FAIL  electrical   19 of 20 items passed, 3160 s
+            fail pending/slew/*: nothing fails under the pending row bfr_top:electrical:slew/*: remove the row
+    FAIL  slack        60 of 61 items passed, 3161 s
+            fail pending/setup/*: nothing fails under the pending row bfr_top:slack:setup/*: remove the row
+
+So setup, hold and slew meet the limits on MS3's top in every mode and
+corner as the sign-off command reads them, and the two rows of MS1 are
+removed. The clocks (port skew), ir, sdc, routing, levels and faults
+checks had not ended. The top stands on the partition models that run H2
+found optimistic, so flat timing, which was not run on it, may still miss.

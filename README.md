@@ -89,10 +89,11 @@ Rows of `signoff/pending` are marked (pending), and records are in
   run yet (run MS3).
 - The top's `levels` waits on a partition run that passes in the same
   `make signoff` (pending).
-- Top setup -19.6 ps at SS on `out_ready[1]`, one slew pin at 361.7 ps,
-  port skew 74.8 ps at SS, and the `record` row, all on run MS1 (pending);
-  the lane's select (L1) and the port clock branch (L2) answer them but
-  have not been built past the tree stage.
+- On MS3's top the sign-off command's slack and electrical checks pass in
+  every mode and corner (a partial run, see run MS3), so MS1's setup and
+  slew rows are removed. Port skew (pending: MS1's 74.8 ps; a script of
+  the project's own read 39.2 ps on MS3 after its first ECO round) and the
+  `record` row stay open until a top sign-off run ends.
 - Flat timing of MS2's top misses setup by 15.2 ps at SS in func and mbist
   on paths into `u_part3`, which the top's flow read as met on the
   partition's models of that run: those models left out the derates and
