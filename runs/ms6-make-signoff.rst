@@ -18,5 +18,11 @@ new ``flow/eco.tcl``. The route stage's extraction read as MS5's to the
 tenth of a picosecond (setup -3.7 ps at SS, hold -0.1 ps at FF), as the
 same flow at the same thread count should.
 
-The run was still going when the session's records were written. The next
+The partition's ECO then ran as the repeat of MS5's last round in run MS5
+had, and its final stage read::
+
+    final_modes.txt         func SS setup +17.5  hold FF +12.0   (every mode; shift setup +2,134.2)
+
+The run was still going, on the partition's views and then the top, when
+the session's records were written. The next
 session resumes it in the same clone and build folder.
