@@ -107,6 +107,13 @@ records were written it had reported::
 
 So setup, hold and slew meet the limits on MS3's top in every mode and
 corner as the sign-off command reads them, and the two rows of MS1 are
-removed. The clocks (port skew), ir, sdc, routing, levels and faults
-checks had not ended. The top stands on the partition models that run H2
+removed. Later the run also reported::
+
+    FAIL  clocks       24 of 25 items passed, 4362 s
+            fail pending/port_skew/*: nothing fails under the pending row bfr_top:clocks:port_skew/*: remove the row
+    PASS  constrained, exceptions, sdc
+
+so port skew is inside its limit on this top at every corner, with no clock
+edit after routing, and MS1's port skew row is removed as well. The ir,
+routing, levels and faults checks had not ended when this was written. The top stands on the partition models that run H2
 found optimistic, so flat timing, which was not run on it, may still miss.

@@ -89,11 +89,10 @@ Rows of `signoff/pending` are marked (pending), and records are in
   run yet (run MS3).
 - The top's `levels` waits on a partition run that passes in the same
   `make signoff` (pending).
-- On MS3's top the sign-off command's slack and electrical checks pass in
-  every mode and corner (a partial run, see run MS3), so MS1's setup and
-  slew rows are removed. Port skew (pending: MS1's 74.8 ps; a script of
-  the project's own read 39.2 ps on MS3 after its first ECO round) and the
-  `record` row stay open until a top sign-off run ends.
+- On MS3's top the sign-off command's slack, electrical and clocks checks
+  pass in every mode and corner (a partial run, see run MS3), so MS1's
+  setup, slew and port skew rows are removed. The `record` row stays open
+  until a top sign-off run ends.
 - Flat timing of MS2's top misses setup by 15.2 ps at SS in func and mbist
   on paths into `u_part3`, which the top's flow read as met on the
   partition's models of that run: those models left out the derates and
