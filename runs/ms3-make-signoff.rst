@@ -114,6 +114,37 @@ removed. Later the run also reported::
     PASS  constrained, exceptions, sdc
 
 so port skew is inside its limit on this top at every corner, with no clock
-edit after routing, and MS1's port skew row is removed as well. The ir,
-routing, levels and faults checks had not ended when this was written. The top stands on the partition models that run H2
+edit after routing, and MS1's port skew row is removed as well. The run
+ended at 20:47::
+
+    PASS  ir           2 of 2 items passed, 4809 s
+    PASS  routing      6 of 6 items passed, 5577 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row bfr_top:levels: remove the row
+    PASS  faults       4 of 4 items passed, 250 s
+    SIGNOFF FAIL bfr_top (not signed off): 21 passed; failed: slack, clocks, electrical, levels, goals;
+            not applicable: antenna; not run: bench, coverage, mutants, frozen, drc, rebuilt, record
+
+``levels`` read the partition's record run of MS3 as SIGNOFF PASS, so its
+row goes too. ``goals`` failed only because the bench figures that it
+compares come from the ``bench`` check, which this run left out. Every
+failure of the run is thus a pending row with nothing under it or a check
+left out. The run's figures:
+
+============================== ============================
+Figure                         MS3's top
+============================== ============================
+Setup at SS, every mode        +34.4 ps
+Hold, every mode and corner    +9.9 ps
+Port skew                      37.4 ps (limit 45.45)
+Clock latency, slew            738.1 ps, 30.8 ps
+IR drop                        1.17% VDD, 1.38% VSS (limit 2.25%)
+Power                          266.8 mW
+Placed cells                   45,427
+============================== ============================
+
+Not run on this top: ``drc`` (most of a top run's time), ``bench``,
+``coverage``, ``mutants`` (which CI runs on the RTL), ``record`` and flat
+timing. The top stands on the partition models that run H2 found
+optimistic, so flat timing may still miss. The top stands on the partition models that run H2
 found optimistic, so flat timing, which was not run on it, may still miss.

@@ -89,10 +89,12 @@ Rows of `signoff/pending` are marked (pending), and records are in
   run yet (run MS3).
 - The top's `levels` waits on a partition run that passes in the same
   `make signoff` (pending).
-- On MS3's top the sign-off command's slack, electrical and clocks checks
-  pass in every mode and corner (a partial run, see run MS3), so MS1's
-  setup, slew and port skew rows are removed. The `record` row stays open
-  until a top sign-off run ends.
+- On MS3's top a sign-off run without drc, bench, coverage, mutants and
+  record passed every check it ran (setup +34.4 ps, hold +9.9 ps, port skew
+  37.4 ps, IR 1.38%), once MS1's setup, slew, port skew and levels rows are
+  set aside, so those rows are removed. MS3's top was built on the old
+  partition models, and no top has run drc or flat timing on the current
+  scripts. The `record` row stays open.
 - Flat timing of MS2's top misses setup by 15.2 ps at SS in func and mbist
   on paths into `u_part3`, which the top's flow read as met on the
   partition's models of that run: those models left out the derates and
