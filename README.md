@@ -39,10 +39,12 @@ before its sign-off run.
 
 Bench figures come from commit 1cb8792. Partition figures come from run MS3
 (the partition of a clean `make signoff` of commit 5be9743) and the
-sign-off command's `--record` run on it. Top figures come from run T9 (T8's
-flow of commits 5749489, 231e65b and d697746 up to its ECO, then the fix
-stage of commit 0badcc4) and the sign-off command's run on it. T9's top was
-built from the RTL before commits bef5e36 and acef0ee.
+sign-off command's `--record` run on it. Top figures come from MS3's top
+and a sign-off run on it without drc, bench and record, where MS3 has them;
+the top's DRC, cell count, scan chains, SLVT share and flat timing still
+come from run T9 (T8's flow of commits 5749489, 231e65b and d697746 up to
+its ECO, then the fix stage of commit 0badcc4), whose top was built from
+the RTL before commits bef5e36 and acef0ee.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -59,7 +61,7 @@ built from the RTL before commits bef5e36 and acef0ee.
 | Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | run MS3, sign-off `routing`, `drc`, `lvs` | met |
 | Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.2 mW | run MS3, sign-off `ir`, `power` | met |
 | Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | run G1 (MS2's netlists), run MS3, sign-off `gatesim` | met |
-| Top gate-level simulation | every run from random and all-ones starts | 24 of 24 on MS2's netlists with the bench of commit 5be9743, each fault run on its own macro's flag alone | run G1 (top section), sign-off `gatesim` | met |
+| Top gate-level simulation | every run from random and all-ones starts | 24 of 24 on MS3's netlists (and MS2's), each fault run on its own macro's flag alone | runs MS3 and G1, sign-off `gatesim` | met |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
 | Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
 | Top cells, synthesized | about 16,000 | 27,695 | synthesis | above, skid queues |
@@ -68,16 +70,16 @@ built from the RTL before commits bef5e36 and acef0ee.
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
 | Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373, traced in the final database (reordered by clock net at the tree stage); flush passes 14 of 14 and 92 of 92 | scan chain trace and flush, runs RT8 and T9 | met |
 | SLVT share | at most 32% | 0.7% in all, 1.2% at the top, 0.4% in the partition | SLVT check on the final databases of RT8 and T9 | met |
-| Top setup at SS, extracted, every mode | slack at least 0 | +13.6 ps (func and mbist; the sign-off command reads +13.5 ps); +627.2 ps in shift | run T9, `final_modes.txt`, sign-off `slack` | met |
-| Top hold at SS and FF, every mode | slack at least 0 | +9.9 ps at SS, +3.0 ps at FF in every mode (a scan link behind the egress registers; the sign-off command reads the same) | run T9, `final_modes.txt`, sign-off `slack` | met |
-| Top slew, capacitance | Liberty and SDC limits (0.32 ns) | none over at any corner, worst 0.309 ns at SS (T8: 6 over) | run T9, sign-off `electrical` | met |
-| Top routing | clean | 0 router markers in the route stage, both ECO rounds and both fix rounds, 0 antenna violations | runs T8 and T9, `route_counts.txt`, `eco_counts.txt`, `eco_round2_counts.txt`, `fix_counts.txt`, `fix_round2_counts.txt` | met |
-| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.37% VSS, each rail every 5.4 um on M8 and M9 | run T9, sign-off `ir` | met |
-| Top port skew | 5% of the period (45.45 ps) | 41.3 ps at SS, 34.9 ps at TT, 30.3 ps at FF, latest `u_lane0.read_select_q[4]`, none of 1,472 port registers over (T8: 55.5 ps at SS) | run T9, sign-off `clocks` | met |
+| Top setup at SS, extracted, every mode | slack at least 0 | +34.4 ps (func and mbist); +699.4 ps in shift; on the partition models that run H2 found optimistic, flat timing not run | run MS3, `final_modes.txt`, sign-off `slack` | met on its models |
+| Top hold at SS and FF, every mode | slack at least 0 | +9.9 ps at FF in every mode (+28.4 ps at SS) | run MS3, `final_modes.txt`, sign-off `slack` | met |
+| Top slew, capacitance | Liberty and SDC limits (0.32 ns) | none over at any corner | run MS3, sign-off `electrical` | met |
+| Top routing | clean | 0 router markers in the route stage and both ECO rounds, no fix-stage edit; DRC deck run last on T9 | run MS3, sign-off `routing`; run T9, `drc` | met, DRC on T9 |
+| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.38% VSS, each rail every 5.4 um on M8 and M9 | run MS3, sign-off `ir` | met |
+| Top port skew | 5% of the period (45.45 ps) | 37.4 ps, with no clock edit after routing (T9: 41.3 ps after fix-stage clock edits) | run MS3, sign-off `clocks` | met |
 | Cells placed in all | about 112,000 | 163,250 (partitions 29,868 each, top 43,778), 38 macros | cell check on the final databases of RT8 and T9 | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup +18.7 ps at SS, hold +3.0 ps at FF in every mode; no SPEF reader warning | flat timing script, runs RT8 and T9 | met |
 | Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with `--record` writing the partition's rows in `runs/signoff.csv`; the `make signoff` run itself failed `record` against E1's rows (wire length 2.8% apart) | run MS3 | met |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: slack, clocks, electrical, LVS, DRC, routing, grid, placement, macros, power, IR, parasitics, corners, equivalence, structure, bench, coverage, mutants, crossings, sdc, constrained, exceptions, goals and faults among them; open: gatesim (fault runs, tool) and levels (the partition's run is OPEN on the same tool item); record rewrote the top's rows in `runs/signoff.csv` (T8: SIGNOFF FAIL) | run T9, `signoff run --record` | open |
+| Top sign-off run | SIGNOFF PASS | MS3, without drc, bench, coverage, mutants and record: every check run passed (levels read MS3's passing partition run), with only stale pending rows and the bench's goals failing; T9's full run was SIGNOFF OPEN | run MS3 | open |
 
 ## What is open
 
