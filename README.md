@@ -18,9 +18,11 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 **Not signed off.** The partition of a clean `make signoff` (run MS3,
 commit 5be9743) passes sign-off: its run failed only the `record` check
 against the figures of an earlier build, and the `--record` run on the same
-database gave SIGNOFF PASS with 29 checks, the locked limits compared. No
-top has had a sign-off run on the current scripts; the top's last full
-sign-off run (T9) ended SIGNOFF OPEN.
+database gave SIGNOFF PASS with 29 checks, the locked limits compared. The
+top of the same run met setup, hold, slew, port skew, IR drop, routing,
+LVS and gate-level simulation in a sign-off run that left out drc, bench
+and record; it stands on the partition models that run H2 found
+optimistic, and neither drc nor flat timing has run on it.
 
 Since MS3, the partition's timing models carry the derates and the input
 slew (run H2: the old models read paths into the partitions up to 44.7 ps
@@ -31,9 +33,7 @@ hold buffers beside their loads (run E2), each scan input gets a buffer
 the ECO's last round repairs setup to 25 ps without buffer removal (run
 MS5, whose partition missed setup by 5.6 ps after that round's route). Run
 MS6, a clean `make signoff` with all of these, was in progress when this
-was written. MS3's top, built on the old models, met its own timing at the
-final stage (setup +34.4 ps, hold +9.9 ps) in 11,958 s, and was stopped
-before its sign-off run.
+was written. MS3's top was built in 11,958 s (MS2: 17,116 s).
 
 ## Targets
 
