@@ -48,6 +48,7 @@ MS3 bfr_top, same run, to its final database                 final +34.4  0     
 E2  bfr_part, MS3's route, hold buffers beside their loads   final +13.5  0       +12.1 (FF)  0        0   --            --
 MS4 bfr_part, make signoff of 92a992e, stopped after it      final +12.3  0       +12.1 (FF)  0        0   3,947         26,521
 MS5 bfr_part, make signoff of cd4baca, stopped after it      final -5.6   -10.2   +12.0 (FF)  0        0   --            --
+MS6 bfr_part, make signoff of c4d3736, resumed on db2f21a    final +17.5  0       +12.0 (FF)  0        0   3,957         26,568
 C4  bfr_top, scan links on MS3's tree stage, band order      cts   +13.6  0       +6.5 (FF)   --       --  --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 

@@ -23,6 +23,29 @@ had, and its final stage read::
 
     final_modes.txt         func SS setup +17.5  hold FF +12.0   (every mode; shift setup +2,134.2)
 
-The run was still going, on the partition's views and then the top, when
-the session's records were written. The next
+The partition built in 1,641 s after the restart (its route stage had run
+before it). Its sign-off run beside the top's flow failed only ``record``,
+against MS3's rows (cell area 3,956.6 um2 against 4,148.4, within 83)::
+
+    SIGNOFF FAIL bfr_part (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+``signoff run --record signoff/bfr_part.toml`` on the same build folder,
+from a clone of commit 7d92f82 (the same configuration, bench and limits),
+wrote the partition's rows in ``runs/signoff.csv``::
+
+    SIGNOFF PASS bfr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+=============================== ==========================================
+Figure                          Partition of MS6
+=============================== ==========================================
+Setup at SS, every mode         +17.0 ps
+Hold at FF, every mode          +12.0 ps
+Port skew                       37.8 ps (limit 45.45)
+IR drop                         0.61% VDD, 0.64% VSS (limit 0.75%)
+Power                           51.2 mW
+Placed cells, cell area         26,568, 3,956.6 um2 (MS3: 29,248, 4,148.4)
+=============================== ==========================================
+
+The run was still going, in the top's flow, when the session's records
+were written. The next
 session resumes it in the same clone and build folder.
