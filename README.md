@@ -15,11 +15,11 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 ## Status
 
-**Not signed off.** The partition of a clean `make signoff` (run MS3,
-commit 5be9743) passes sign-off: its run failed only the `record` check
-against the figures of an earlier build, and the `--record` run on the same
-database gave SIGNOFF PASS with 29 checks, the locked limits compared. The
-top of the same run met setup, hold, slew, port skew, IR drop, routing,
+**Not signed off.** The partitions of two clean `make signoff` runs (MS3
+of commit 5be9743, and MS6 with every change below) pass sign-off: each
+run failed only the `record` check against the figures of the build
+before, and the `--record` run on the same database gave SIGNOFF PASS with
+29 checks, the locked limits compared. The top of MS3 met setup, hold, slew, port skew, IR drop, routing,
 LVS and gate-level simulation in a sign-off run that left out drc, bench
 and record; it stands on the partition models that run H2 found
 optimistic, and neither drc nor flat timing has run on it.
@@ -37,9 +37,9 @@ was written. MS3's top was built in 11,958 s (MS2: 17,116 s).
 
 ## Targets
 
-Bench figures come from commit 1cb8792. Partition figures come from run MS3
-(the partition of a clean `make signoff` of commit 5be9743) and the
-sign-off command's `--record` run on it. Top figures come from MS3's top
+Bench figures come from commit 1cb8792. Partition figures come from run MS6
+(the partition of a clean `make signoff` of commit c4d3736, resumed on
+db2f21a) and the sign-off command's `--record` run on it. Top figures come from MS3's top
 and a sign-off run on it without drc, bench and record, where MS3 has them;
 the top's DRC, cell count, scan chains, SLVT share and flat timing still
 come from run T9 (T8's flow of commits 5749489, 231e65b and d697746 up to
@@ -55,12 +55,12 @@ the RTL before commits bef5e36 and acef0ee.
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all; fault runs at bit 0, bit 5 and the top bit of each macro type, linked and idempotent coupling faults | bench `mbist`, `fault` | met |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage`, CI, run E1 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | CI, run E1 | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +16.1 ps | run MS3, sign-off `slack` | met |
-| Partition hold at FF, every mode | slack at least 0 | +12.0 ps | run MS3, sign-off `slack` | met |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | none over | run MS3, sign-off `electrical` | met |
-| Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | run MS3, sign-off `routing`, `drc`, `lvs` | met |
-| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.2 mW | run MS3, sign-off `ir`, `power` | met |
-| Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | run G1 (MS2's netlists), run MS3, sign-off `gatesim` | met |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +17.0 ps (MS3: +16.1 ps) | run MS6, sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +12.0 ps | runs MS6 and MS3, sign-off `slack` | met |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | none over | run MS6, sign-off `electrical` | met |
+| Partition DRC, LVS, routing | clean | 0 router markers, deck clean, LVS clean | run MS6, sign-off `routing`, `drc`, `lvs` | met |
+| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.2 mW | run MS6, sign-off `ir`, `power` | met |
+| Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | runs G1, MS3 and MS6, sign-off `gatesim` | met |
 | Top gate-level simulation | every run from random and all-ones starts | 24 of 24 on MS3's netlists (and MS2's), each fault run on its own macro's flag alone | runs MS3 and G1, sign-off `gatesim` | met |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
 | Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
@@ -78,7 +78,7 @@ the RTL before commits bef5e36 and acef0ee.
 | Top port skew | 5% of the period (45.45 ps) | 37.4 ps, with no clock edit after routing (T9: 41.3 ps after fix-stage clock edits) | run MS3, sign-off `clocks` | met |
 | Cells placed in all | about 112,000 | 163,250 (partitions 29,868 each, top 43,778), 38 macros | cell check on the final databases of RT8 and T9 | above |
 | Flat timing across both levels, extracted | slack at least 0 | setup +18.7 ps at SS, hold +3.0 ps at FF in every mode; no SPEF reader warning | flat timing script, runs RT8 and T9 | met |
-| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with `--record` writing the partition's rows in `runs/signoff.csv`; the `make signoff` run itself failed `record` against E1's rows (wire length 2.8% apart) | run MS3 | met |
+| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with `--record` writing the partition's rows in `runs/signoff.csv`; the `make signoff` run itself failed `record` against the rows of the build before (MS6: cell area 4.6% below MS3's; MS3: wire length 2.8% from E1's) | runs MS6 and MS3 | met |
 | Top sign-off run | SIGNOFF PASS | MS3, without drc, bench, coverage, mutants and record: every check run passed (levels read MS3's passing partition run), with only stale pending rows and the bench's goals failing; T9's full run was SIGNOFF OPEN | run MS3 | open |
 
 ## What is open
