@@ -63,7 +63,7 @@ the RTL before commits bef5e36 and acef0ee.
 | Partition gate-level simulation | every run from random and all-ones starts | 24 of 24, each fault run on its own macro's flag alone | runs G1, MS3 and MS6, sign-off `gatesim` | met |
 | Top gate-level simulation | every run from random and all-ones starts | 24 of 24 on MS3's netlists (and MS2's), each fault run on its own macro's flag alone | runs MS3 and G1, sign-off `gatesim` | met |
 | Partition equivalence, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` | met |
-| Partition cells, synthesized | about 24,000 | 20,746 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
+| Partition cells, synthesized | about 24,000 | 20,661 (NUM_SLOTS = 7, the maximum) | synthesis of MS6 | nearest in range |
 | Top cells, synthesized | about 16,000 | 27,695 | synthesis | above, skid queues |
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros, 54.0% with the scan cells swapped in | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
