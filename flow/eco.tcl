@@ -192,9 +192,16 @@ global_route -start_incremental
 
 # CLOCK BALANCE
 # A level that builds its own clock tree balances it again on the extracted wires in the first round.
+# The top pads the hold of every path out of a partition to block_hold_margin here, since a
+# partition's timing model gives each output its latest clock-to-output arrival. Flat timing of MS3's
+# top read hold at SS 28.9 ps below the top's own figure on u_part1/cp_data[241] into
+# u_lane1.lane_word[241] (-0.5 ps), past the 30 ps that the clock script sets, and on the path with
+# the least flat hold of MS2's top the two were 39.5 ps apart (run H2). The ECO therefore pads those
+# paths to 45 ps, which leaves at least 5 ps of flat hold on both.
 if {$round == 1 && [file exists flow/$level/clock.tcl]} {
   read_routed_mode func
   source flow/$level/clock.tcl
+  set block_hold_margin 45.0  ;# ps
   balance_routed_clock $out/eco_clock_balance.txt
 }
 foreach mode {func mbist shift} {
