@@ -144,7 +144,26 @@ Placed cells                   45,427
 ============================== ============================
 
 Not run on this top: ``drc`` (most of a top run's time), ``bench``,
-``coverage``, ``mutants`` (which CI runs on the RTL), ``record`` and flat
-timing. The top stands on the partition models that run H2 found
-optimistic, so flat timing may still miss. The top stands on the partition models that run H2
+``coverage``, ``mutants`` (which CI runs on the RTL) and ``record``.
+
+Flat timing
+-----------
+
+``make flat-timing`` on MS3's two final databases (each level's netlist and
+extraction, one session per mode and corner) then read::
+
+    mode   corner     setup   setup TNS      hold    hold TNS
+    func   SS           5.2         0.0      -0.5        -0.5
+    func   FF         205.9         0.0       2.3         0.0
+    Flat minus the top's own figures: setup -29.2 ps at SS, hold -28.9 ps at SS and -7.6 ps at FF
+    FAIL func SS: hold slack -0.5 ps, TNS -0.5 ps   (mbist and shift the same)
+
+Setup meets flat timing by 5.2 ps, 29.2 ps less than the top read on the
+old partition models, which run H2 has since corrected. The one hold miss
+is ``u_part1/cp_data[241]`` into ``u_lane1.lane_word[241]`` at SS, a path out
+of a partition, where a model's clock-to-output arc carries the latest
+arrival, a limit that the corrected models keep (run H2). The ECO padded
+such paths to 30 ps of hold on the models, which left this one at -0.5 ps
+flat. It now pads them to 45 ps (commit c3f425a), which MS6's ECO will be
+the first to run. The top stands on the partition models that run H2
 found optimistic, so flat timing, which was not run on it, may still miss.

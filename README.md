@@ -94,9 +94,10 @@ Rows of `signoff/pending` are marked (pending), and records are in
 - On MS3's top a sign-off run without drc, bench, coverage, mutants and
   record passed every check it ran (setup +34.4 ps, hold +9.9 ps, port skew
   37.4 ps, IR 1.38%), once MS1's setup, slew, port skew and levels rows are
-  set aside, so those rows are removed. MS3's top was built on the old
-  partition models, and no top has run drc or flat timing on the current
-  scripts. The `record` row stays open.
+  set aside, so those rows are removed. Flat timing of MS3's two levels
+  meets setup (+5.2 ps at SS) and misses hold by 0.5 ps at SS on one path
+  out of a partition (run MS3); the ECO now pads such paths further. No
+  top has run drc on the current scripts, and the `record` row stays open.
 - Flat timing of MS2's top misses setup by 15.2 ps at SS in func and mbist
   on paths into `u_part3`, which the top's flow read as met on the
   partition's models of that run: those models left out the derates and
