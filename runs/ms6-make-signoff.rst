@@ -46,6 +46,9 @@ Power                           51.2 mW
 Placed cells, cell area         26,568, 3,956.6 um2 (MS3: 29,248, 4,148.4)
 =============================== ==========================================
 
-The run was still going, in the top's flow, when the session's records
-were written. The next
+The run was still going, in the top's route stage, when the session's
+records were written. Its checkout stays on db2f21a; commit c3f425a, which
+widens the ECO's hold margin on paths out of a partition (run MS3's flat
+timing), reaches it when the run is resumed, and its top's ECO then runs
+from its start. The next
 session resumes it in the same clone and build folder.
