@@ -46,8 +46,14 @@ Power                           51.2 mW
 Placed cells, cell area         26,568, 3,956.6 um2 (MS3: 29,248, 4,148.4)
 =============================== ==========================================
 
-The run was still going, in the top's route stage, when the session's
-records were written. Its checkout stays on db2f21a; commit c3f425a, which
+The top's tree stage met setup (+1.5 ps at SS) and hold (+2.3 ps at FF)
+after its repairs, on the corrected partition models. Its route stage ended
+at 21:41 with no router marker::
+
+    route_modes.txt         func SS setup +35.1  hold FF +10.0   (global route estimate)
+
+The run was in the top's ECO stage when the session's records were
+written. Its checkout stays on db2f21a; commit c3f425a, which
 widens the ECO's hold margin on paths out of a partition (run MS3's flat
 timing), reaches it when the run is resumed, and its top's ECO then runs
 from its start. The next
