@@ -455,6 +455,46 @@ cycle). Seven slots with two input entries reach four copies per cycle and
 synthesize to 20,746 cells (4,909 flops), the nearest to the 24,000-cell
 estimate within the range, so ``NUM_SLOTS`` is 7.
 
+Corrected size
+~~~~~~~~~~~~~~
+
+Synthesis stays near the estimate, and the back end adds cells that the
+estimate leaves out. The counts below are those of run MS6 (``make
+signoff`` started on commit c4d3736 and ended on d1e339a), by ``make cell-classes`` on its synthesized
+netlists and its final databases; taps, fillers and decaps are left out,
+and "in all" counts the partition four times.
+
+=================================== ========= ========= ========= ========= =========
+Class                               bfr_part  bfr_part  bfr_top   bfr_top   in all
+                                    synth.    final     synth.    final     final
+=================================== ========= ========= ========= ========= =========
+Flops, scan flops and latches       4,909     4,909     13,124    13,124    32,760
+Logic                               13,787    13,801    11,199    11,235    66,439
+Buffers and inverters, signal       1,922     5,149     3,767     10,779    31,375
+Delay cells                         0         1,960     0         8,106     15,946
+Buffers and inverters, clock        0         707       0         898       3,726
+Clock gates                         42        42        44        1,211     1,379
+Total                               20,660    26,568    28,134    45,353    151,625
+=================================== ========= ========= ========= ========= =========
+
+The corrected planned size is therefore about 152,000 standard cells with
+the 38 macros: 26,600 for each partition and 45,400 for the top. Synthesis
+gives 110,774 against the estimate of 112,000; the rest is:
+
+- Delay cells for hold: on scan links between flops of different clock
+  leaves (the top's chains still follow placement, not the clock gates,
+  and run C4 models about 2,000 fewer with the partition's order), on paths
+  out of a partition, which the top keeps 45 ps from a hold miss on the
+  partition's models because flat timing read their hold up to 28.9 ps
+  lower (run MS3), and on ports with short minimum input delays.
+- Signal buffers: port buffers, repeaters on the top's long wires across a
+  439.6 um core, and slew repair.
+- The clock trees, and at the top the copies of each clock gate for groups
+  of at most 12 nearby flops (``flow/bfr_top/clock.tcl``), so that every
+  gate is one cell ahead of its flops.
+
+No function was cut and no cell was added to reach a count.
+
 RTL freeze
 ----------
 

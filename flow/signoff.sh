@@ -1,5 +1,6 @@
 #!/bin/bash
-# Run as: make signoff (THREADS optional). The summary is build/signoff/summary.txt.
+# Run as: make signoff (THREADS and RELEASE optional). The summary is build/signoff/summary.txt.
+# RELEASE=1 runs the sign-off command with --release, whose bars allow no open item.
 #
 # Order: the partition to GDS and its views; then the partition's sign-off run beside the top's
 # flow, which needs only the partition's views; then the top's sign-off run, whose levels check
@@ -14,6 +15,9 @@ summary=$out/summary.txt
 # Verdicts of an earlier make signoff do not count, except those of sign-off runs that are kept.
 find $out -maxdepth 1 -name '*.verdict' ! -name 'signoff_bfr_*.verdict' -delete
 threads=${THREADS:-8}
+release=${RELEASE:-0}
+release_flag=
+[ "$release" = 1 ] && release_flag=--release
 cores=$(nproc)
 # Beside the top's flow the partition's run gets the cores that the flow leaves.
 side_cores=$((cores - threads - 1))
@@ -48,6 +52,7 @@ signoff_key() {
   esac
   {
     signoff --version
+    echo "release=$release"
     git ls-files -z | grep -zv '^README.md$' | xargs -0 sha256sum
     for file in $files; do
       [ -f $file ] || { echo "missing $file"; return 1; }
@@ -67,7 +72,7 @@ signoff_step() {
     return
   fi
   rm -f $out/$level.key $out/$name.verdict
-  signoff run -j $cores signoff/$level.toml --out $out/$level > $out/$name.log 2>&1
+  signoff run -j $cores $release_flag signoff/$level.toml --out $out/$level > $out/$name.log 2>&1
   if grep -q '^SIGNOFF PASS' $out/$name.log; then verdict=PASS; else verdict=FAIL; fi
   echo $verdict > $out/$name.verdict
   # Only a run that ended with a verdict is kept; the key is taken again after it, from the same files.
@@ -80,7 +85,7 @@ signoff_step() {
 # The run's commit and thread count head the summary, since a result repeats only at the same count.
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 changed=$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
-echo "make signoff: commit $commit ($changed files changed since), $threads threads, $(date -u '+%Y-%m-%d %H:%M UTC')" \
+echo "make signoff: commit $commit ($changed files changed since), $threads threads, release $release, $(date -u '+%Y-%m-%d %H:%M UTC')" \
   | tee -a $summary
 
 # LAYOUTS AND SIGN-OFF COMMAND
