@@ -272,33 +272,25 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
   the scan ports outside ``shift`` and the hold checks of the reset pins
   and clock crossings.
 - The collar paths through the macro edge are timed in ``mbist`` like any
-  other. On the signed-off partition (run E1, the sign-off command's own
-  reports, worst over each macro type's pins, estimates since the macros'
-  views are typical only):
+  other. On the final databases of run MS6 (``make macro-edge-bfr_part`` and
+  ``make macro-edge-bfr_top``, worst over each macro type's pins, estimates
+  since the macros' views are typical only):
 
-  ============ ============================= =============== ==============
-  Macro type   Path                          Setup at SS     Hold at FF
-  ============ ============================= =============== ==============
-  64x28 (map)  collar register to macro pin  +455.4 ps       +15.3 ps
-  64x28 (map)  macro output to capture       +248.0 ps       +168.7 ps
-  64x256       collar register to macro pin  +54.9 ps        +17.0 ps
-  64x256       macro output to capture       +400.2 ps       +171.4 ps
-  ============ ============================= =============== ==============
+  ============ ============================= =========== =========== ==========
+  Macro type   Path                          Setup at SS Hold at SS  Hold at FF
+  ============ ============================= =========== =========== ==========
+  64x28 (map)  collar register to macro pin  +447.1 ps   +86.6 ps    +17.2 ps
+  64x28 (map)  macro output to capture       +241.8 ps   +163.2 ps   +168.3 ps
+  64x256       collar register to macro pin  +95.5 ps    +101.8 ps   +15.8 ps
+  64x256       macro output to capture       +390.9 ps   +173.2 ps   +170.6 ps
+  256x256      collar register to macro pin  +57.0 ps    +67.3 ps    +13.1 ps
+  256x256      macro output to capture       +309.2 ps   +244.0 ps   +217.8 ps
+  256x32       collar register to macro pin  +432.1 ps   +74.1 ps    +12.4 ps
+  256x32       macro output to capture       +292.3 ps   +211.6 ps   +192.2 ps
+  ============ ============================= =========== =========== ==========
 
-  The store (256x256) and adjacency (256x32) collars sit at the top, which
-  has no sign-off run of its current scripts. On the final top of run MS2
-  (``make macro-edge-bfr_top``, run H2, estimates for the same reason):
-
-  ============ ============================= =============== ==============
-  Macro type   Path                          Setup at SS     Hold at FF
-  ============ ============================= =============== ==============
-  256x256      collar register to macro pin  +69.2 ps        +14.8 ps
-  256x256      macro output to capture       +336.0 ps       +226.0 ps
-  256x32       collar register to macro pin  +473.6 ps       +12.1 ps
-  256x32       macro output to capture       +334.4 ps       +168.4 ps
-  ============ ============================= =============== ==============
-
-  Hold at SS reads +73.9, +255.1, +68.1 and +179.5 ps in the same order.
+  The map (64x28) and mask (64x256) macros sit in the partition, the store
+  (256x256) and adjacency (256x32) macros at the top.
 - The case value on the BIST enable register leaves the enable's own
   transitions untimed in ``func`` and ``mbist``. They are timed in
   ``shift`` at 5.0 ns. Each happens while the engine is drained and no

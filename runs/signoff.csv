@@ -23,16 +23,16 @@ bfr_top,bench_loop_cycles,5
 bfr_top,bench_mbist_cycles,5175
 bfr_top,bench_workload_end_ns,9800
 bfr_top,bench_workload_start_ns,7783.7
-bfr_top,cell_area_um2,8350.16
+bfr_top,cell_area_um2,8380.48
 bfr_top,core_area_um2,193213
 bfr_top,die_area_um2,197029
 bfr_top,excepted_endpoints,818
 bfr_top,exceptions,15
-bfr_top,hold_slack_ns,0.003022
+bfr_top,hold_slack_ns,0.012006
 bfr_top,max_delays_ns,0.909
 bfr_top,period_ns,0.909
-bfr_top,power_mw,264.594
-bfr_top,setup_slack_ns,0.013472
-bfr_top,synth_cells,27737
-bfr_top,timed_endpoints,93329
-bfr_top,wire_length_um,762968
+bfr_top,power_mw,266.906
+bfr_top,setup_slack_ns,0.02721
+bfr_top,synth_cells,28136
+bfr_top,timed_endpoints,92579
+bfr_top,wire_length_um,760224
