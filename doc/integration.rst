@@ -7,11 +7,10 @@ the hardened partition ``bfr_part``, ``u_part0`` (north) to ``u_part3``
 interface note (Interface of Aktaun-BFR), which describes the ports,
 registers and resets in full.
 
-The design is not signed off. The partition is signed off as a database
-(run E1, SIGNOFF PASS). The top's last full sign-off run (T9) ended SIGNOFF
-OPEN. That top was built on the partition of run RT8, from the RTL before
-the two lane changes made after the freeze (the specification, section RTL
-freeze). Every figure that rests on the typical-only SRAM views (timing or
+Both levels pass sign-off on the databases of run MS6 (SIGNOFF PASS at each
+level, the locked limits compared), which the views below come from. MS6 is
+a ``make signoff`` resumed on later commits, not a clean build of one
+commit (the README, section What is open). Every figure that rests on the typical-only SRAM views (timing or
 power) or on the partition's abstract is marked as an estimate.
 
 Hand-off views
@@ -113,6 +112,13 @@ checks time the wire again: up to 57 ps pessimistic in setup and 54 ps
 optimistic in hold on MS2's top, on pins with more than 58 ps of flat
 slack.
 
+On run MS6, whose top was built on these models, ``make handoff`` wrote
+every view and ``make handoff-check`` passed every read-back. The top's
+worst slacks on the partition's models read within 10.2 ps of flat timing
+in every mode at SS, TT and FF (setup into a partition +27.2 ps on the
+models, +28.4 ps flat, at SS). ``make handoff-check-faults`` was not run
+on MS6's views; run H2 ran it on MS2's.
+
 Corners and modes
 -----------------
 
@@ -182,8 +188,9 @@ check. The partition runs on ``core_clk`` alone.
 Every port budget counts from the mean arrival of ``core_clk`` (or
 ``reg_clk``) at the level's registers, so the top and the partition meet at
 the same reference once the clock trees are built. The port registers must
-lie within 5% of the period (45.45 ps) of that mean. Run T9 read 41.3 ps at
-SS, and run E1 35.0 ps in the partition.
+lie within 5% of the period (45.45 ps) of that mean. Run MS6 read 25.3 ps
+at SS at the top, with no clock edit after routing, and 37.8 ps in the
+partition.
 
 Pins
 ----
@@ -336,9 +343,10 @@ the pin). Minimum delays are 0 ps at every port.
 
 The budgets rest on estimates and on the typical-only SRAM view, so they
 are estimates too. Flat timing across both levels' final netlists and
-extractions (``make flat-timing``, runs RT8 and T9) checks them and read
-setup +18.7 ps at SS and hold +3.0 ps at FF in every mode, an estimate for
-the same reason.
+extractions checks them: on run MS6 (``make handoff-check``) it read setup
++28.2 ps at SS and hold +12.0 ps at FF in func and mbist (+18.8 ps at
+SS), and setup +691.1 ps and hold +12.0 ps in shift, an estimate for the
+same reason.
 
 Power
 -----
@@ -353,9 +361,9 @@ views, and the top's on the partition's abstract as well, all of them are
 estimates.
 
 ======= ================== ======================================
-Mode    bfr_part (run E1)  bfr_top with its partitions (run T9)
+Mode    bfr_part (run MS6) bfr_top with its partitions (run MS6)
 ======= ================== ======================================
-func    51.4 mW            264.6 mW
+func    51.2 mW            266.9 mW
 mbist   no figure          no figure
 shift   no figure          no figure
 ======= ================== ======================================
@@ -370,9 +378,9 @@ above, so they are estimates too.
 ========== ======= ======= ======= =====
 Level      Share   VDD     VSS     Run
 ========== ======= ======= ======= =====
-bfr_part   0.75%   0.61%   0.64%   E1
-bfr_top    2.25%   1.17%   1.37%   T9
-both       3%      1.78%   2.01%   --
+bfr_part   0.75%   0.61%   0.64%   MS6
+bfr_top    2.25%   1.17%   1.38%   MS6
+both       3%      1.78%   2.02%   --
 ========== ======= ======= ======= =====
 
 The partition's supply pins are its M6 straps, which the top joins from M7.
@@ -395,7 +403,9 @@ partitions    56     ``core_clk`` partition p on 14p to  351 flops
 ============= ====== ============ ====================== ==========
 
 Chain counts and lengths are those of the scan chain trace on the final
-databases of runs RT8 and T9, against a limit of 400 flops. Run S1 gave the
+databases of run MS6, against a limit of 400 flops; the trace counted 624
+buffers and delay cells on the partition's scan links and 4,110 on the
+top's. Run S1 gave the
 ``reg_clk`` chain 84 flops at placement. No chain crosses a level or a
 clock. The scan flush passed 14 of 14 chains in the partition and 92 of 92
 at the top (``make scan-flush-bfr_part scan-flush-bfr_top``, runs RT8 and
@@ -439,52 +449,32 @@ Cell counts
 ============ ========== ============ ========== ===========================
 Level        Estimate   Synthesized  Placed     Runs
 ============ ========== ============ ========== ===========================
-bfr_part     24,000     20,661       29,248     cell check and sign-off run
-                                                on MS3
-bfr_top      16,000     27,737       43,778     sign-off record and cell
-                                                check of T9
-in all       112,000    --           160,770    MS3 and T9, with 38 macros
+bfr_part     24,000     20,660       26,568     ``make cell-classes``, MS6
+bfr_top      16,000     28,134       45,353     ``make cell-classes``, MS6
+in all       112,000    110,774      151,625    MS6, with 38 macros
 ============ ========== ============ ========== ===========================
 
-The placed counts are those of the cell check on the final databases. They
-count logic cells and ties, not taps, fillers or decaps, and "in all"
-counts the partition four times. The top's synthesis gave 27,695 cells in
-run T3, and its count is above the estimate mainly because of the lanes'
-skid queues (run T1). Run C2 breaks the cells down by class on the
-partition of run MS2 and the top after its first ECO round: synthesis gives
-110,759 cells in all, close to the estimate, and the back end adds 9,117 a
-partition and 15,670 at the top, about half of them hold delay cells, most
-on scan links between flops of different clock leaves. These are the
-figures that a corrected size would start from. Run C3 ordered the
-partition's chains by clock gate, which took the hold cells on its scan
-links from 2,465 to 79 and the partition from 27,452 to 25,042 cells at the
-tree stage; no routed build with that order has been counted yet, so no
-corrected size is given.
+The counts leave out taps, fillers, decaps and tie cells, and "in all"
+counts the partition four times. Synthesis gives about the estimate; the
+back end adds delay cells for hold, signal buffers, the clock trees and
+the top's clock gate copies. The specification, section Sizes, gives the
+counts by class and the corrected planned size of about 152,000 cells.
 
 Open items
 ----------
 
-- No ``make signoff`` has given SIGNOFF PASS at both levels. The partition
-  of run MS3 passes once its own figures are recorded; the top of that run
-  has no sign-off run, and the top's ``levels`` check waits on a partition
-  run that passes in the same ``make signoff``.
-- On run MS1 the top missed setup by 19.6 ps at SS on ``out_ready[1]``, one
-  slew pin read 361.7 ps, port skew read 74.8 ps at SS, and its setup
-  differed from the sign-off record. The lane's select (run L1) and the
-  port registers' clock branch (run L2) answer these but have not been
-  built past the tree stage.
-- Flat timing of MS2's top misses setup by 15.2 ps at SS in func and mbist
-  on paths into ``u_part3`` (``cfg_wdata``), which the top's flow read as
-  met on the partition's earlier models (run H2). No top has been built on
-  the models written with the derates and the slew tables.
+- Run MS6 was resumed on later commits; no ``make signoff`` has run from a
+  clean checkout of one commit to the end with the current scripts.
 - The partition's models still take an ideal clock edge at their clock pin,
   the latest arrival in their clock-to-output arcs and the wire inside at
-  their input pins as a lumped load (run H2). The hand-off check's 15 ps
-  margin on the worst slacks allows for the first two on MS2's top.
-- The top's own hand-off timing models of run H2 were written with a BUFx4
-  on its inputs. The views of a later run are written without.
-- The flow does not repeat exactly past the tree stage (runs MS1 and MS2).
-- Cell counts are above the estimates because of the lanes' skid queues
-  (run T1).
+  their input pins as a lumped load (run H2). The top keeps every path out
+  of a partition 45 ps from a hold miss on them, and the hand-off check's
+  15 ps margin on the worst slacks holds them to flat timing (MS6: within
+  10.2 ps).
+- Cell counts are above the estimates (see Cell counts). The top's scan
+  chains still follow placement, and about 2,000 of its delay cells sit on
+  scan links that an order by clock gate would not need (run C4, modelled,
+  not built).
+- No run gives power or IR drop in ``mbist`` or ``shift``, or at SS or FF.
 - Mutants survive, one in the partition's control logic (run E1) and three
   at the top (run M1).

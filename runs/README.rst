@@ -49,6 +49,7 @@ E2  bfr_part, MS3's route, hold buffers beside their loads   final +13.5  0     
 MS4 bfr_part, make signoff of 92a992e, stopped after it      final +12.3  0       +12.1 (FF)  0        0   3,947         26,521
 MS5 bfr_part, make signoff of cd4baca, stopped after it      final -5.6   -10.2   +12.0 (FF)  0        0   --            --
 MS6 bfr_part, make signoff of c4d3736, resumed on db2f21a    final +17.5  0       +12.0 (FF)  0        0   3,957         26,568
+MS6 bfr_top, same run, resumed on d1e339a, SIGNOFF PASS      final +27.2  0       +12.0 (FF)  0        0   8,380         45,353
 C4  bfr_top, scan links on MS3's tree stage, band order      cts   +13.6  0       +6.5 (FF)   --       --  --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
@@ -72,14 +73,14 @@ come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage
 ``cts_modes.txt`` of MS3's top. H2's are flat
 timing's on MS2's top in every mode (``make handoff-check``). Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a, in progress), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
+T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
 MS2's top), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
-Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run T9),
-``bfr_part_final.png`` (``make picture-final-bfr_part``, run RT8),
+Pictures: ``bfr_top_final.png`` (``make picture-final-bfr_top``, run MS6),
+``bfr_part_final.png`` (``make picture-final-bfr_part``, run MS6),
 and the placed levels of run S1, ``bfr_part_place.png`` and
 ``bfr_top_place.png`` (``make picture-bfr_part``, ``make picture-bfr_top``).
 The routed top shows signal layers M2 to M7: the four partitions
@@ -88,19 +89,15 @@ with the two bit-string store macros, the east strip with the four lanes
 beside their partitions, and the north band with the register port and scan
 pins.
 
-``signoff.csv`` holds the main figures of the partition's full sign-off run,
-written by ``signoff run signoff/bfr_part.toml --record`` on run RT5. Its
-verdict was SIGNOFF OPEN: every check passed but ``electrical`` and
-``gatesim``, both listed in ``signoff/pending``. The full run on RT7 passed
-its ``record`` check against these figures, with the same two checks open.
-The full run on E1's partition (SIGNOFF PASS, see ``e1``) wrote the
-partition's rows again, and they now hold its figures.
-The top's rows were first written by ``signoff run signoff/bfr_top.toml
---record`` on run T8 (SIGNOFF FAIL, see ``t8``) and written again on run
-T9 (SIGNOFF OPEN, see ``t9``), whose figures they now hold.
+``signoff.csv`` holds the main figures of each level's sign-off run,
+written by ``signoff run --record``. They were first written on runs RT5
+(partition) and T8 (top), and now hold the figures of run MS6 at both
+levels (SIGNOFF PASS, see ``ms6``). A ``make signoff`` compares its
+figures with them in the ``record`` check.
 
-Cell counts are well above the estimates because of the lanes' skid queues
-(run T1) and their clock gate copies (run T4).
+Cell counts are above the estimates from the lanes' skid queues (run T1),
+the top's clock gate copies (run T4) and hold delay cells; the
+specification, section Sizes, gives MS6's counts by class.
 
 CI from clean clones
 --------------------
@@ -112,38 +109,16 @@ stage in the flow) passed in about 9 minutes, and from one of commit
 1879dab (with the lane change of commit bef5e36) in about 12 minutes, with
 the same bench figures.
 
-Known causes left in the flow
------------------------------
+Known causes in the flow
+------------------------
 
-The top's misses of run T8 were mended on T8's routed database by the top's
-own fix stage (``flow/fix.tcl``, run T9), not at their causes in
-``flow/eco.tcl`` and ``flow/final.tcl``. Both scripts are shared with the
-partition, whose stages would then run again and change its views and GDS.
-These causes stand:
-
-- The final stage and the ECO read the modes one after another, and the
-  BIST enable's case value from mbist stays set when shift is read after
-  it, so their shift figures leave out the paths from that register. T8's
-  final report read hold in shift 11.9 ps better than the sign-off command
-  (``t9``).
-- The ECO frees the kit's delay cells from its start, so its slew repair
-  may use them as repeaters (``t8``). Its second round did so again on
-  MS1, and the fix stage turned them into buffers.
-- The ECO's hold repair tests setup against the best setup slack of the
-  loads it moves. On MS1 its first round put an HB4 and three HB1 after a
-  two-load input buffer on ``out_ready[0]`` (setup -46.3 ps until the fix
-  stage stepped them down). On T10 its first round left setup at
-  -109.3 ps at SS behind an HB4 after a five-load input buffer on
-  ``out_ready[1]``, and the same in every lane.
-- The ECO's last round repairs neither setup nor hold (``t8``).
-- ``flow/fix.tcl`` repeats several steps of ``flow/eco.tcl`` (the cell
-  states, legalization, the router's retry and fill), which belong in one
-  file the next time ``flow/eco.tcl`` changes.
-- The fix stage checks each edit at the edited cell in every mode. A clock
-  edit moves many paths at once and is checked only by the next round, on
-  extracted wires, which found and mended four scan-link hold misses on T9.
-- The fix stage's port-skew step handles registers late against the mean,
-  not early ones.
-
-The margins left on T9 are thin: hold +3.0 ps at FF (the fix stage's own
-floor) and port skew 4.1 ps inside its limit at SS.
+The causes that run T9's fix stage mended on its routed database (modes
+read one after another in one session, delay cells free to the slew repair,
+the hold repair's setup test on the best of its loads, and a last ECO round
+that repaired neither setup nor hold) are fixed at their causes in
+``flow/eco.tcl`` and the shared reader ``flow/routed.tcl`` (run E1), and
+hold buffers move beside their loads (run E2). The fix stage made no edit
+on MS3 or MS6. Two limits of the fix stage stand, unused on those runs: it
+checks a clock edit only in its next round, on extracted wires, and its
+port-skew step moves registers that are late against the mean, not early
+ones.
