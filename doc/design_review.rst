@@ -160,9 +160,9 @@ run that covers it.
      - The partition's timing models left out the SDC's derates, counted the outside driving cell into every arc and gave each check at one input slew, so the top on MS2's models read setup +10.7 ps where flat timing of the same layout reads -15.2 ps at SS on paths into ``u_part3`` (44.7 ps apart)
      - serious
      - The views are written with no driving cell on any port, and every setup and hold value of the model is taken again with the derates, as a table over the input slew; the hand-off check holds the models to flat timing within 15 ps
-     - run H2: on MS2's top the models read -17.9 ps against flat -15.2 ps; no top has been built on the new models yet
+     - run H2: on MS2's top the models read -17.9 ps against flat -15.2 ps; run MS6, the first top built on the new models: within 10.2 ps of flat timing in every mode and corner, flat setup +28.2 ps at SS and hold +12.0 ps at FF
    * - I6
      - The ECO's hold repair placed a delay cell between driver and load on a long wire, where its new net had no extracted wire while the round ran, and MS3's partition lost 128.9 ps of setup in its first round (HB4xp67 at 216 ps on ``seg_data[268]``), which the second round repaired
      - minor
      - Every new hold buffer is moved to the middle of its loads before its setup check
-     - run E2: the same routed partition read -23.3 ps after its first round instead of -125.3 ps, and +13.5 ps at the final stage; the top has not run it
+     - run E2: the same routed partition read -23.3 ps after its first round instead of -125.3 ps, and +13.5 ps at the final stage; run MS6's top read -6.5 ps after its first round (MS3 without the fix: -60.4 ps) and +27.2 ps at the final stage

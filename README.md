@@ -41,8 +41,8 @@ MS6's top sign-off run on the RTL of commit d1e339a.
 | Loop iteration | at most 5 cycles | 5 | sign-off `bench`, `goals` | met |
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,175 | bench `mbist` | met |
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all, in the RTL bench and on both levels' final netlists (24 of 24 gate-level runs each, every fault run on its own macro's flag alone) | sign-off `bench`, `gatesim` | met |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition, run E1) | sign-off `coverage` | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 (run E1) | sign-off `mutants` | met |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | sign-off `mutants` | met |
 | Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +17.0 ps | sign-off `slack` | met |
 | Partition hold at FF, every mode | slack at least 0 | +12.0 ps | sign-off `slack` | met |
 | Partition slew, capacitance, DRC, LVS, routing | limits, clean | none over, deck clean, LVS clean, 0 router markers | sign-off `electrical`, `drc`, `lvs`, `routing` | met |
