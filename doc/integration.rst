@@ -116,8 +116,8 @@ On run MS6, whose top was built on these models, ``make handoff`` wrote
 every view and ``make handoff-check`` passed every read-back. The top's
 worst slacks on the partition's models read within 10.2 ps of flat timing
 in every mode at SS, TT and FF (setup into a partition +27.2 ps on the
-models, +28.4 ps flat, at SS). ``make handoff-check-faults`` was not run
-on MS6's views; run H2 ran it on MS2's.
+models, +28.4 ps flat, at SS). ``make handoff-check-faults`` on MS6's views
+saw every broken view fail its check with the expected line.
 
 Corners and modes
 -----------------
@@ -408,8 +408,8 @@ buffers and delay cells on the partition's scan links and 4,110 on the
 top's. Run S1 gave the
 ``reg_clk`` chain 84 flops at placement. No chain crosses a level or a
 clock. The scan flush passed 14 of 14 chains in the partition and 92 of 92
-at the top (``make scan-flush-bfr_part scan-flush-bfr_top``, runs RT8 and
-T9).
+at the top (``make scan-flush-bfr_part scan-flush-bfr_top``, in run MS6's
+release ``make signoff``).
 
 Shift runs in mode ``shift`` with ``test_mode`` and ``scan_en`` high, both
 resets deasserted and both clocks at 5.0 ns (200 MHz). The top's scan pins

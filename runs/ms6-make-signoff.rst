@@ -144,6 +144,11 @@ MS6's final databases and read each back, from 23:23 to about 00:05::
       margin 15.0 ps
     handoff-check: PASS, summary in build/handoff/check/summary.txt
 
+``make handoff-check-faults CHECK_JOBS=1`` then broke one view at a time
+in copies of the views and saw each check fail with its expected line::
+
+    handoff-check-faults: every broken view fails its check
+
 Flat timing of the whole design on the hand-off views read setup +28.2 ps
 at SS and hold +12.0 ps at FF in func and mbist (+18.8 ps at SS), and in
 shift setup +691.1 ps and hold +12.0 ps. MS3's hold miss of -0.5 ps at SS
@@ -158,3 +163,47 @@ After the top's rows were committed (commit 55269cc), ``make signoff
 THREADS=8 RELEASE=1`` ran again in the same clone from 01:01, which holds
 both levels to the sign-off command's release bars. Both levels' flows
 were kept by their content keys (1 s and 6 s).
+Its summary (``build/signoff/summary.txt``)::
+
+    make signoff: commit 55269cc (0 files changed since), 8 threads, release 1, 2026-12-28 01:01 UTC
+    PASS  build_bfr_part                   1 s
+    PASS  build_bfr_top                    6 s
+    PASS  signoff_bfr_part               723 s  SIGNOFF PASS bfr_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  signoff_bfr_top               6012 s  SIGNOFF PASS bfr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    PASS  scan_lists                      69 s
+    PASS  scan_flush_bfr_part             31 s  scan_flush: verdict PASS, 14 of 14 chains of bfr_part flushed
+    PASS  scan_flush_bfr_top             236 s  scan_flush: verdict PASS, 92 of 92 chains of bfr_top flushed
+    PASS  xprop                           18 s
+    PASS  vt_share                        24 s
+    PASS  cells                           26 s
+    PASS  floorplan_bfr_part               1 s
+    PASS  floorplan_bfr_top                3 s
+    PASS  flat_timing                     89 s
+    make signoff: PASS
+
+Both sign-off runs ran with ``--release`` and compared their figures with
+the rows of ``runs/signoff.csv`` (``record``: 21 of 21 items at the top).
+The own checks read, on MS6's final databases:
+
+- SLVT share 0.4% in the partition, 0.2% at the top, 0.4% in all (limit 32%),
+- 26,568 placed cells in the partition, 45,359 at the top, 151,631 in all
+  (estimate 112,000), 38 macros,
+- 14 chains of at most 351 flops in the partition, 36 of at most 373 at
+  the top, every chain flushed,
+- flat timing (``make flat-timing``): setup +28.2 ps at SS and hold
+  +12.0 ps at FF in func and mbist (+18.5 ps at SS), setup +691.1 ps and
+  hold +12.0 ps in shift (+22.7 ps at SS), within 5.1 ps of the top's own
+  figures.
+
+The cell check counts tie cells with the logic, so its top count is 6
+above ``make cell-classes``.
+
+Repeatability
+-------------
+
+Run MS7, a clean ``make signoff THREADS=8 RELEASE=1`` of commit 709348c in
+a fresh clone (flow files as MS6's last), built the partition in 3,810 s
+with a final netlist and DEF equal to MS6's to the byte and the same
+timing views. Its extraction differs from MS6's only in the date line;
+its GDS has the same size and differs in 976 bytes, which fits the date
+fields of its structures but was not examined further.

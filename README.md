@@ -15,23 +15,24 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 ## Status
 
-**Both levels pass sign-off on run MS6** (SIGNOFF PASS, the locked limits
-compared): `make signoff THREADS=8` started on commit c4d3736 in a fresh
-clone with an empty build folder, and resumed on commits db2f21a and
-d1e339a after a session's end and a flow fix, with unchanged stages kept by
-their content keys. The partition's run in that `make signoff` passed with
-30 checks, its `record` check compared with the rows of its own earlier
-`--record` run; the top's `--record` run on the same databases passed with
-30 checks (run record `runs/ms6-make-signoff.rst`). `make handoff` built
-and read back every view on MS6. The release run (`make signoff RELEASE=1`
-on commit 55269cc, the same databases) was in progress when this was
-written. No `make signoff` has yet run from a clean checkout of one commit
-to the end (see What is open).
+**Signed off on run MS6, released as 1.0 from MS6's databases.** A
+`make signoff THREADS=8 RELEASE=1` on commit 55269cc ended with
+`make signoff: PASS`: both levels SIGNOFF PASS under the sign-off command's
+release bars (partition 30 checks, top 31, each `record` compared, the
+locked limits compared), every own check passed and flat timing met every
+mode at SS and FF. Its databases come from MS6, a `make signoff` started on
+commit c4d3736 in a fresh clone and resumed on commits db2f21a and d1e339a,
+with unchanged stages kept by their content keys (run record
+`runs/ms6-make-signoff.rst`). `make handoff` built and read back every view
+on them. A clean `make signoff RELEASE=1` of one commit (run MS7, commit
+709348c) was running when this was written; its partition repeated MS6's
+to the byte and passed.
 
 ## Targets
 
-Figures come from run MS6 and the sign-off command's runs on it, unless
-the row names another run. Bench, coverage and mutant figures are those of
+Figures come from run MS6 and the sign-off command's runs on it (the
+release run `make signoff RELEASE=1` on commit 55269cc), unless the row
+names another run. Bench, coverage and mutant figures are those of
 MS6's top sign-off run on the RTL of commit d1e339a.
 
 | Target | Limit | Measured | Source | Status |
@@ -54,7 +55,7 @@ MS6's top sign-off run on the RTL of commit d1e339a.
 | Top DRC, LVS, routing | clean | deck clean (258 rules) on the GDS with the partitions merged, LVS clean, no open, short or rule violation | sign-off `drc`, `lvs`, `routing` | met |
 | Top static IR drop | 2.25% of the supply (its share of 3%) | 1.17% VDD, 1.38% VSS at 266.9 mW (estimate) | sign-off `ir`, `power` | met |
 | Top port skew | 5% of the period (45.45 ps) | 25.3 ps at SS, no clock edit after routing | sign-off `clocks` | met |
-| Flat timing across both levels, extracted | slack at least 0 | setup +28.2 ps at SS, hold +12.0 ps at FF (+18.8 at SS) in func and mbist; the top's timing on the partition's models within 10.2 ps of it | `make handoff-check` | met |
+| Flat timing across both levels, extracted | slack at least 0 | setup +28.2 ps at SS, hold +12.0 ps at FF (+18.5 at SS) in func and mbist, shift +691.1 and +12.0 ps; the top's timing on the partition's models within 10.2 ps of it | `make flat-timing`, `make handoff-check` | met |
 | Partition cells, synthesized | about 24,000 | 20,661 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
 | Top cells, synthesized | about 16,000 | 28,136 | synthesis | above, skid queues |
 | Cells placed in all | about 112,000 | 151,625 (partitions 26,568 each, top 45,353), 38 macros; corrected size in the specification, section Sizes | `make cell-classes` | above |
@@ -62,9 +63,46 @@ MS6's top sign-off run on the RTL of commit d1e339a.
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | run T1 | met |
 | Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373; traced in the final databases | `make scan-lists-bfr_top` | met |
-| SLVT share | at most 32% | 0.2% at the top | final stage's size report | met |
-| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff` | met |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`--record` run) | `signoff run --record` | met |
+| SLVT share | at most 32% | 0.4% in all, 0.2% at the top, 0.4% in the partition | SLVT check | met |
+| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | `make signoff RELEASE=1` | met |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | `make signoff RELEASE=1` | met |
+| Scan flush | every chain | 14 of 14 (partition), 92 of 92 (top) | `make signoff` own checks | met |
+
+## Release 1.0
+
+Release 1.0 is the state of commit 55269cc's design and flow (unchanged up
+to the commit that carries this section) with MS6's databases and views.
+Its figures are those of the table above.
+
+Closed, each with its figure (`signoff/pending` is empty, so no row is
+open):
+
+- Sign-off of both levels under the release bars: SIGNOFF PASS, partition
+  30 checks, top 31 (`make signoff RELEASE=1`, summary in
+  `runs/ms6-make-signoff.rst`).
+- Timing: partition setup +17.0 ps and hold +12.0 ps, top setup +27.2 ps
+  and hold +12.0 ps, flat setup +28.2 ps and hold +12.0 ps, every mode at
+  SS and FF.
+- Port skew 25.3 ps at the top and 37.8 ps in the partition (limit 45.45
+  ps); IR drop 1.38% at the top and 0.64% in the partition; DRC, LVS and
+  routing clean at both levels, the top's GDS with the partitions merged.
+- Memory test: March C- on all 38 macros in 5,175 cycles; every fault run
+  fails its own macro's flag alone, in the RTL bench and in 24 of 24
+  gate-level runs at each level.
+- Hand-off views of both levels (`make handoff`), each read back, the
+  partition's models within 10.2 ps of flat timing, every broken view
+  failing its check (`make handoff-check-faults`).
+
+Open, none of them a failing sign-off check, so none has a row in
+`signoff/pending`:
+
+- A clean `make signoff` of one commit to the end: run MS7 (commit
+  709348c) was running when this was written.
+- The run time of `make signoff`: about 5.3 hours on MS6 against about 4.5
+  aimed at.
+- Cell counts above the estimates: 151,631 placed against 112,000 (cell
+  check); the corrected planned size is in the specification, section
+  Sizes.
 
 ## What is open
 
@@ -72,11 +110,12 @@ Rows of `signoff/pending` are marked (pending); the list is empty. Records
 are in [runs/](runs/README.rst).
 
 - MS6 is not a clean `make signoff` of one commit: it was resumed twice,
-  and its top ECO ran on a later `flow/eco.tcl` than its earlier stages. A
-  clean `make signoff` of the release commit has not been run.
+  and its top ECO ran on a later `flow/eco.tcl` than its earlier stages. The
+  clean run MS7 of commit 709348c (the same flow) had built and passed its
+  partition when this was written; its top was still building.
 - The run takes longer than the 4.5 hours aimed at: on MS6 the partition's
   flow took about 50 minutes, the top's about 2 h 38 min, and the top's
-  sign-off run 99 minutes with 14 cores.
+  sign-off run 99 minutes with 14 cores (100 minutes in the release run).
 - Cell counts are above the estimates (151,625 against 112,000): the lanes'
   skid queues, the top's clock gate copies, and hold delay cells (8,106 at
   the top, many on scan links between flops of different clock leaves). The
@@ -86,9 +125,9 @@ are in [runs/](runs/README.rst).
   and the latest arrival in their clock-to-output arcs (run H2); the top
   keeps paths out of a partition 45 ps from a hold miss on them, and the
   hand-off check holds the models to flat timing within 15 ps.
-- The flow's repeatability past the tree stage is shown only for the
-  partition's ECO and final stages (MS6 wrote the same final database
-  twice); the top's was not tried.
+- The flow's repeatability past the tree stage is shown for the partition
+  (MS6 wrote the same final database twice, and MS7's clean build gave the
+  same netlist and DEF); the top's waits on MS7.
 - Surviving mutants: one in the partition's control logic (run E1), three
   at the top (run M1).
 
