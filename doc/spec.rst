@@ -474,8 +474,9 @@ the 38 macros: 26,600 for each partition and 45,400 for the top. Synthesis
 gives 110,774 against the estimate of 112,000; the rest is:
 
 - Delay cells for hold: on scan links between flops of different clock
-  leaves (the top's chains still follow placement, not the clock gates,
-  and run C4 models about 2,000 fewer with the partition's order), on paths
+  leaves (the top's chains still follow placement, not the clock gates;
+  with the partition's order, run C5 had about 2,000 fewer at the top's
+  tree stage), on paths
   out of a partition, which the top keeps 45 ps from a hold miss on the
   partition's models because flat timing read their hold up to 28.9 ps
   lower (run MS3), and on ports with short minimum input delays.

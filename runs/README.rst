@@ -52,6 +52,7 @@ MS6 bfr_part, make signoff of c4d3736, resumed on db2f21a    final +17.5  0     
 MS6 bfr_top, same run, resumed on d1e339a, SIGNOFF PASS      final +27.2  0       +12.0 (FF)  0        0   8,380         45,353
 MS7 bfr_part, clean make signoff RELEASE=1 of 709348c        final +17.5  0       +12.0 (FF)  0        0   3,957         26,568
 C4  bfr_top, scan links on MS3's tree stage, band order      cts   +13.6  0       +6.5 (FF)   --       --  --            --
+C5  bfr_top, scan order by clock gate, on MS6's partition    cts   +6.5   0       +3.6 (FF)   --       --  8,050         --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -74,7 +75,7 @@ come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage
 ``cts_modes.txt`` of MS3's top. H2's are flat
 timing's on MS2's top in every mode (``make handoff-check``). Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c, in progress), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
+T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c, in progress), ``c5`` (the top's scan order by clock gate, to the tree stage), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
 MS2's top), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6

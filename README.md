@@ -119,8 +119,9 @@ are in [runs/](runs/README.rst).
 - Cell counts are above the estimates (151,625 against 112,000): the lanes'
   skid queues, the top's clock gate copies, and hold delay cells (8,106 at
   the top, many on scan links between flops of different clock leaves). The
-  top's chains in clock-gate order (run C4) are modelled at about 2,000
-  fewer delay cells and have not been built.
+  top's chains in clock-gate order, built to the tree stage (run C5), had
+  2,045 hold cells there against MS6's 4,027, with setup and hold no worse;
+  that change is not on the main line and has not been routed.
 - The partition's timing models take an ideal clock edge at their clock pin
   and the latest arrival in their clock-to-output arcs (run H2); the top
   keeps paths out of a partition 45 ps from a hold miss on them, and the
