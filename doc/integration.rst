@@ -472,9 +472,9 @@ Open items
   15 ps margin on the worst slacks holds them to flat timing (MS6: within
   10.2 ps).
 - Cell counts are above the estimates (see Cell counts). The top's scan
-  chains still follow placement, and about 2,000 of its delay cells sit on
-  scan links that an order by clock gate would not need (run C4, modelled,
-  not built).
+  chains still follow placement; in clock-gate order its tree stage had
+  about 2,000 fewer hold cells (run C5, built to the tree stage only, not
+  in the delivered flow).
 - No run gives power or IR drop in ``mbist`` or ``shift``, or at SS or FF.
 - Mutants survive, one in the partition's control logic (run E1) and three
   at the top (run M1).
