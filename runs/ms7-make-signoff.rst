@@ -26,8 +26,27 @@ with its figures compared with MS6's rows::
 Top
 ---
 
-The top's flow started at 02:26 on these views. Its tree stage read the
-same figures as MS6's to the tenth of a picosecond (``cts_modes.txt``:
-func setup +1.5 ps at SS, hold +3.0 ps at FF). The route stage was running
-when this record was written; with MS6's stage times the top's final stage
-ends at about 05:05, and its sign-off run needs about 100 minutes more.
+The top's flow started at 02:26 on these views. Its synthesis netlist,
+floorplan and grid databases equal MS6's to the byte, and its placement
+stage's timing report is MS6's, but its tree stage is not MS6's: the
+west tree's branch arrivals on the global route differ by up to 1.6 ps
+(``cts_clock_balance.txt``: branch ``clkbuf_0_clock_west_root_net12300``
+at 424.1 ps against 422.5 ps), and the tree stage's reports differ from
+there, though ``cts_modes.txt`` reads the same to the tenth of a
+picosecond (func setup +1.5 ps at SS, hold +3.0 ps at FF). The placement
+databases differ in content while their reports agree; which step gives
+the difference was not traced.
+
+The route stage ended at 03:46 with no router marker, a little apart from
+MS6's::
+
+    route_modes.txt   MS7  func SS setup +34.9  hold SS +11.0  hold FF +10.0   (global route estimate)
+                      MS6  func SS setup +35.1  hold SS +17.2  hold FF +10.0
+    eco_before.txt    MS7  func SS setup +34.4  hold FF -46.9  (route extraction, 0 slew pins over)
+                      MS6  func SS setup +27.8  hold FF -35.6  (3 slew pins over)
+
+The ECO stage was running when this record was written. With MS6's stage
+times the top's final stage ends at about 05:05, and its sign-off run
+needs about 100 minutes more, beyond the session's end; a later session
+resumes the run on the same commit, with finished stages kept by their
+content keys.

@@ -126,9 +126,11 @@ are in [runs/](runs/README.rst).
   and the latest arrival in their clock-to-output arcs (run H2); the top
   keeps paths out of a partition 45 ps from a hold miss on them, and the
   hand-off check holds the models to flat timing within 15 ps.
-- The flow's repeatability past the tree stage is shown for the partition
-  (MS6 wrote the same final database twice, and MS7's clean build gave the
-  same netlist and DEF); the top's waits on MS7.
+- The flow repeats exactly for the partition (MS6 wrote the same final
+  database twice, and MS7's clean build gave the same netlist and DEF), but
+  not for the top: MS7's top tree stage differs from MS6's by up to 1.6 ps
+  in branch arrivals, and its route extraction read setup +34.4 ps against
+  MS6's +27.8 ps. The step that differs was not traced.
 - Surviving mutants: one in the partition's control logic (run E1), three
   at the top (run M1).
 
