@@ -51,6 +51,7 @@ MS5 bfr_part, make signoff of cd4baca, stopped after it      final -5.6   -10.2 
 MS6 bfr_part, make signoff of c4d3736, resumed on db2f21a    final +17.5  0       +12.0 (FF)  0        0   3,957         26,568
 MS6 bfr_top, same run, resumed on d1e339a, SIGNOFF PASS      final +27.2  0       +12.0 (FF)  0        0   8,380         45,353
 MS7 bfr_part, clean make signoff RELEASE=1 of 709348c        final +17.5  0       +12.0 (FF)  0        0   3,957         26,568
+MS7 bfr_top, same run, its sign-off run not ended            final +23.3  0       +12.0 (FF)  0        0   --            --
 C4  bfr_top, scan links on MS3's tree stage, band order      cts   +13.6  0       +6.5 (FF)   --       --  --            --
 C5  bfr_top, scan order by clock gate, on MS6's partition    cts   +6.5   0       +3.6 (FF)   --       --  8,050         --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======

@@ -45,8 +45,16 @@ MS6's::
     eco_before.txt    MS7  func SS setup +34.4  hold FF -46.9  (route extraction, 0 slew pins over)
                       MS6  func SS setup +27.8  hold FF -35.6  (3 slew pins over)
 
-The ECO stage was running when this record was written. With MS6's stage
-times the top's final stage ends at about 05:05, and its sign-off run
-needs about 100 minutes more, beyond the session's end; a later session
-resumes the run on the same commit, with finished stages kept by their
-content keys.
+The ECO's first round read setup -7.3 ps at SS and hold +10.9 ps at FF on
+its extraction (MS6: -6.5 and +11.5 ps); the second round changed 25 cells
+and routed 54 nets with no marker, and the fix stage made no edit in
+either round. The final stage wrote the top at about 05:00::
+
+    final_modes.txt         func SS setup +23.3  hold FF +12.0   (every mode; shift setup +686.3)
+
+The top built in 8,923 s (MS6's top: about 2 h 38 min over two sessions).
+Its sign-off run under the release bars started at about 05:00 and could
+not end before the session's end; a later session resumes the run on the
+same commit (``make signoff THREADS=8 RELEASE=1`` in the same clone), with
+both levels' flows and the partition's sign-off run kept by their content
+keys.

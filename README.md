@@ -97,7 +97,8 @@ Open, none of them a failing sign-off check, so none has a row in
 `signoff/pending`:
 
 - A clean `make signoff` of one commit to the end: run MS7 (commit
-  709348c) was running when this was written.
+  709348c) had built both levels and passed the partition's sign-off when
+  this was written; its top's sign-off run had not ended.
 - The run time of `make signoff`: about 5.3 hours on MS6 against about 4.5
   aimed at.
 - Cell counts above the estimates: 151,631 placed against 112,000 (cell
@@ -111,8 +112,10 @@ are in [runs/](runs/README.rst).
 
 - MS6 is not a clean `make signoff` of one commit: it was resumed twice,
   and its top ECO ran on a later `flow/eco.tcl` than its earlier stages. The
-  clean run MS7 of commit 709348c (the same flow) had built and passed its
-  partition when this was written; its top was still building.
+  clean run MS7 of commit 709348c (the same flow) built and passed its
+  partition and built its top (final setup +23.3 ps, hold +12.0 ps, no
+  fix-stage edit); its top's sign-off run had not ended when this was
+  written.
 - The run takes longer than the 4.5 hours aimed at: on MS6 the partition's
   flow took about 50 minutes, the top's about 2 h 38 min, and the top's
   sign-off run 99 minutes with 14 cores (100 minutes in the release run).
