@@ -84,7 +84,7 @@ reason = "ttl[0]: the only use of ttl is the drop check ttl <= 1 (interface docu
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
-reason = "both reset pins are asynchronous and enter through their own two-stage reset synchronisers (u_rst_core, u_rst_reg), which assert at once and release on their own clock"
+reason = "both reset pins are asynchronous and enter through their own two-stage reset synchronisers (u_rst_core and, for in_ready alone, u_rst_ready; u_rst_reg), which assert at once and release on their own clock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -4,6 +4,7 @@ module bfr_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic ready_rst_n,    // copy of the core reset, asserted with the pin
 
   // INGRESS PORT
   input  logic                 in_valid,
@@ -52,7 +53,7 @@ module bfr_ingress
   logic [1:0]  count;
   logic [1:0]  count_next;
 
-  assign push      = in_valid & in_ready_q;
+  assign push      = in_valid & in_ready;
   assign dropped   = |head_drop_q;
   assign pop       = head_valid_q & (dropped | (issue & issue_last));
   assign head_free = ~head_valid_q | pop;
@@ -157,7 +158,7 @@ module bfr_ingress
     end
   end
 
-  assign in_ready    = in_ready_q;
+  assign in_ready    = in_ready_q & ready_rst_n;
   assign head_ok     = head_valid_q & ~dropped;
   assign head_remain = head_remain_q;
   assign head_ptr    = head_ptr_q;

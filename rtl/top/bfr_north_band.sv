@@ -13,7 +13,7 @@ module bfr_north_band (
   input  logic        table_we_in,
   input  logic [7:0]  table_addr_in,
   input  logic [31:0] table_wdata_in,
-  output logic        table_ack_out,
+  output logic [3:0]  table_ack_out,
   output logic [31:0] table_rdata_out,
   output logic        lanes_idle,
   output logic [3:0]  lanes_fail,
@@ -34,6 +34,7 @@ module bfr_north_band (
   input  logic [3:0]       lane_fail
 );
 
+  logic [1:0]  lane_q;              // lane of the latest table request
   logic [31:0] rdata_select;
 
   // EASTBOUND
@@ -59,20 +60,23 @@ module bfr_north_band (
   end
 
   // WESTBOUND
-  always_comb begin
-    rdata_select = 32'd0;
-    for (int p = 0; p < 4; p++) begin
-      rdata_select = rdata_select | ({32{table_ack[p]}} & table_rdata[p]);
+  // Each lane acknowledges on its own line, so a lane that answers a dropped access late is not taken for
+  // another. The read data come from the lane of the latest request, the only one that the core reads.
+  always_ff @(posedge clk) begin
+    if (|table_req_in) begin
+      lane_q <= {table_req_in[3] | table_req_in[2], table_req_in[3] | table_req_in[1]};
     end
   end
 
+  assign rdata_select = table_rdata[lane_q];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_ack_out <= 1'b0;
+      table_ack_out <= 4'd0;
       lanes_idle    <= 1'b0;
       lanes_fail    <= 4'd0;
     end else begin
-      table_ack_out <= |table_ack;
+      table_ack_out <= table_ack;
       lanes_idle    <= &lane_idle;
       lanes_fail    <= lane_fail;
     end

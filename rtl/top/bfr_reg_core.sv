@@ -24,6 +24,7 @@ module bfr_reg_core (
   input  logic [3:0]      lane_fail,
   input  logic [3:0][7:0] part_fail,
   output logic            bist_start,
+  output logic            tables_idle,    // no table access outstanding
 
   // STORE TABLE
   output logic        store_req,
@@ -39,7 +40,7 @@ module bfr_reg_core (
   output logic        adj_we,
   output logic [7:0]  adj_addr,
   output logic [31:0] adj_wdata,
-  input  logic        adj_ack,
+  input  logic [3:0]  adj_ack,
   input  logic [31:0] adj_rdata,
 
   // PARTITION TABLES
@@ -72,15 +73,22 @@ module bfr_reg_core (
   logic       store_req_q;
   logic [3:0] adj_req_q;
   logic [3:0] cfg_req_q;
+  logic       store_open_q;               // issued, not yet answered
+  logic [3:0] adj_open_q;
+  logic [3:0] cfg_open_q;
 
   logic        space_regs;
   logic        space_store;
   logic        space_adj;
   logic        space_part;
   logic        space_table;
+  logic        space_counter;
   logic [31:0] register_value;
   logic [31:0] table_value;
   logic        table_ack;
+  logic        table_open;
+  logic        table_ready;
+  logic        issue;
   logic [3:0]  lane_select;
   logic [3:0]  part_select;
 
@@ -97,8 +105,11 @@ module bfr_reg_core (
   assign space_regs  = (addr_q[15:4] == 12'h000);
   assign space_store = (addr_q[15:12] == 4'h1);
   assign space_adj   = (addr_q[15:10] == 6'b001000);
-  assign space_part  = (addr_q[15:14] == 2'b01);
+  assign space_part  = (addr_q[15:14] == 2'b01) & (~addr_q[11] | (addr_q[11:8] == 4'h8) | (addr_q[11:1] == 11'h480));
   assign space_table = space_store | space_adj | space_part;
+
+  // The counters live in the partitions but are no table, so a BIST run does not hold them.
+  assign space_counter = space_part & (addr_q[11:1] == 11'h480);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -143,12 +154,37 @@ module bfr_reg_core (
     end
   end
 
-  assign table_ack = store_ack | adj_ack | (|cfg_ack);
+  // TABLE HANDSHAKE
+  // Only a register-port reset can drop the request before done. The core then leaves the access, which still
+  // completes in its table, and issues nothing to that table until it has answered, since each table takes one
+  // access at a time and its answer must not be taken for a later access.
+  assign table_ack  = (space_store & store_ack)
+                    | (space_adj & |(adj_ack & lane_select))
+                    | (space_part & |(cfg_ack & part_select));
+  assign table_open = (space_store & store_open_q)
+                    | (space_adj & |(adj_open_q & lane_select))
+                    | (space_part & |(cfg_open_q & part_select));
+
+  assign table_ready = (~bist_busy | space_counter) & ~table_open;
+  assign issue       = (state_q == EXEC) & space_table & request_sync & table_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_open_q <= 1'b0;
+      adj_open_q   <= 4'd0;
+      cfg_open_q   <= 4'd0;
+    end else begin
+      store_open_q <= (store_open_q & ~store_ack) | (issue & space_store);
+      adj_open_q   <= (adj_open_q & ~adj_ack) | ({4{issue & space_adj}} & lane_select);
+      cfg_open_q   <= (cfg_open_q & ~cfg_ack) | ({4{issue & space_part}} & part_select);
+    end
+  end
+
+  assign tables_idle = ~store_open_q & ~(|adj_open_q) & ~(|cfg_open_q);
 
   // ACCESS SEQUENCER
-  // A table access waiting behind a BIST run is dropped when the request falls, which only a register-port reset
-  // can cause before done. The read data are not reset: a done level caught by the register domain just before a
-  // core reset must still find its data.
+  // The read data are not reset: a done level caught by the register domain just before a core reset must still
+  // find its data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q     <= IDLE;
@@ -177,7 +213,7 @@ module bfr_reg_core (
             start_q <= we_q & (addr_q == 16'h0001) & wdata_q[0] & ~bist_busy;
           end else if (!request_sync) begin
             state_q <= IDLE;
-          end else if (!bist_busy) begin
+          end else if (table_ready) begin
             state_q     <= WAIT;
             store_req_q <= space_store;
             adj_req_q   <= {4{space_adj}} & lane_select;
@@ -190,6 +226,8 @@ module bfr_reg_core (
             state_q <= DONE;
             done_q  <= 1'b1;
             rdata_q <= we_q ? 32'd0 : table_value;
+          end else if (!request_sync) begin
+            state_q <= IDLE;
           end
         end
 

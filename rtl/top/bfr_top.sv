@@ -88,7 +88,7 @@ module bfr_top
   logic             adj_we;
   logic [7:0]       adj_addr;
   logic [31:0]      adj_wdata;
-  logic             adj_ack;
+  logic [3:0]       adj_ack;
   logic [31:0]      adj_rdata;
   logic [3:0]       cfg_req;
   logic             cfg_we;
@@ -109,6 +109,7 @@ module bfr_top
   logic            bist_done;
   logic [31:0]     bist_cycles;
   logic            engine_idle;
+  logic            tables_idle;
   logic            bist_en;
   logic            bist_valid;
   logic            bist_we;
@@ -127,6 +128,7 @@ module bfr_top
   logic [3:0]      lane_idle;
   logic            lanes_idle;
   logic [3:0][7:0] part_fail;
+  logic            ready_rst_n;
 
   // RESET SYNCHRONISERS
   bfr_reset_sync u_rst_core (
@@ -134,6 +136,15 @@ module bfr_top
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
+  );
+
+  // A copy for in_ready alone, which is placed beside the port, so that in_ready falls with rst_core_n and no
+  // descriptor is taken at the edge after the reset pin falls.
+  bfr_reset_sync u_rst_ready (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (ready_rst_n)
   );
 
   bfr_reset_sync u_rst_reg (
@@ -147,6 +158,7 @@ module bfr_top
   bfr_ingress u_ingress (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .ready_rst_n (ready_rst_n),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_desc     (in_desc),
@@ -214,7 +226,7 @@ module bfr_top
     .bist_fail   (store_fail)
   );
 
-  assign engine_idle = ingress_idle & credits_home & lanes_idle;
+  assign engine_idle = ingress_idle & credits_home & lanes_idle & tables_idle;
 
   bfr_mbist u_mbist (
     .clk         (clk_core),
@@ -254,6 +266,7 @@ module bfr_top
     .lane_fail     (lanes_fail),
     .part_fail     (part_fail),
     .bist_start    (bist_start),
+    .tables_idle   (tables_idle),
     .store_req     (store_req),
     .store_we      (store_we),
     .store_entry   (store_entry),
