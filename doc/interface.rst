@@ -9,8 +9,9 @@ the hardened partition ``bfr_part``, in enough detail to verify the design
 from its ports.
 
 All core-domain ports are sampled and change at the rising edge of
-``clk_core`` (0.909 ns). Register-port signals belong to ``clk_reg`` (10 ns),
-which is asynchronous to ``clk_core``.
+``clk_core`` (0.909 ns). Register-port signals belong to ``clk_reg``, which
+is asynchronous to ``clk_core``. ``clk_reg`` may run at any frequency up to
+100 MHz and may stop between requests.
 
 Top-level ports
 ---------------
@@ -20,7 +21,7 @@ Port           Dir   Width  Clock    Description
 ============== ===== ====== ======== ==========================================
 clk_core       in    1      --       core clock, 1.1 GHz
 rst_core_n     in    1      async    core reset, active low
-clk_reg        in    1      --       register port clock, 100 MHz
+clk_reg        in    1      --       register port clock, up to 100 MHz
 rst_reg_n      in    1      async    register port reset, active low
 in_valid       in    1      core     descriptor valid
 in_ready       out   1      core     descriptor ready
@@ -149,8 +150,9 @@ Throughput and latency
   four partitions, and every ``out_ready`` is high.
 - With ``out_ready`` high, the first transfer of a descriptor's first segment
   is valid at ``out_valid`` 11 cycles after the edge that accepted the
-  descriptor (12 at most), provided its partition has a free slot. This holds
-  while other segments are in flight on other banks.
+  descriptor (12 at most), provided its partition has a free slot and the
+  segment's first iteration sends a transfer. This holds while other
+  segments are in flight on other banks.
 
 Ingress handshake
 ~~~~~~~~~~~~~~~~~
@@ -171,6 +173,8 @@ Each lane p transfers a copy at a rising edge where ``out_valid[p]`` and
 in any cycle, with or without ``out_valid[p]``, and is read in the same cycle
 (it is not delayed by a register). While ``out_ready[p]`` is low the lane's
 partition eventually stops its loop, and no transfer is lost or repeated.
+Once that partition holds nine segments, the segmenter, which works in
+order, stops and every lane runs dry.
 When ``out_ready[p]`` returns high after a long stall, the lane sends one
 copy per cycle without a gap for as long as copies are waiting.
 
@@ -194,10 +198,12 @@ The register port is a four-phase request/acknowledge handshake in the
 ``reg_rdata`` is zero while ``reg_ack`` is low and with the acknowledge of
 every write. A write to a read-only register is acknowledged and ignored.
 
-An ordinary access completes within 12 ``clk_reg`` cycles. A table access
-during a BIST run waits until the run is done, and an access to a partition's
-tables or to an adjacency table waits while that lane's ``out_ready`` holds
-the partition's loop stopped. An address that maps to
+An ordinary access completes within 12 ``clk_reg`` cycles, from the
+``clk_reg`` edge that samples ``reg_req`` high to the edge at which
+``reg_ack`` rises. A table access during a BIST run waits until the run is
+done, and an access to a partition's tables or counters, or to an adjacency
+table, waits while that lane's ``out_ready`` holds the partition's loop
+stopped. An address that maps to
 nothing reads as zero, ignores writes, and is acknowledged.
 
 Address map
@@ -243,7 +249,8 @@ BIST_STATUS    31:3    --     0     read as zero
 BIST_FAIL_PART 31:0    flags  0     one flag per partition macro, see Memory BIST
 BIST_FAIL_TOP  5:0     flags  0     one flag per top macro, see Memory BIST
 BIST_FAIL_TOP  31:6    --     0     read as zero
-BIST_CYCLES    31:0    cycles 0     holds its value until the next start
+BIST_CYCLES    31:0    cycles 0     counts up from the start during a run, then
+                                    holds its value until the next start
 ============== ======= ====== ===== ==============================================
 
 Table spaces:
@@ -271,7 +278,8 @@ A 256-bit entry (STORE and mask) is written through a staging register of
 its space. Writes to words 0 to 6 load the staging register. A write to word
 7 writes the entry named by its address with word 7 and the seven staged
 words. The staging register is shared by all entries of its space, and it is
-not cleared by any reset. A read of any word reads that word from the table.
+not cleared by any reset or BIST run. A read of any word reads that word from
+the table.
 
 Tables are not initialised by reset and must be written before traffic.
 
@@ -372,9 +380,11 @@ A core reset alone:
   rises. A descriptor offered from the first such cycle is accepted.
 - A register request in progress is held, with ``reg_ack`` low, and is
   completed after the core leaves reset. A request whose access had taken
-  effect before the core reset is made again after it, so a request caught by
-  a core reset can take effect twice. The staging registers keep their
-  contents.
+  effect before the core reset is either acknowledged, possibly while the
+  core is still in reset, or made again after the reset, so a request caught
+  by a core reset can take effect twice. It is made again only when the
+  access took effect less than one ``clk_reg`` cycle before the reset. The
+  staging registers keep their contents.
 - Tables keep their contents. A BIST run in progress is abandoned.
 
 A register-port reset alone:
@@ -422,7 +432,8 @@ bist_valid   in    1     March operation valid
 bist_we      in    1     March write
 bist_addr    in    8     March address
 bist_data    in    1     March data background bit
-bist_clear   in    1     clear the fail flags
+bist_clear   in    1     clear the fail flags of March reads issued three or
+                         more cycles earlier
 bist_fail    out   8     fail flags: bit b mask of bank b, bit 4+b map of bank b
 scan_en      in    1     scan shift enable
 test_mode    in    1     test mode
@@ -446,9 +457,9 @@ Copy stall
 ``cp_valid`` and ``cp_data`` change only at rising edges. The partition
 registers ``cp_stall`` and, while that register is high, holds its loop in
 place and keeps ``cp_valid`` low. At most two transfers leave after the edge
-at which ``cp_stall`` rises, and the first transfer after ``cp_stall`` falls
-leaves at the second edge after it. Segment loading continues during a
-stall.
+at which ``cp_stall`` rises. No transfer leaves before the second edge after
+``cp_stall`` falls, and the loop then resumes where it stopped. Segment
+loading continues during a stall.
 
 Table requests
 ~~~~~~~~~~~~~~
