@@ -202,6 +202,7 @@ module bfr_tb;
     string name;
     watchdog_us = 60.0;
     if ($value$plusargs("test=%s", name) && name == "errors") watchdog_us = 300.0;
+    if ($value$plusargs("test=%s", name) && name == "workload") watchdog_us = 500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     abort($sformatf("watchdog: run %s still going after %0.1f us", test, watchdog_us));
@@ -516,34 +517,55 @@ module bfr_tb;
   end
 
   // WORKLOAD
-  // The window opens 200 cycles after the first copy, when every partition has filled its slots, and closes
-  // at the last descriptor's acceptance, while every partition still holds a full set of segments. Four copies
-  // per cycle at 0.909 ns give 4.4004 copies per ns, so a single bubble in the window costs the goal.
-  task automatic test_workload();
+  // Each window opens 150 cycles after its stream's first copy, when every partition has filled its slots, and
+  // closes at the stream's last acceptance, while every partition still holds a full set of segments.
+  localparam int STEADY_CYCLES = 150;
+
+  longint window_start;
+  longint window_end;
+  real window_start_ns;
+  real window_end_ns;
+
+  task automatic measure_stream(int phase, int min_cycles, output real rate);
     longint first;
-    longint window_start;
-    longint window_end;
+    longint copies_before;
     longint copies;
-    real rate;
-    power_on(16, 4);
-    phase_writes(0);
-    phase_start(1, 0);
+    copies_before = u_scoreboard.copies_total;
+    phase_start(phase, 0);
     first = -1;
     while (first < 0) begin
       @(posedge clk_core);
-      if (u_scoreboard.copies_total != 0) first = core_edges;
+      if (u_scoreboard.copies_total != copies_before) first = core_edges;
     end
-    window_start = first + 200;
-    $display("FIGURE workload_start_ns %0.1f", $realtime + 200 * period_ns);
+    window_start = first + STEADY_CYCLES;
+    window_start_ns = $realtime + STEADY_CYCLES * period_ns;
     wait_descs(20000);
     window_end = last_accept_edge;
-    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    window_end_ns = $realtime;
     repeat (4) @(posedge clk_core);
-    if (window_end - window_start < 1000) fail($sformatf("steady window only %0d cycles", window_end - window_start));
+    if (window_end - window_start < min_cycles) begin
+      fail($sformatf("steady window of phase %0d only %0d cycles", phase, window_end - window_start));
+    end
     copies = u_scoreboard.copies_at_edge[16'(window_end)] - u_scoreboard.copies_at_edge[16'(window_start)];
     rate = real'(copies) / (real'(window_end - window_start) * period_ns);
-    $display("workload window: edges %0d to %0d, %0d copies, %0.3f copies per cycle", window_start, window_end,
-             copies, real'(copies) / real'(window_end - window_start));
+    $display("phase %0d window: edges %0d to %0d, %0d copies, %0.3f copies per cycle", phase, window_start,
+             window_end, copies, real'(copies) / real'(window_end - window_start));
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    power_on(16, 4);
+    phase_writes(0);
+
+    // equal segment sizes within each descriptor
+    measure_stream(1, 800, rate);
+    $display("FIGURE balanced_copies_per_ns %0.4f", rate);
+    wait_drain(4000);
+
+    // all sixteen sets with varied segment sizes, the stream that power is measured over
+    measure_stream(2, 1500, rate);
+    $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_end_ns);
     $display("FIGURE copies_per_ns %0.4f", rate);
     wait_drain(4000);
     check_counters();
