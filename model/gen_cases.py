@@ -29,6 +29,11 @@ VARIED_ENTRY = 32           # first store entry of the varied strings
 VARIED_OFFSETS = 48         # bsa runs over this many entries
 VARIED_COPIES = (4, 8)
 
+# RESETS AND STALLS
+OFFER_ENTRY = 20            # one- and two-copy strings of the core resets under a full-rate offer
+OFFER_DESCS = 900
+HELD_ENTRY = 30             # sixteen-copy string of the held table write
+
 # RANDOM TABLES
 RANDOM_MASKS = 4                # masks per bank
 RANDOM_THINNING = (1, 1, 2, 3)  # mask densities, one bit in 2**n
@@ -625,6 +630,25 @@ def stalls():
     spread_traffic(case, sets, len(sizes), 120)
     for set_id in sets:
         case.read(m.map_addr(set_id & 3, set_id >> 2, FANOUT_BASE // 4))
+
+    # A table write held by a stopped lane 0, then a write to lane 1's adjacency table and an ID read after a
+    # register-port reset, in both orders. Nine one-set descriptors of 16 copies fill partition 0's credits.
+    held_sets = [0, 4, 8, 12]
+    wide = list(range(FANOUT_BASE, FANOUT_BASE + 16))
+    fresh = m.adj_addr(1, 1, 48)
+    for round_index, held in enumerate((m.map_addr(0, 0, 40), m.map_addr(0, 2, 41))):
+        case.phase()
+        if round_index == 0:
+            for set_id in held_sets:
+                case.fanout(set_id, wide, stage=False)
+            case.store_entry(HELD_ENTRY, bits_of(wide))
+            case.write(fresh, case.rng.getrandbits(32))
+        for n in range(9):
+            case.desc(1 << held_sets[n % 4], HELD_ENTRY)
+        case.during(held, case.rng.getrandbits(28))
+        case.during(fresh, case.rng.getrandbits(32))
+        case.read(held)
+        case.read(fresh)
     return case
 
 
@@ -685,6 +709,9 @@ def resets():
     for addr in (sweep[0], sweep[6], m.REG_ID):
         case.read(addr)
 
+    # The BIST run that a core reset abandons before this phase leaves the tables as its March left them.
+    forget_tables(case.engine)
+
     # staging registers keep their words across a core reset
     case.phase()
     mask = case.rng.getrandbits(256)
@@ -694,7 +721,32 @@ def resets():
     for word in (0, 3, 6, 7):
         case.read(m.mask_addr(0, 2, 5, word))
         case.read(m.store_addr(400, word))
+
+    # core resets under a descriptor offered in every cycle: one-set descriptors of one or two copies on each
+    # partition in turn, and descriptors that fail their checks, so that in_ready stays high
+    case.phase()
+    for set_id in sets:
+        case.fanout(set_id, positions, stage=False)
+    for q in range(2):
+        for i in range(len(sets)):
+            case.store_entry(OFFER_ENTRY + 4 * q + i, bits_of(subset(case.rng, positions, q + 1)))
+    drops = ((0, 3, 0, 1), (1, 3, 0, 1), (9, 2, 0, 1), (9, 3, 5, 1), (9, 3, 0, 0))
+    for n in range(OFFER_DESCS):
+        if case.rng.random() < 0.25:
+            ttl, bsl, reserved, spv = case.rng.choice(drops)
+            case.desc(spv, OFFER_ENTRY, ttl, bsl, reserved)
+        else:
+            i = n % 4
+            case.desc(1 << sets[i], OFFER_ENTRY + 4 * case.rng.randrange(2) + i)
+
     return case
+
+
+def forget_tables(engine):
+    engine.store = [None] * 512
+    engine.adj = [[None] * 256 for _ in range(4)]
+    engine.mask = [[[None] * 64 for _ in range(4)] for _ in range(4)]
+    engine.map = [[[None] * 64 for _ in range(4)] for _ in range(4)]
 
 
 def main():

@@ -372,8 +372,13 @@ module bfr_tb;
   // RESETS
   // Both resets are asserted between clock edges and held for the given number of rising edges.
 
+  logic ready_at_core_reset;
+
+  // The fall is timed from a clk_core edge, since a fall on an edge would make in_ready there a race.
   task automatic core_reset(int edges);
+    @(posedge clk_core);
     #(period_ns * (0.15 + 0.7 * real'($urandom_range(1000)) / 1000.0));
+    ready_at_core_reset = in_ready;
     rst_core_n = 1'b0;
     repeat (edges) @(posedge clk_core);
     #(period_ns * (0.15 + 0.7 * real'($urandom_range(1000)) / 1000.0));
@@ -719,6 +724,7 @@ module bfr_tb;
 
     // reference run from the idle engine
     reg_write(REG_BIST_CTRL, 32'h1);
+    reads_during_run();
     wait_bist_done();
     bist_result(status, fail_part, fail_top);
     idle_cycles = bist_cycles;
@@ -747,6 +753,27 @@ module bfr_tb;
                           bist_cycles, idle_cycles));
     $display("run with descriptors in the ingress: %0d cycles, idle engine %0d", bist_cycles, idle_cycles);
     check_counters();
+  endtask
+
+  // The counters and the unmapped addresses of the partitions' spaces answer at once during a run. A run of
+  // the idle engine lasts about 470 clk_reg cycles, which these reads fit into.
+  task automatic reads_during_run();
+    logic [31:0] status;
+    for (int p = 1; p < 4; p += 2) begin
+      read_during_run(16'h4900 + 16'(p) * 16'h1000, u_scoreboard.exp_invalid[p]);
+      read_during_run(16'h4901 + 16'(p) * 16'h1000, u_scoreboard.exp_zero_copy[p]);
+    end
+    for (int p = 0; p < 4; p++) read_during_run(unmapped_addr(p, p < 2 ? p : 2), 32'h0);
+    reg_read(REG_BIST_STATUS, status);
+    assert (status[0]) else fail($sformatf("BIST run over before the reads made during it, status 0x%08h", status));
+  endtask
+
+  task automatic read_during_run(logic [15:0] addr, logic [31:0] expected);
+    logic [31:0] data;
+    reg_access(1'b0, addr, 32'h0, data, BIST_WAIT_CYCLES, 1'b1);
+    $display("read of 0x%04h during the run: 0x%08h after %0d clk_reg cycles", addr, data, reg_cycles);
+    assert (data == expected)
+      else fail($sformatf("read of 0x%04h during the run gives 0x%08h, expected 0x%08h", addr, data, expected));
   endtask
 
   task automatic wait_bist_done();
@@ -931,6 +958,7 @@ module bfr_tb;
         fail($sformatf("lane %0d has only %0d transfers waiting for the stalled read", lane,
                        u_scoreboard.lane_outstanding[lane]));
       end
+      stopped_unmapped_reads(lane);
       early_ack = 1'b0;
       fork
         stalled_read(phase_field(3, 6) + lane);
@@ -949,6 +977,10 @@ module bfr_tb;
     wait_descs(20000);
     wait_drain(20000);
     check_counters();
+
+    held_write_round(4, 1'b0);
+    held_write_round(5, 1'b1);
+    check_counters();
   endtask
 
   task automatic stalled_read(int index);
@@ -959,6 +991,106 @@ module bfr_tb;
     assert (data == u_scoreboard.reads[index][31:0])
       else fail($sformatf("read of 0x%04h behind a stall gives 0x%08h, expected 0x%08h", addr, data,
                           u_scoreboard.reads[index][31:0]));
+  endtask
+
+  // Addresses of a partition's space that map to nothing answer at once, also while its lane holds the loop
+  // stopped. Should a read wait for the lane, the lane is released after a while, so that the run goes on.
+  task automatic stopped_unmapped_reads(int lane);
+    logic [15:0] addr;
+    logic [31:0] data;
+    bit finished;
+    finished = 1'b0;
+    fork
+      begin
+        repeat (3 * REG_ACCESS_CYCLES) @(posedge clk_reg);
+        if (!finished) begin
+          @(negedge clk_core);
+          ready_mode[lane] = READY_ALWAYS;
+        end
+      end
+    join_none
+    for (int i = 0; i < 2; i++) begin
+      addr = unmapped_addr(lane, i == 0 ? lane % 2 : 2);
+      reg_read(addr, data);
+      assert (data == 0) else fail($sformatf("read of 0x%04h, which maps to nothing, gives 0x%08h", addr, data));
+    end
+    finished = 1'b1;
+  endtask
+
+  // An address of partition p's space above the counters: the first (0), the last (1) or a random one (2).
+  function automatic logic [15:0] unmapped_addr(int partition, int which);
+    logic [11:0] offset;
+    case (which)
+      0:       offset = 12'h902;
+      1:       offset = 12'hFFF;
+      default: offset = 12'h903 + 12'($urandom_range(12'h6FB));
+    endcase
+    return 16'h4000 + 16'(partition) * 16'h1000 + 16'(offset);
+  endfunction
+
+  // Lane 0 holds partition 0 stopped, so a map write waits in the core. A register-port reset drops it from the
+  // port, and the two requests after it, to lane 1's adjacency table and to ID, must each be served within the
+  // ordinary limit. The held write is made once lane 0 runs again and is never acknowledged.
+  localparam int HOLD_CYCLES    = 300;   // core cycles from the stop of lane 0 to the held write
+  localparam int RESET_CYCLES   = 200;   // core cycles from the held write to the register-port reset
+  localparam int RELEASE_LIMIT  = 48;    // clk_reg cycles lane 0 stays low after the reset if a request waits
+
+  task automatic held_write_round(int phase, bit id_first);
+    int held;
+    int fresh;
+    bit answered;
+    logic [31:0] data;
+    held = phase_field(phase, 2);
+    fresh = held + 1;
+    phase_writes(phase);
+    set_ready(READY_ALWAYS, 100);
+    @(negedge clk_core);
+    ready_mode[0] = READY_LOW;
+    phase_start(phase, 0);
+    wait_descs(200);
+    repeat (HOLD_CYCLES) @(posedge clk_core);
+    if (u_scoreboard.lane_outstanding[0] < 100) begin
+      fail($sformatf("only %0d transfers wait on lane 0 before the held write", u_scoreboard.lane_outstanding[0]));
+    end
+
+    @(posedge clk_reg);
+    raise_request(1'b1, u_scoreboard.writes[held][47:32], u_scoreboard.writes[held][31:0]);
+    repeat (RESET_CYCLES) @(posedge clk_core);
+    if (reg_ack) fail("map write acknowledged while lane 0 holds partition 0");
+    fork
+      reg_reset(3);
+      begin
+        @(negedge rst_reg_n);
+        reg_req = 1'b0;
+      end
+    join
+
+    answered = 1'b0;
+    fork
+      begin
+        if (id_first) held_id_read();
+        reg_access(1'b1, u_scoreboard.writes[fresh][47:32], u_scoreboard.writes[fresh][31:0], data,
+                   2 * RELEASE_LIMIT, 1'b1);
+        $display("adjacency write after the register-port reset acknowledged after %0d clk_reg cycles", reg_cycles);
+        if (!id_first) held_id_read();
+        answered = 1'b1;
+      end
+      begin
+        for (int cycle = 0; cycle < RELEASE_LIMIT && !answered; cycle++) @(posedge clk_reg);
+        if (!answered) $display("lane 0 released with a request after the register-port reset still waiting");
+        @(negedge clk_core);
+        ready_mode[0] = READY_ALWAYS;
+      end
+    join
+    wait_drain(4000);
+    phase_reads(phase);
+  endtask
+
+  task automatic held_id_read();
+    logic [31:0] data;
+    reg_access(1'b0, REG_ID, 32'h0, data, 2 * RELEASE_LIMIT, 1'b1);
+    $display("ID read after the register-port reset acknowledged after %0d clk_reg cycles", reg_cycles);
+    assert (data == ID_VALUE) else fail($sformatf("ID read after a register-port reset gives 0x%08h", data));
   endtask
 
   // RESETS
@@ -1130,6 +1262,37 @@ module bfr_tb;
     repeat (8) @(posedge clk_core);
     do_writes(write_index + 7, phase_field(10, 1) - 7);
     phase_reads(10);
+
+    reset_under_offer(11);
+  endtask
+
+  // Core resets at random phases while a descriptor is offered in every cycle. The protocol checker sees that
+  // in_ready is low at every edge that finds rst_core_n low, and the scoreboard that nothing accepted before a
+  // reset leaves a transfer after it.
+  localparam int OFFER_RESETS = 24;
+
+  task automatic reset_under_offer(int phase);
+    int resets;
+    int ready_resets;
+    set_ready(READY_ALWAYS, 100);
+    phase_writes(phase);
+    phase_start(phase, 0);
+    resets = 0;
+    ready_resets = 0;
+    while (resets < OFFER_RESETS && drv_end - drv_next > 40) begin
+      repeat (6 + $urandom_range(30)) @(posedge clk_core);
+      core_reset(4);
+      expect_ready_after_reset();
+      resets++;
+      if (ready_at_core_reset) ready_resets++;
+    end
+    $display("%0d core resets under a full-rate offer, in_ready high as %0d of them fell, %0d descriptors left",
+             resets, ready_resets, drv_end - drv_next);
+    if (resets < OFFER_RESETS) fail($sformatf("descriptors ran out after %0d core resets", resets));
+    if (ready_resets < OFFER_RESETS * 3 / 4) fail($sformatf("in_ready high at only %0d core resets", ready_resets));
+    wait_descs(20000);
+    wait_drain(20000);
+    check_counters();
   endtask
 
 endmodule

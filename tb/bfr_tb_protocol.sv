@@ -47,6 +47,11 @@ module bfr_tb_protocol (
 
   always @(posedge clk_core) begin
     if (checks_on) begin
+      // no descriptor is taken at an edge that finds the core reset asserted
+      if (!rst_core_n) begin
+        assert (in_ready == 1'b0) else fail("in_ready high at a clk_core edge while rst_core_n is low");
+      end
+
       // outputs that the previous edge loaded under reset
       if (!last_rst_core_n) begin
         assert (in_ready == 1'b0) else fail("in_ready high during core reset");
