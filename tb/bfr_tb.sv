@@ -202,7 +202,6 @@ module bfr_tb;
     string name;
     watchdog_us = 60.0;
     if ($value$plusargs("test=%s", name) && name == "errors") watchdog_us = 300.0;
-    if ($value$plusargs("test=%s", name) && name == "workload") watchdog_us = 500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     abort($sformatf("watchdog: run %s still going after %0.1f us", test, watchdog_us));

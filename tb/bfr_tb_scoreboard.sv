@@ -16,7 +16,7 @@ module bfr_tb_scoreboard (
 
   // CASE LIMITS (as in the case generator)
   localparam int MAX_PHASES    = 32;
-  localparam int MAX_WRITES    = 8192;
+  localparam int MAX_WRITES    = 4096;
   localparam int MAX_READS     = 512;
   localparam int MAX_DESCS     = 4096;
   localparam int MAX_SEGMENTS  = 8192;
