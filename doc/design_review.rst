@@ -28,7 +28,7 @@ First review
      - A freed slot waited about five cycles for the next segment, so six slots gave one copy per cycle only from five copies per segment
      - serious
      - Input queue in front of the slots with a credit for each entry; workload mix of four or more copies per segment
-     - ``workload`` (copies per ns)
+     - ``workload`` (copies per ns, equal-size phase)
    * - R3
      - The mask address had no input flop and the map output no capture, so BIST could not test the map and mask macros
      - serious
@@ -113,19 +113,19 @@ partition input register into a two-entry queue was reviewed like the others.
    * - S5
      - A table access waiting behind BIST survived any register-domain reset and answered the next request
      - serious
-     - A waiting access is cancelled when the request falls before done; the minimum reset length is derived from that
-     - ``resets`` (register reset with a request waiting behind BIST)
+     - The core leaves an access whose request falls before done in every state: one waiting behind BIST is cancelled, one issued completes in its table unacknowledged, and that table gets nothing more until it has answered; the minimum reset length is derived from that
+     - ``resets`` (register reset with a request waiting behind BIST), ``stalls`` (with a table access held by a stopped lane)
    * - S6
      - Segments of equal size start and finish in bursts; one input register refilled only the first freed slot, so the loop ran dry for a cycle (3.93 copies per cycle at six slots, 3.99 at seven)
      - serious
      - Two-entry input queue in each partition, credits NUM_SLOTS + 2, NUM_SLOTS = 7
-     - ``workload`` (4.4004 copies per ns)
+     - ``workload`` (4.4004 copies per ns in the equal-size phase)
 
 Implementation review
 ---------------------
 
-Findings on the built design, each with the change that answers it and the
-run that covers it.
+Findings on the built design, each with the change that answers it, or the
+reason for none, and the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,23 @@ run that covers it.
      - minor
      - Every new hold buffer is moved to the middle of its loads before its setup check
      - run E2: the same routed partition read -23.3 ps after its first round instead of -125.3 ps, and +13.5 ps at the final stage; run MS6's top read -6.5 ps after its first round (MS3 without the fix: -60.4 ps) and +27.2 ps at the final stage
+   * - I7
+     - A register-port reset while a table access waited for a stopped lane: the core stayed in its wait, the register side took the next request, and that request got the held access's acknowledge, so a write was acknowledged and never made, or a read returned another access's data
+     - serious
+     - The core leaves the access when the request falls, in every state; a flag per table from issue to that table's own acknowledge holds later accesses to the same table, and the lanes acknowledge on separate lines
+     - ``stalls`` (map write held by lane 0, register-port reset, then an adjacency write of lane 1 and an ID read in both orders)
+   * - I8
+     - The counters and the unmapped addresses of a partition's space were decoded as tables, so they waited for a BIST run (457 and 465 ``clk_reg`` cycles), and the unmapped ones also for a stopped lane
+     - minor
+     - 0x?902 to 0x?FFF are decoded as mapping to nothing in the core; the counters are issued to the partition during a run
+     - ``mbist`` (counter and unmapped reads during a run), ``stalls`` (unmapped reads with each lane stopped)
+   * - I9
+     - ``in_ready`` had a synchronous reset, so at the first ``clk_core`` edge after ``rst_core_n`` fell it was still high and a descriptor was taken and lost
+     - serious
+     - ``in_ready`` is gated by a copy of the core reset synchroniser that asserts with the pin
+     - ``resets`` (24 core resets at random phases with a descriptor offered in every cycle)
+   * - I10
+     - Segments of 4 to 8 copies within a descriptor load the partitions unevenly, and the in-order segmenter waits for the busiest partition's credit while the others run dry: 4.2955 copies per ns against 4.4
+     - serious
+     - None in the design; the target is listed as missed, since four copies per cycle is the engine's ceiling and any empty lane cycle falls below it
+     - ``workload`` (varied sizes), sign-off ``goals``

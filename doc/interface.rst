@@ -145,9 +145,14 @@ Throughput and latency
 - Each partition issues one iteration per cycle. A segment alone in its
   partition sends one copy every 5 cycles, and a partition with five or more
   segments in flight sends one copy per cycle.
-- The engine reaches four copies per cycle (4.4 copies per ns) when
-  segments average four or more copies, their sets spread evenly over the
-  four partitions, and every ``out_ready`` is high.
+- Four copies per cycle (4.4 copies per ns) is the engine's ceiling, one
+  per lane. With every ``out_ready`` high and segments of four or more
+  copies, it is reached when each descriptor gives every partition the same
+  number of copies. When copy counts vary within a descriptor, a partition
+  with less work runs dry while the segmenter, which issues in order, waits
+  for a credit of the busiest one. Descriptors of 16 sets whose segments
+  carry 4 to 8 copies at random give 3.905 copies per cycle (4.2955 copies
+  per ns).
 - With ``out_ready`` high, the first transfer of a descriptor's first segment
   is valid at ``out_valid`` 11 cycles after the edge that accepted the
   descriptor (12 at most), provided its partition has a free slot and the
@@ -158,8 +163,8 @@ Ingress handshake
 ~~~~~~~~~~~~~~~~~
 
 A descriptor is accepted at a rising edge of ``clk_core`` where ``in_valid``
-and ``in_ready`` are both high. ``in_ready`` is driven by a register and does
-not depend on ``in_valid`` in the same cycle. The ingress holds two
+and ``in_ready`` are both high. ``in_ready`` is driven by a register, gated
+by the core reset, and does not depend on ``in_valid`` in the same cycle. The ingress holds two
 descriptors, so it accepts one per cycle while segments keep up. ``in_ready``
 is low while the core is in reset, while a BIST run is pending or active, and
 while the ingress is full.
@@ -328,12 +333,14 @@ Register accesses during a run:
 - The register port makes one access at a time, so a start write and a
   table access never overlap. A table access ahead of the start write has
   taken effect and been acknowledged before the start is made, also when it
-  waited for a stopped lane.
+  waited for a stopped lane. A table access that a register-port reset
+  dropped completes before the March begins.
 - A table access requested while a run is busy, the drain included, waits in the
   core with ``reg_ack`` low until done, and is then made on the tables as
   the run left them. A read then returns zero from a macro without a fault.
-- ``ID``, the BIST registers, the counters and addresses that map to nothing
-  answer at once.
+- ``ID``, the BIST registers and addresses that map to nothing answer at
+  once, and so do the counters, unless their lane holds the partition's
+  loop stopped during the drain.
 - A second start while a run is busy, up to and including the cycle before
   done rises, is acknowledged like any write and ignored. The run in
   progress goes on, and its fail flags, ``BIST_CYCLES`` and done are left as
@@ -374,8 +381,9 @@ rst_reg_n   3 rising edges of ``clk_reg``           register-port request, ack a
 
 A core reset alone:
 
-- ``in_ready`` and every ``out_valid`` are low from the first ``clk_core``
-  edge after ``rst_core_n`` falls, and copies in flight are lost.
+- ``in_ready`` is low from the moment ``rst_core_n`` falls, so no
+  descriptor is accepted at the next ``clk_core`` edge. Every ``out_valid``
+  is low from that edge, and copies in flight are lost.
 - ``in_ready`` rises within 4 ``clk_core`` cycles after ``rst_core_n``
   rises. A descriptor offered from the first such cycle is accepted.
 - A register request in progress is held, with ``reg_ack`` low, and is
@@ -393,9 +401,12 @@ A register-port reset alone:
   after ``rst_reg_n`` falls until it rises, and the request in progress is
   dropped. If it is still waiting in the core (behind
   a BIST run), it is cancelled and never takes effect. If the core has begun
-  it, it completes in the core but is not acknowledged.
+  it, it completes in the core but is not acknowledged, also when it is a
+  table access held by a stopped lane.
 - A request raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises
-  is served normally.
+  is served normally. An access to the same table as a dropped one (the
+  store, a lane's adjacency table, or a partition's tables and counters)
+  waits until the dropped one has completed.
 - Forwarding is not disturbed.
 
 Both resets together clear both domains. Tables keep their contents in every

@@ -139,8 +139,12 @@ credit brings the next segment five edges after the slot frees. Segments of
 equal size start together and so finish within a few cycles of each other. A
 single input register then left the partition with four busy slots, all in
 flight, for a cycle at such a burst, and the workload measured 3.99 copies per
-cycle at seven slots. Two queue entries cover the burst, and the workload
-measures exactly four copies per cycle. Each entry loads straight from
+cycle at seven slots. Two queue entries cover the burst, and segments of
+equal size within each descriptor give exactly four copies per cycle.
+Segments of different sizes load the partitions unevenly, and nine credits
+do not cover that. The segmenter then waits for the busiest partition while
+the others run dry, so such traffic stays below four copies per cycle (figure
+in the interface note, Throughput and latency). Each entry loads straight from
 ``seg_data`` behind its own clock gate, whose enable depends on registered
 state only.
 
@@ -244,9 +248,21 @@ The register port runs on ``clk_reg`` at 100 MHz, asynchronous to the core.
   done is low.
 - Read data are held in the core while done is high and captured by the
   register domain when the synchronised done rises.
-- An access that is still waiting in the core, behind a BIST run, is
-  cancelled when the synchronised request falls before done. This happens
-  only on a register-domain reset and bounds the time the reset must clear.
+- The request can fall before done only on a register-domain reset. The
+  core then leaves the access in any state. An access still waiting behind
+  a BIST run is cancelled, and one already issued completes in its table
+  without an acknowledge.
+- Each table (the store, each lane's adjacency table, each partition) takes
+  one access at a time. The core keeps a flag per table from issue to that
+  table's acknowledge, issues nothing to a table whose flag is set, and
+  takes only the acknowledge of the table it is waiting for. The lanes
+  acknowledge on four lines through the north band for this reason. A BIST
+  start waits until every flag is clear, so a left access never meets the
+  March.
+- The counters of a partition are read through its loop but are no table,
+  so they are issued during a BIST run. Addresses 0x?902 to 0x?FFF of a
+  partition's space are decoded in the core as mapping to nothing and
+  answer at once.
 
 Clocks, resets and modes
 ------------------------
@@ -310,7 +326,14 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
   The core reset must clear the two-stage synchroniser and one synchronous
   reset edge in every register. The register-domain reset must clear the
   request register, and the core must see the request fall, at most three
-  core cycles later, well inside one ``clk_reg`` cycle.
+  core cycles later, well inside one ``clk_reg`` cycle. The core leaves an
+  access on that fall in every state, so a table held by a stopped lane
+  does not lengthen the reset.
+- ``in_ready`` is its register ANDed with a second copy of the core reset
+  synchroniser (``u_rst_ready``), placed beside the port, so that it falls
+  with ``rst_core_n`` and no descriptor is accepted at the first edge of a
+  reset. The copy may release one cycle apart from the main synchroniser,
+  which only holds ``in_ready`` low one cycle longer.
 - Clock gates use a wrapper around the kit's ICG cell, with its test enable
   on ``test_mode``. Slot, capture, stage and queue registers are gated.
 
@@ -444,8 +467,8 @@ above its estimate.
 
 ``NUM_SLOTS`` was set from synthesis. Six slots with one input register
 synthesized to 16,700 cells and missed the workload rate (3.93 copies per
-cycle). Seven slots with two input entries reach four copies per cycle and
-synthesize to 20,746 cells (4,909 flops), the nearest to the 24,000-cell
+cycle). Seven slots with two input entries reach four copies per cycle on
+segments of equal size and synthesize to 20,746 cells (4,909 flops), the nearest to the 24,000-cell
 estimate within the range, so ``NUM_SLOTS`` is 7.
 
 Corrected size

@@ -7,6 +7,7 @@ Run What                                                     Stage WNS ps TNS ps
 R1  partition C0 and C4 before the fix, rough                place -211   --      --          --       --  --            14,129
 R1  after the fix, 7 slots, rough                            place 0      0       --          --       --  --            17,848
 B1  workload rate, bench                                     RTL   --     --      --          --       --  --            --
+B2  workload rate, varied segment sizes, bench               RTL   --     --      --          --       --  --            --
 P2  bfr_part, 7 slots                                        place 0      0       +23         --       --  3,126         24,095
 T1  bfr_top, first                                           place -38    -211    --          --       --  --            --
 T1  bfr_top, counter fixed                                   place 0      0       +41         --       --  6,130         46,664
@@ -80,7 +81,7 @@ come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage
 timing's on MS2's top in every mode (``make handoff-check``). MS8's top row is its ``final_modes.txt``, with the cells of ``make
 cell-classes`` (its global route read -37.6 ps, TNS -65.6 ps). D1's come from
 MS7's ``place_timing.txt`` and ``place_size.txt``, which both of its runs
-repeated. Records: ``r1``, ``b1``, ``p2``, ``t1``, ``s1``, ``rt1``
+repeated. Records: ``r1``, ``b1``, ``b2`` (workload rate on varied segment sizes), ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
 T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
@@ -101,9 +102,10 @@ pins.
 ``signoff.csv`` holds the main figures of each level's sign-off run,
 written by ``signoff run --record``. They were first written on runs RT5
 (partition) and T8 (top), and now hold the figures of run MS6 at both
-levels (SIGNOFF PASS, see ``ms6``). A ``make signoff`` compares its
-figures with them in the ``record`` check; run MS7's passed it at both
-levels.
+levels (SIGNOFF PASS, see ``ms6``), except the bench figures, written again
+with ``--only bench`` on the RTL of commit 67e9bb3 and its workload of varied
+segment sizes (run B2). A ``make signoff`` compares its figures with them in
+the ``record`` check.
 
 Cell counts are above the estimates from the lanes' skid queues (run T1),
 the top's clock gate copies (run T4) and hold delay cells; the

@@ -93,8 +93,8 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low"
 
 # POWER
-# The window is the sustained stream of the workload run, from 200 cycles after the first copy to the last
-# accepted descriptor, so table loading and the drain are left out.
+# The window is the workload run's stream of varied segment sizes, from 150 cycles after its first copy to
+# its last accepted descriptor, so table loading, the equal-size phase and the drain are left out.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
