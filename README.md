@@ -15,7 +15,18 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 ## Status
 
-**Signed off and released as 1.0 on run MS7.** A clean
+**Not signed off at the head of the main line.** The throughput target is
+missed on a workload whose segment sizes vary within a descriptor: 4.2955
+copies per ns against at least 4.4 (run B2, row in `signoff/pending`). Commit
+67e9bb3 mends three faults of the top's RTL that release 1.0 carries: a
+register-port reset during a table access held by a stopped lane gave the
+next request that access's acknowledge, a partition's counters and unmapped
+addresses waited for a BIST run or a stopped lane, and a descriptor offered
+at the first edge after `rst_core_n` fell was taken and lost. The top has
+not yet been laid out with these mends (run MS9 builds it), so the layout
+figures below are release 1.0's.
+
+Release 1.0 was signed off on run MS7. A clean
 `make signoff THREADS=8 RELEASE=1` of commit 709348c, in a fresh clone with
 an empty build folder, ended with `make signoff: PASS`: both levels
 SIGNOFF PASS under the sign-off command's release bars (partition 30
@@ -34,7 +45,7 @@ MS6's to the byte, so the partition's figures are also MS6's.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Copies per ns, sustained workload | at least 4.4 | 4.4004 | sign-off `bench`, `goals` | met |
+| Copies per ns, sustained workload | at least 4.4 | 4.2955 with 4 to 8 copies a segment at random, 4.4004 with equal sizes in each descriptor (RTL of commit 67e9bb3, run B2) | sign-off `bench`, `goals` | missed (pending) |
 | First copy after accept | at most 12 cycles | 11 | sign-off `bench`, `goals` | met |
 | Loop iteration | at most 5 cycles | 5 | sign-off `bench`, `goals` | met |
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,175 | bench `mbist` | met |
@@ -103,8 +114,17 @@ Open, none of them a failing sign-off check, so none has a row in
 
 ## What is open
 
-Rows of `signoff/pending` are marked (pending); the list is empty. Records
-are in [runs/](runs/README.rst).
+Rows of `signoff/pending` are marked (pending). Records are in
+[runs/](runs/README.rst).
+
+- (pending) Copies per ns on the sustained workload: 4.2955 against at least
+  4.4 (run B2). Four copies per cycle is the engine's ceiling, one per lane,
+  and it holds only when each descriptor gives every partition the same
+  work (4.4004). With 4 to 8 copies a segment at random, the segmenter,
+  which issues in order, waits for the busiest partition's credit while the
+  others run dry. No design change in the main line meets it.
+- The three RTL mends of commit 67e9bb3 are not in release 1.0's layout.
+  The new top layout and sign-off (run MS9) are under way.
 
 - The run takes longer than the 4.5 hours aimed at: on MS7 the partition's
   flow took 64 minutes, the top's flow 149 minutes beside the partition's
