@@ -13,7 +13,7 @@ bfr_part,excepted_endpoints,28
 bfr_part,exceptions,4
 bfr_part,hold_slack_ns,0.012038
 bfr_part,period_ns,0.909
-bfr_part,power_mw,51.1814
+bfr_part,power_mw,51.6476
 bfr_part,setup_slack_ns,0.016974
 bfr_part,synth_cells,20661
 bfr_part,timed_endpoints,34151
