@@ -37,12 +37,25 @@ full tables (3,925 register writes, 291 us of simulated time) read 4.3204,
 with other random sizes.
 
 Four copies per cycle is the engine's ceiling, one per lane, so any empty
-lane cycle in the window falls below 4.4 copies per ns. Deeper queues would
-shorten the idle spells of a partition but not remove them on random sizes,
-since the imbalance between partitions grows without bound over a long
-stream. No design change was made. The target stands as missed in
+lane cycle in the window falls below 4.4 copies per ns. Deeper queues
+shorten the idle spells of a partition but do not remove them on random
+sizes, since the imbalance between partitions grows without bound over a
+long stream. A trial in scratch copies of the same commit, with only
+``INPUT_ENTRIES`` changed (bench run of the sign-off command, each entry 280
+flops in every partition, NUM_SLOTS + INPUT_ENTRIES credits):
+
+============= ======= ============== =========================
+Input entries Credits copies_per_ns  Bench
+============= ======= ============== =========================
+2 (design)    9       4.2955         16 of 16 items passed
+4             11      4.3517         ``stalls`` failed
+8             15      4.3867         16 of 16 items passed
+============= ======= ============== =========================
+
+With four entries the ``stalls`` run failed on a gap in a lane after a long
+stall, which the trial did not trace. Six more entries per partition (6,720
+flops in all) still left 0.3% of the lane cycles empty. No design change was
+made. The target stands as missed in
 ``signoff/pending`` and in the README, and the interface note gives both
 figures. The RTL of the register-port and ingress mends (commit 67e9bb3)
 does not touch the segmenter or the partitions.
-
-Not run: a model or RTL trial with more input entries per partition.
