@@ -58,6 +58,8 @@ C5  bfr_top, scan order by clock gate, on MS6's partition    cts   +6.5   0     
 D1  bfr_top placement twice from MS7's grid, 8 threads       place +5.7   0       +24.0 (SS)  --       --  7,307         47,818
 MS8 bfr_part, trial commit 0ff6869 (C5 order, D1 fix)        final +17.5  0       +12.0 (FF)  0        0   3,957         26,568
 MS8 bfr_top, same run, all checks pass but record (area)     final +33.8  0       +12.0 (FF)  0        0   8,202         42,867
+MS9 bfr_part, layout for commit 67e9bb3, sign-off passed     final +17.0  0       +12.0 (FF)  0        0   3,957         26,568
+MS9 bfr_top, same run, route stage (ECO not yet run)         route +21.5  0       -13.5 (FF)  0        0   --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -78,12 +80,12 @@ extraction of its first round. MS1's figures come from its
 come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage's
 ``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``, and C4's from the
 ``cts_modes.txt`` of MS3's top. H2's are flat
-timing's on MS2's top in every mode (``make handoff-check``). MS8's top row is its ``final_modes.txt``, with the cells of ``make
+timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top row the route extraction's ``eco_before.txt``. MS8's top row is its ``final_modes.txt``, with the cells of ``make
 cell-classes`` (its global route read -37.6 ps, TNS -65.6 ps). D1's come from
 MS7's ``place_timing.txt`` and ``place_size.txt``, which both of its runs
 repeated. Records: ``r1``, ``b1``, ``b2`` (workload rate on varied segment sizes), ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
+T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``ms9`` (the top laid out with the register-port and ingress mends, in progress), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
 MS2's top), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6

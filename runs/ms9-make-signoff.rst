@@ -1,0 +1,80 @@
+MS9: the top laid out again with the register-port and ingress mends
+=====================================================================
+
+MS9 builds both levels from an empty build folder in a fresh clone under
+the project's parent folder, with ``THREADS=8``, to lay out the top's RTL
+of commit 67e9bb3 (the register core leaves an access whose request falls,
+keeps a flag per table until its own acknowledge, decodes 0x?902 to 0x?FFF
+as mapping to nothing and issues the counters during a BIST run; the lanes
+acknowledge on four lines; ``in_ready`` is gated by a copy of the core reset
+synchroniser). The flow and its settings are release 1.0's (run MS7); the
+partition's RTL is unchanged.
+
+The run is made in steps in one clone: ``make part`` on commit 897b787 (the
+head before the mends), then ``make top`` on commit 98254a2, then ``make
+signoff THREADS=8 RELEASE=1`` on the head of that time, which keeps both
+flows by their content keys and runs both sign-off runs and the own checks.
+Commits between 897b787 and the head change no partition input, and those
+between 98254a2 and the head change no input of the top's flow (RTL,
+constraints, flow scripts and settings).
+
+This machine runs the flow about half as fast as the one of runs MS7 and
+MS8: the partition took 2 h 3 min (MS7: 64 min, with bench and mutant runs
+of the new tests beside it for part of the time), and the top's first
+detailed-route pass 23.6 minutes (MS7: 21 minutes for the whole detailed
+route).
+
+Partition
+---------
+
+The partition built from 20:29 to 22:32 UTC on 2026-12-28::
+
+    final_modes.txt         func SS setup +17.5  hold FF +12.0   (every mode; shift setup +2,134.2)
+
+A sign-off run of it beside the top's flow (``-j 6``, in a clone of the
+head of 22:41, not kept by ``make signoff`` since the head has moved since)
+passed every check, with the bench of the new tests and 24 of 24 gate-level
+runs::
+
+    SIGNOFF PASS bfr_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    record       21 of 21 items passed
+
+Its setup (+16.974 ps at SS), hold (+12.038 ps at FF), cell area (3,956.57
+um2) and wire length (440,047 um) equal run MS6's recorded rows, so the
+partition repeats MS6's and MS7's layout.
+
+Top
+---
+
+The top's synthesis gives 28,295 cells (28,253 logic cells, MS7: 28,136),
+13,138 flops. Its flow started at 22:32::
+
+    place_timing.txt        worst setup +3.25 ps, hold +23.37 ps (placement estimate)
+    cts_modes.txt           func SS setup -5.5  hold FF +5.5      (MS7: +1.5 and +3.0)
+    route_modes.txt         func SS setup +9.9  hold FF +9.6      (global route, MS7: +34.9 and +10.0)
+
+The tree stage's worst setup path is ``out_ready[0]`` to the lane's output
+clock gate enable (``u_lane0.u_out_gate.u_icg``), the two-cell path of run
+L1, which the route stage repaired. At the tree stage the port registers
+read 32.7 ps of port skew on the global route.
+
+The route stage's detailed route ended with no violation after 23.6
+minutes for its first pass (17,377 violations), 19 minutes for its second
+(2,814), and shorter passes to zero, at 01:30. Its extraction::
+
+    eco_before.txt    MS9  func SS setup +21.5  hold SS -1.5  hold FF -13.5  (route extraction, 0 slew pins over)
+                      MS7  func SS setup +34.4                hold FF -46.9
+
+Router markers and antenna violations: 0 and 0. The ECO's first round
+started at 01:37.
+
+State at this record
+--------------------
+
+- The ECO, fix and final stages of the top, both sign-off runs under
+  ``make signoff RELEASE=1``, the own checks and ``make handoff`` had not
+  run when this record was written. The top's sign-off run is expected to
+  end with the throughput goal open (``signoff/pending``), so ``make
+  signoff`` cannot end PASS under the release bars on this head.
+- The top's figures above come from the flow's own reports, not from the
+  sign-off command.

@@ -22,9 +22,12 @@ copies per ns against at least 4.4 (run B2, row in `signoff/pending`). Commit
 register-port reset during a table access held by a stopped lane gave the
 next request that access's acknowledge, a partition's counters and unmapped
 addresses waited for a BIST run or a stopped lane, and a descriptor offered
-at the first edge after `rst_core_n` fell was taken and lost. The top has
-not yet been laid out with these mends (run MS9 builds it), so the layout
-figures below are release 1.0's.
+at the first edge after `rst_core_n` fell was taken and lost. Run MS9 lays
+out the top with these mends (record `runs/ms9-make-signoff.rst`). When
+this README was written, MS9's partition had passed its sign-off run (the
+same layout as MS7's) and its top had reached the ECO stage, with setup
++21.5 ps at SS and hold -13.5 ps at FF on the route extraction before the
+ECO. The layout figures below are therefore release 1.0's.
 
 Release 1.0 was signed off on run MS7. A clean
 `make signoff THREADS=8 RELEASE=1` of commit 709348c, in a fresh clone with
@@ -124,7 +127,8 @@ Rows of `signoff/pending` are marked (pending). Records are in
   which issues in order, waits for the busiest partition's credit while the
   others run dry. No design change in the main line meets it.
 - The three RTL mends of commit 67e9bb3 are not in release 1.0's layout.
-  The new top layout and sign-off (run MS9) are under way.
+  Run MS9's top had not finished its flow, and neither its sign-off run nor
+  flat timing, the own checks or the hand-off views had run on it.
 
 - The run takes longer than the 4.5 hours aimed at: on MS7 the partition's
   flow took 64 minutes, the top's flow 149 minutes beside the partition's
