@@ -66,7 +66,16 @@ minutes for its first pass (17,377 violations), 19 minutes for its second
                       MS7  func SS setup +34.4                hold FF -46.9
 
 Router markers and antenna violations: 0 and 0. The ECO's first round
-started at 01:37.
+started at 01:37 and changed 2,404 cells and 4,643 nets (MS7: 1,947 and
+3,577). Its detailed route stopped in its third pass::
+
+    [ERROR DRT-1231] Pin u_lane2.g_entry\[3\].entry_q\[44\]$_DFF_P_/SI does not have access point
+    eco: route attempt 1 stopped on pins without access; the next removes the wires of _05686_
+
+The route step then removed that net's wires and started the detailed route
+again over the whole die (3,120 violations after its first pass, at 02:56),
+as ``flow/route_changes.sh`` does for this error. The first attempt had
+taken about 40 minutes.
 
 State at this record
 --------------------
