@@ -75,12 +75,23 @@ started at 01:37 and changed 2,404 cells and 4,643 nets (MS7: 1,947 and
 The route step then removed that net's wires and started the detailed route
 again over the whole die (3,120 violations after its first pass, at 02:56),
 as ``flow/route_changes.sh`` does for this error. The first attempt had
-taken about 40 minutes.
+taken about 40 minutes. The second stopped in the same way at about 03:10,
+on another scan input::
+
+    [ERROR DRT-1231] Pin out_copy1\[52\]$_DFF_P_/SI does not have access point
+
+and a third attempt began over the whole die again. Each attempt learns of
+one such pin only when the router reaches it, and costs a whole sweep (20
+to 40 minutes on this machine); run MS7's ECO met no such pin. Which ECO
+edits blocked the two scan inputs (both flop SI pins, in a lane's queue and
+an output register) was not traced.
 
 State at this record
 --------------------
 
-- The ECO, fix and final stages of the top, both sign-off runs under
+- The top's first ECO round was in its third route attempt when the
+  session ended; its second round, the fix and final stages, both sign-off
+  runs under
   ``make signoff RELEASE=1``, the own checks and ``make handoff`` had not
   run when this record was written. The top's sign-off run is expected to
   end with the throughput goal open (``signoff/pending``), so ``make
