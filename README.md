@@ -131,6 +131,10 @@ Rows of `signoff/pending` are marked (pending). Records are in
 - The three RTL mends of commit 67e9bb3 are not in release 1.0's layout.
   Run MS9's top had not finished its flow, and neither its sign-off run nor
   flat timing, the own checks or the hand-off views had run on it.
+- The ECO's route step learns of a pin without an access point only when
+  the router stops on it, and each new attempt sweeps the whole die again
+  (MS9: two such scan inputs in its first round, up to four attempts
+  allowed).
 
 - The run takes longer than the 4.5 hours aimed at: on MS7 the partition's
   flow took 64 minutes, the top's flow 149 minutes beside the partition's
