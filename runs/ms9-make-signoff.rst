@@ -82,9 +82,13 @@ on another scan input::
 
 and a third attempt began over the whole die again. Each attempt learns of
 one such pin only when the router reaches it, and costs a whole sweep (20
-to 40 minutes on this machine); run MS7's ECO met no such pin. Which ECO
-edits blocked the two scan inputs (both flop SI pins, in a lane's queue and
-an output register) was not traced.
+to 40 minutes on this machine); run MS7's ECO met no such pin. On the
+round's unrouted database (``eco_unrouted.odb``) both flops are SDFHx1, and
+an ECO hold delay cell stands beside each: ``hold18772`` (HB2xp67) abuts
+``out_copy1[52]`` at its pin-side edge in the same row, and ``hold20480``
+and ``hold20481`` (HB4xp67) sit in the rows above and below
+``u_lane2.g_entry[3].entry_q[44]``. That these cells block the SI pins'
+access is likely but was not checked with the router.
 
 State at this record
 --------------------
