@@ -90,12 +90,21 @@ and ``hold20481`` (HB4xp67) sit in the rows above and below
 ``u_lane2.g_entry[3].entry_q[44]``. That these cells block the SI pins'
 access is likely but was not checked with the router.
 
+The third attempt routed with no violation at about 03:44. The round's
+extraction met setup and hold in every mode, where MS7's first round read
+setup -7.3 ps::
+
+    eco_round2_before.txt   func  SS setup +27.9  hold FF +11.4
+                            mbist SS setup +21.2  hold FF +11.4
+                            shift SS setup +695.0 hold FF +9.1   (0 slew or capacitance pins over)
+
+The ECO's second round started at 03:45.
+
 State at this record
 --------------------
 
-- The top's first ECO round was in its third route attempt when the
-  session ended; its second round, the fix and final stages, both sign-off
-  runs under
+- The top's second ECO round was running when the session ended; the fix
+  and final stages, both sign-off runs under
   ``make signoff RELEASE=1``, the own checks and ``make handoff`` had not
   run when this record was written. The top's sign-off run is expected to
   end with the throughput goal open (``signoff/pending``), so ``make

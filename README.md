@@ -25,10 +25,11 @@ addresses waited for a BIST run or a stopped lane, and a descriptor offered
 at the first edge after `rst_core_n` fell was taken and lost. Run MS9 lays
 out the top with these mends (record `runs/ms9-make-signoff.rst`). When
 this README was written, MS9's partition had passed its sign-off run (the
-same layout as MS7's) and its top was in its first ECO round, with setup
-+21.5 ps at SS and hold -13.5 ps at FF on the route extraction before the
-ECO; that round's detailed route had twice stopped on a scan input without
-an access point (DRT-1231) and started again. The layout figures below are
+same layout as MS7's) and its top was in its second ECO round. After the
+first round, the extraction read setup +21.2 ps at SS and hold +9.1 ps at
+FF in every mode (flow reports, not the sign-off command); that round's
+detailed route had twice stopped on a scan input without an access point
+(DRT-1231) and started again. The layout figures below are
 therefore release 1.0's.
 
 Release 1.0 was signed off on run MS7. A clean
