@@ -60,7 +60,7 @@ MS8 bfr_part, trial commit 0ff6869 (C5 order, D1 fix)        final +17.5  0     
 MS8 bfr_top, same run, all checks pass but record (area)     final +33.8  0       +12.0 (FF)  0        0   8,202         42,867
 MS9 bfr_part, layout for commit 67e9bb3, sign-off passed     final +17.0  0       +12.0 (FF)  0        0   3,957         26,568
 MS9 bfr_top, same run, route stage (before the ECO)          route +21.5  0       -13.5 (FF)  0        0   --            --
-MS9 bfr_top, same run, after the ECO's first round          eco   +21.2  0       +9.1 (FF)   0        0   --            --
+MS9 bfr_top, same run, after the ECO's first round           eco   +21.2  0       +9.1 (FF)   0        0   --            --
 === ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
