@@ -146,12 +146,13 @@ Throughput and latency
   partition sends one copy every 5 cycles, and a partition with five or more
   segments in flight sends one copy per cycle.
 - Four copies per cycle (4.4 copies per ns) is the engine's ceiling, one
-  per lane. With every ``out_ready`` high, it is reached when every segment
-  carries the same number of copies, four or more. When copy counts vary, a
-  partition with less work runs dry while the segmenter, which issues in
-  order, waits for a credit of the busiest one. Descriptors of 16 sets whose
-  segments carry 4 to 8 copies at random give about 3.90 copies per cycle
-  (4.29 copies per ns).
+  per lane. With ``in_valid`` and every ``out_ready`` held high, it is
+  reached when every descriptor has all 16 sets and every segment carries
+  the same number of copies, four or more. Other streams can fall short,
+  because the segmenter issues in order against each partition's credits
+  and a partition with less work, or with unevenly spaced segments, runs
+  dry. Descriptors of 16 sets whose segments carry 4 to 8 copies at random
+  give about 3.90 copies per cycle (4.29 copies per ns).
 - With ``out_ready`` high, the first transfer of a descriptor's first segment
   is valid at ``out_valid`` 11 cycles after the edge that accepted the
   descriptor (12 at most), provided its partition has a free slot and the

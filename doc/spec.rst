@@ -139,12 +139,12 @@ credit brings the next segment five edges after the slot frees. Segments of
 equal size start together and so finish within a few cycles of each other. A
 single input register then left the partition with four busy slots, all in
 flight, for a cycle at such a burst, and the workload measured 3.99 copies per
-cycle at seven slots. Two queue entries cover the burst, and segments of
-equal size within each descriptor give exactly four copies per cycle.
-Segments of different sizes load the partitions unevenly, and nine credits
-do not cover that. The segmenter then waits for the busiest partition while
-the others run dry, so such traffic stays below four copies per cycle (figure
-in the interface note, Throughput and latency). Each entry loads straight from
+cycle at seven slots. Two queue entries cover the burst, and the
+workload's equal-size phase measures four copies per cycle. Segments of
+different sizes load the partitions unevenly, and nine credits do not cover
+that. The segmenter then waits for the busiest partition while the others run
+dry. The interface note, section Throughput and latency, states which streams
+reach four copies per cycle. Each entry loads straight from
 ``seg_data`` behind its own clock gate, whose enable depends on registered
 state only.
 
@@ -467,8 +467,8 @@ above its estimate.
 
 ``NUM_SLOTS`` was set from synthesis. Six slots with one input register
 synthesized to 16,700 cells and missed the workload rate (3.93 copies per
-cycle). Seven slots with two input entries reach four copies per cycle on
-segments of equal size and synthesize to 20,746 cells (4,909 flops), the nearest to the 24,000-cell
+cycle). Seven slots with two input entries reach four copies per cycle in the
+workload's equal-size phase and synthesize to 20,746 cells (4,909 flops), the nearest to the 24,000-cell
 estimate within the range, so ``NUM_SLOTS`` is 7.
 
 Corrected size

@@ -146,13 +146,11 @@ Rows of `signoff/pending` are marked (pending). Records are in
 [runs/](runs/README.rst).
 
 - (pending) Copies per ns on the sustained workload: 4.2955 against at least
-  4.4 (run B2). Four copies per cycle is the engine's ceiling, one per lane,
-  and it is reached when every segment carries the same number of copies,
-  four or more. The workload's equal-size phase, with the four segments of
-  each descriptor alike, reads 4.4004. With 4 to 8 copies a segment at
-  random, the segmenter, which issues in order, waits for the busiest
-  partition's credit while the others run dry. Streams differ by about half
-  a percent. No design change in the main line meets it.
+  4.4 (run B2, 4 to 8 copies a segment at random). The workload's
+  equal-size phase reads 4.4004. The interface note (Throughput and
+  latency) gives the streams that reach four copies per cycle, the engine's
+  ceiling, and why others fall short. An earlier draw of other random sizes
+  over full tables read 4.3204. No design change in the main line meets it.
 - The three RTL mends of commit 67e9bb3 are not in release 1.0's layout;
   run MS9 carries them (see Status).
 - The ECO's route step learns of a pin without an access point only when
