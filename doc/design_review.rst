@@ -184,5 +184,45 @@ reason for none, and the run that covers it.
    * - I10
      - Segments of 4 to 8 copies within a descriptor load the partitions unevenly, and the in-order segmenter waits for the busiest partition's credit while the others run dry: 4.2955 copies per ns against 4.4
      - serious
-     - None in the design; the target is listed as missed, since four copies per cycle is the engine's ceiling and any empty lane cycle falls below it
-     - ``workload`` (varied sizes), sign-off ``goals``
+     - One head per partition in the ingress, fed from a queue of 16 descriptors, and a third entry in each partition's input queue (third review below)
+     - ``workload`` (varied sizes, 4.4004 copies per ns), run B3 (other draws and longer streams)
+
+Third review
+------------
+
+The change that answers I10 (specification, sections Partition heads and
+Segment credits) was reviewed by a reader with the requirements and the plan
+only. The reader built a model of the new front end, synthesised and placed
+it, and timed it with ideal clocks, so the timing figures below are
+estimates of that model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A freeing head loaded through the queue search, a 16-way select, a count of the present sets below its set and an add of ``bsa`` in one cycle: the head's address register missed setup by 322 to 467 ps in the model, and 322 ps from ``in_desc``
+     - serious
+     - Each partition prefetches its next descriptor into a register from registered state, so a head loads through a two-way select; a head counts the sets below its set in the cycle after it loads, except the head of the descriptor's lowest present set, whose entry is ``bsa``
+     - Synthesis and timing at placement of the top (not yet run on the final RTL at the time of the review's fix); ``latency`` (first copy 11 cycles)
+   * - H2
+     - With the turn after partition 0, an idle engine accepting ``spv`` = 0x000F granted partitions 1, 2 and 3 ahead of set 0, whose first transfer came 14 cycles after the accepting edge
+     - serious
+     - Only the head of the descriptor's lowest present set has its address in the first cycle, so it is the only one offered then; the interface states the first-copy latency for an engine with no earlier set waiting to be issued
+     - ``latency``
+   * - H3
+     - The plan said other lanes run dry only once 16 descriptors wait for a stopped partition, but entries are released in order, so one entry waiting for it holds the 15 behind it
+     - minor
+     - The interface says that the ingress closes when it has no place left
+     - Interface note, Egress handshake
+   * - H4
+     - The queue entries' write enable depended on the grant through head free, waiting and take, 84 ps from its setup in the model before any wire, ahead of 720 flops
+     - minor
+     - Every accepted descriptor is written at the write pointer, so the enable comes from the port handshake and registered state; only the pointer and the waiting flags depend on the grant
+     - Timing at placement of the top, as H1
+

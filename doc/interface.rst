@@ -95,8 +95,7 @@ Segments
 ~~~~~~~~
 
 A descriptor that passes the checks is split into one segment per set whose
-``spv`` bit is set, in increasing set order. The i-th present set (counting
-from 0) takes its 256-bit bit string from store entry ``(bsa + i) mod 512``.
+``spv`` bit is set. The i-th present set (counting from 0) takes its 256-bit bit string from store entry ``(bsa + i) mod 512``.
 Set ``s`` is served by partition ``s[1:0]`` in its bank ``s[3:2]``, and its
 copies leave on lane ``s[1:0]``.
 
@@ -147,27 +146,31 @@ Throughput and latency
   segments in flight sends one copy per cycle.
 - Four copies per cycle (4.4 copies per ns) is the engine's ceiling, one
   per lane. With ``in_valid`` and every ``out_ready`` held high, it is
-  reached when every descriptor has all 16 sets and every segment carries
-  the same number of copies, four or more. Other streams can fall short,
-  because the segmenter issues in order against each partition's credits
-  and a partition with less work, or with unevenly spaced segments, runs
-  dry. Descriptors of 16 sets whose segments carry 4 to 8 copies at random
-  give about 3.90 copies per cycle (4.29 copies per ns).
+  reached when every descriptor has the same number of sets in each
+  partition and every segment carries the same number of copies, four or
+  more, and, on streams of up to 400 descriptors, when every descriptor has
+  all 16 sets and its segments carry 4 to 8 copies at random. A partition can run ahead of the busiest one by at
+  most 16 descriptors, so streams that load the partitions unevenly fall
+  short. Descriptors with a random non-zero ``spv`` and four copies a
+  segment give about 3.94 copies per cycle, and descriptors of a single set
+  3.66 to 3.76 (run B3).
 - With ``out_ready`` high, the first transfer of a descriptor's first segment
   is valid at ``out_valid`` 11 cycles after the edge that accepted the
   descriptor (12 at most), provided its partition has a free slot and the
-  segment's first iteration sends a transfer. This holds while other
-  segments are in flight on other banks.
+  segment's first iteration sends a transfer, and no set of an earlier
+  descriptor waits to be issued. This holds while other segments are in
+  flight on other banks.
 
 Ingress handshake
 ~~~~~~~~~~~~~~~~~
 
 A descriptor is accepted at a rising edge of ``clk_core`` where ``in_valid``
 and ``in_ready`` are both high. ``in_ready`` is driven by a register, gated
-by the core reset, and does not depend on ``in_valid`` in the same cycle. The ingress holds two
-descriptors, so it accepts one per cycle while segments keep up. ``in_ready``
-is low while the core is in reset, while a BIST run is pending or active, and
-while the ingress is full.
+by the core reset, and does not depend on ``in_valid`` in the same cycle. The ingress accepts one
+descriptor per cycle while the partitions keep up, and holds up to 16
+descriptors that a partition has not yet started. ``in_ready`` is low while
+the core is in reset, while a BIST run is pending or active, and while those
+16 places are taken.
 
 Egress handshake
 ~~~~~~~~~~~~~~~~
@@ -178,8 +181,9 @@ Each lane p transfers a copy at a rising edge where ``out_valid[p]`` and
 in any cycle, with or without ``out_valid[p]``, and is read in the same cycle
 (it is not delayed by a register). While ``out_ready[p]`` is low the lane's
 partition eventually stops its loop, and no transfer is lost or repeated.
-Once that partition holds nine segments, the segmenter, which works in
-order, stops and every lane runs dry.
+Once that partition holds ten segments, its sets wait in the ingress. When
+the ingress has no place left, ``in_ready`` stays low and the other lanes
+run dry.
 When ``out_ready[p]`` returns high after a long stall, the lane sends one
 copy per cycle without a gap for as long as copies are waiting.
 
@@ -455,7 +459,7 @@ Segment credits
 ~~~~~~~~~~~~~~~
 
 A segment may be sent only against a credit. After reset the sender holds
-9 credits, one for each of the 7 slots and the 2 entries of the input queue.
+10 credits, one for each of the 7 slots and the 3 entries of the input queue.
 The partition returns a credit with a ``seg_credit`` pulse when a segment has
 finished, that is when its last transfer is loaded into the copy register and
 its slot is free. The input queue holds segments while the slots are full and

@@ -31,14 +31,22 @@ at both levels.
    out_copyP <- output register / skid queue <- lane stage + adjacency (256x32)
               (east strip, lane P beside u_partP)
 
-- The ingress holds two descriptors. Its head is the working register of the
-  segmenter, so an accepted descriptor is worked on in the cycle after the
-  accepting edge. The descriptor checks and drop counters sit here.
-- The segmenter emits one segment per cycle, in increasing set order. In its
-  cycle 0 it finds the lowest remaining present set, forms the store address
-  ``(bsa + i) mod 512`` and checks the credit of the set's partition. The
-  store samples that address at the next edge, and the 256-bit bit string
-  lands in the segment register one edge later.
+- The ingress checks each descriptor as it is accepted and counts the
+  dropped ones. It keeps one working head per partition, holding the
+  descriptor whose sets that partition works through, and a queue of
+  ``DESC_ENTRIES`` (16) descriptors that some partition has not yet started.
+  An idle partition's head loads straight from the accepting edge, so an
+  accepted descriptor is worked on in the next cycle.
+- Each head holds the store address ``(bsa + i) mod 512`` of its current set
+  as a register. The head of the partition that holds a descriptor's lowest
+  present set loads ``bsa`` itself. Any other head counts the present sets
+  below its set in the cycle after it loads, from its own registers, and is
+  offered to the segmenter one cycle later, which keeps the count off the
+  input port and queue paths.
+- The segmenter emits one segment per cycle. In its cycle 0 it picks, in
+  turn, one head that has a credit of its partition and sends that head's
+  address to the store. The store samples it at the next edge, and the
+  256-bit bit string lands in the segment register one edge later.
 - The segment register drives a single 280-bit bus down the west strip to
   all four partitions, with one ``seg_valid`` per partition.
 - Each partition returns a credit when a segment finishes (see Flow control).
@@ -55,7 +63,7 @@ Slots and arbitration
 ~~~~~~~~~~~~~~~~~~~~~
 
 A partition holds ``NUM_SLOTS`` segments in flight (7, the sizing
-parameter, 4 to 7) and two more in its input queue. A slot holds the
+parameter, 4 to 7) and three more in its input queue. A slot holds the
 residual bit string, ``ptr``, ``set``, its state and the lowest-set-bit
 search of its own residual. The oldest segment of the input queue moves into a
 free slot at the next edge.
@@ -128,25 +136,55 @@ queue read, as a valid/ready receiver expects.
 Segment credits
 ~~~~~~~~~~~~~~~
 
-The top holds ``NUM_SLOTS + INPUT_ENTRIES`` credits per partition (9). A
+The top holds ``NUM_SLOTS + INPUT_ENTRIES`` credits per partition (10). A
 credit is returned when a segment finishes, at the edge its last transfer is
 loaded into the copy register. Returning it when the segment leaves the input
 queue would overwrite the queue once all slots were full, so the credit
 follows the slot.
 
 The input queue refills a freed slot at the next edge, while the returned
-credit brings the next segment five edges after the slot frees. Segments of
-equal size start together and so finish within a few cycles of each other. A
-single input register then left the partition with four busy slots, all in
-flight, for a cycle at such a burst, and the workload measured 3.99 copies per
-cycle at seven slots. Two queue entries cover the burst, and the
-workload's equal-size phase measures four copies per cycle. Segments of
-different sizes load the partitions unevenly, and nine credits do not cover
-that. The segmenter then waits for the busiest partition while the others run
-dry. The interface note, section Throughput and latency, states which streams
-reach four copies per cycle. Each entry loads straight from
-``seg_data`` behind its own clock gate, whose enable depends on registered
-state only.
+credit brings the next segment five edges after the slot frees. Segments
+often finish within a few cycles of each other. A single input register then
+left the partition with four busy slots, all in flight, for a cycle at such a
+burst (3.99 copies per cycle at seven slots). Segments of random size also
+finish in bursts, and with two entries six of nine random draws of the
+workload lost copies in about 2,100 cycles (run B3). Three entries lost
+none.
+Each entry loads straight from ``seg_data`` behind its own clock gate, whose
+enable depends on registered state only.
+
+Partition heads
+~~~~~~~~~~~~~~~
+
+Each partition has its own head in the ingress, so a partition with less
+work goes on to later descriptors while the busiest one catches up. Every
+accepted descriptor is written into the queue entry at the write pointer,
+and the pointer moves on only when some partition must wait for the
+descriptor, which then keeps one waiting flag per partition. Each partition
+prefetches the oldest entry flagged for it into a next register, found by a
+search round the ring from the oldest entry, and clears the flag. Entries
+are released in order once every flag is clear. A head that frees, because
+it was empty or issues its last set, loads its next register, or the
+descriptor accepted at that edge when nothing is prefetched or queued for
+its partition. The search, the queue enables and the prefetch depend on
+registered state and the port handshake only, and the head's load is a
+two-way select.
+
+A partition can therefore run ahead of the busiest one by at most the
+queue's 16 descriptors. With segments of random size the imbalance between
+partitions is a random walk that grows with the length of the stream, so
+the queue is sized on streams of 400 descriptors of 16 sets, about 9,500
+cycles each. Sixteen entries gave exactly four copies per cycle on three
+such streams, eight entries 3.999 to 4.000 and four entries 3.989 to 3.998
+(run B3). A longer stream of random sizes will still find an empty cycle
+now and then. A stream whose descriptors load the partitions unevenly on
+average stays below four copies per cycle at any depth (figures in the
+interface note, Throughput and latency).
+
+The heads are served in turn from the partition after the last one
+served, among those with a credit, so a head waits at most three cycles.
+The head's address is already a register, and the issue path to the store
+is the grant and a four-way select.
 
 Lane skid queue
 ~~~~~~~~~~~~~~~
@@ -209,8 +247,8 @@ Memory BIST
 -----------
 
 The March C- controller sits in the west strip. A start closes ingress,
-waits until the segmenter is idle, every credit is home and every lane is
-empty, and then runs March C-: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0)
+waits until the descriptor queue and every head are empty, every credit
+is home and every lane is empty, and then runs March C-: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0)
 ⇕(r0), one operation per cycle over 256 addresses, with all-zero and all-one
 data. ⇑ runs the addresses from 0 to 255 and ⇓ from 255 to 0. The command (mode, valid, write, address, data bit, clear) is broadcast
 on a registered bus to the store collars, to the partitions' ``bist_*``
@@ -471,6 +509,13 @@ cycle). Seven slots with two input entries reach four copies per cycle in the
 workload's equal-size phase and synthesize to 20,746 cells (4,909 flops), the nearest to the 24,000-cell
 estimate within the range, so ``NUM_SLOTS`` is 7.
 
+The partition heads (section Partition heads) add the 16-entry descriptor
+queue, four heads and four next registers to the top, and the third input
+entry adds 280 flops to each partition. Synthesis of the RTL of run B3
+gives the partition 20,546 cells (5,192 flops) and the top 34,489 cells
+(14,253 flops), against 20,660 and 28,134 in the table below, so the top's
+36 chains average about 394 flops.
+
 Corrected size
 ~~~~~~~~~~~~~~
 
@@ -516,7 +561,7 @@ No function was cut and no cell was added to reach a count.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 576ced2, the last commit that changed ``rtl/``.
+The RTL was frozen at commit 576ced2.
 At the freeze the bench covers 100% of the RTL's lines and 99.6% of its
 branches at the top (98.9% in the partition's configuration), as the
 sign-off command measures them. The one branch not taken is the scan bypass
@@ -543,3 +588,14 @@ Changes after the freeze:
   two cells deep to every endpoint. The lane's cycle behaviour is unchanged,
   which ``check/lane_equiv.sh`` proves against the lane before it
   (run L1).
+- The register core's table handshake, the BIST start condition, the
+  core's decode of a partition's unmapped addresses, and the gating of
+  ``in_ready`` by a copy of the core reset synchroniser (commit 67e9bb3).
+  Reason: faults against the interface note's reset and register rules.
+- Each partition has its own head in the ingress, fed from a queue of 16
+  descriptors, and the segmenter serves the heads in turn
+  (``rtl/top/bfr_ingress.sv``, ``rtl/top/bfr_segmenter.sv``). The partition
+  input queue holds three segments (``INPUT_ENTRIES``), so the partition's
+  RTL changed too. Reason: the workload run with random segment sizes read
+  4.2955 copies per ns against at least 4.4 (run B2); it now reads 4.4004
+  (run B3).

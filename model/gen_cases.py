@@ -21,6 +21,7 @@ MAX_TRANSFERS = 8192
 
 PTR_FIELD = ((1 << 20) - 1) << 12
 FANOUT_BASE = 224           # fan-out bits sit in word 7 of the 256-bit strings
+PART_CREDITS = 10           # segments a partition holds, NUM_SLOTS + INPUT_ENTRIES
 
 # WORKLOAD
 BALANCED_DESCS = 240
@@ -30,7 +31,13 @@ VARIED_OFFSETS = 48         # bsa runs over this many entries
 VARIED_COPIES = (4, 8)
 WORKLOAD_GROUPS = range(FANOUT_BASE // 4, 64)   # groups 56 to 63, the fan-out bits of word 7
 
+# MEMORY BIST
+BIST_TRAFFIC_DESCS = 120    # offered from 150 cycles before the first run, more than the run lets in
+BIST_QUEUE_DESCS = 40       # sixteen-set descriptors that fill the ingress ahead of the last run
+
 # RESETS AND STALLS
+LONG_STALL_DESCS = 120      # a long stall on each of four lanes, with the other partitions running ahead
+STALLED_READ_DESCS = 320    # a stalled read on each of four lanes, likewise
 OFFER_ENTRY = 20            # one- and two-copy strings of the core resets under a full-rate offer
 OFFER_DESCS = 900
 HELD_ENTRY = 30             # sixteen-copy string of the held table write
@@ -371,7 +378,7 @@ def mbist():
         for i in range(4):
             case.store_entry(4 * q + i, bits_of(subset(case.rng, positions, 1 + i % 2)) | extra)
     case.phase()
-    for _ in range(60):
+    for _ in range(BIST_TRAFFIC_DESCS):
         case.desc(0x8421, 4 * case.rng.randrange(2))
 
     # accesses around the run: a write cancelled by a register-port reset, one that waits for the run
@@ -400,6 +407,13 @@ def mbist():
         for n in range(SWEEP_SLOTS):
             for partition in range(4):
                 case.desc(1 << (partition + 4 * ((n + partition) % 4)), SWEEP_ENTRY)
+
+    # The run from the idle engine zeroes the tables again. Every segment of these descriptors then sends a
+    # single null transfer, and the ingress holds several of them when the last run starts.
+    case.engine.bist()
+    case.phase()
+    for _ in range(BIST_QUEUE_DESCS):
+        case.desc(0xFFFF, case.rng.randrange(512))
     return case
 
 
@@ -626,18 +640,18 @@ def stalls():
         case.fanout(set_id, positions, stage=False)
     sizes = [6, 8, 7, 8]
     fanout_store(case, sets, len(sizes), sizes, positions)
-    for count in (45, 80):
+    for count in (45, LONG_STALL_DESCS):
         case.phase()
         spread_traffic(case, sets, len(sizes), count)
 
     # one map read per partition, made while its lane holds the loop stopped
     case.phase()
-    spread_traffic(case, sets, len(sizes), 120)
+    spread_traffic(case, sets, len(sizes), STALLED_READ_DESCS)
     for set_id in sets:
         case.read(m.map_addr(set_id & 3, set_id >> 2, FANOUT_BASE // 4))
 
     # A table write held by a stopped lane 0, then a write to lane 1's adjacency table and an ID read after a
-    # register-port reset, in both orders. Nine one-set descriptors of 16 copies fill partition 0's credits.
+    # register-port reset, in both orders. One-set descriptors of 16 copies fill partition 0's credits.
     held_sets = [0, 4, 8, 12]
     wide = list(range(FANOUT_BASE, FANOUT_BASE + 16))
     fresh = m.adj_addr(1, 1, 48)
@@ -648,7 +662,7 @@ def stalls():
                 case.fanout(set_id, wide, stage=False)
             case.store_entry(HELD_ENTRY, bits_of(wide))
             case.write(fresh, case.rng.getrandbits(32))
-        for n in range(9):
+        for n in range(PART_CREDITS):
             case.desc(1 << held_sets[n % 4], HELD_ENTRY)
         case.during(held, case.rng.getrandbits(28))
         case.during(fresh, case.rng.getrandbits(32))

@@ -8,6 +8,7 @@ R1  partition C0 and C4 before the fix, rough                place -211   --    
 R1  after the fix, 7 slots, rough                            place 0      0       --          --       --  --            17,848
 B1  workload rate, bench                                     RTL   --     --      --          --       --  --            --
 B2  workload rate, varied segment sizes, bench               RTL   --     --      --          --       --  --            --
+B3  per-partition heads, three input entries, bench          RTL   --     --      --          --       --  --            --
 P2  bfr_part, 7 slots                                        place 0      0       +23         --       --  3,126         24,095
 T1  bfr_top, first                                           place -38    -211    --          --       --  --            --
 T1  bfr_top, counter fixed                                   place 0      0       +41         --       --  6,130         46,664

@@ -27,6 +27,9 @@ module bfr_tb;
   localparam int BIST_WAIT_CYCLES  = 2600;   // clk_reg cycles, a run with its drain at 1.1 GHz
   localparam int MARCH_CYCLES      = 5120;   // two passes of ten operations over 256 addresses
   localparam int IDLE_RUN_EXTRA    = 30;     // drain of an idle engine and the command and compare pipelines
+  localparam int QUEUE_DESCS       = 16;     // descriptors the ingress queue holds for a partition
+  localparam int PART_CREDITS      = NUM_SLOTS + INPUT_ENTRIES;
+  localparam int LANE_TRANSFERS    = 10;     // copy register, lane stage, output register, seven queue entries
 
   // CLOCKS
   real period_ns;
@@ -625,6 +628,10 @@ module bfr_tb;
   endtask
 
   // MEMORY BIST
+  // With every segment a single null transfer, more transfers outstanding than the partitions' credits and the
+  // lanes can hold mean that the ingress holds the rest.
+  localparam int ENGINE_SEGMENTS = 4 * (PART_CREDITS + LANE_TRANSFERS);
+
   logic [31:0] bist_cycles;
   longint first_ready_edge;
 
@@ -646,6 +653,9 @@ module bfr_tb;
     longint start_edge;
     longint ack_edge;
     int cancelled;
+    int queue_phase;
+    int accepted;
+    int cycles;
     logic [31:0] idle_cycles;
     power_on(16, 4);
     phase_writes(0);
@@ -658,6 +668,7 @@ module bfr_tb;
     reg_write(REG_BIST_CTRL, 32'h1);
     ack_edge = core_edges;
     $display("BIST started after %0d descriptors", drv_next - phase_field(1, 4));
+    if (drv_next >= drv_end) fail("traffic ended before the BIST start");
 
     // descriptors offered during the run wait for it; tables are zero by then
     phase_start(2, 0);
@@ -718,7 +729,8 @@ module bfr_tb;
 
     // Lowest-bit sweeps over the zero tables the run left. Each batch starts on idle partitions and fills
     // every slot, and a k that is not cleared or not the lowest set bit stops its segment for good.
-    for (int phase = 3; phase < int'(u_scoreboard.sizes[0]); phase++) run_phase(phase, 0, 4000);
+    queue_phase = int'(u_scoreboard.sizes[0]) - 1;
+    for (int phase = 3; phase < queue_phase; phase++) run_phase(phase, 0, 4000);
     check_counters();
 
     // reference run from the idle engine
@@ -732,17 +744,35 @@ module bfr_tb;
     assert (idle_cycles >= MARCH_CYCLES && idle_cycles <= MARCH_CYCLES + IDLE_RUN_EXTRA)
       else fail($sformatf("BIST run from an idle engine took %0d cycles", idle_cycles));
 
-    // Descriptors that fail their checks stream in at full rate as the run starts, so the ingress still holds
-    // some when it closes. They have no segments, yet the drain must wait for them, so the run takes longer
-    // than from the idle engine.
-    @(negedge clk_core);
+    // Descriptors of all sixteen sets stream in at full rate until the queue is full. Descriptors that fail
+    // their checks then stream in as the run starts and are only counted, while the drain waits for the
+    // queued ones, so the run takes longer than from the idle engine.
+    phase_start(queue_phase, 0);
+    cycles = 0;
+    do begin
+      @(negedge clk_core);
+      cycles++;
+    end while (!(in_valid && !in_ready) && cycles < 200);
+    accepted = drv_next - phase_field(queue_phase, 4);
+    $display("ingress full after %0d descriptors of sixteen sets", accepted);
+    if (accepted < QUEUE_DESCS) fail($sformatf("in_ready fell after only %0d queued descriptors", accepted));
+    drv_on = 1'b0;
     drv_stream = 1'b1;
-    repeat (20) @(posedge clk_core);
+    cycles = 0;
+    while (stream_accepted < 10 && cycles < 200) begin
+      @(posedge clk_core);
+      cycles++;
+    end
     if (stream_accepted < 10) fail($sformatf("only %0d descriptors accepted before the run", stream_accepted));
     reg_write(REG_BIST_CTRL, 32'h1);
+    $display("%0d transfers outstanding as the start write was acknowledged", u_scoreboard.outstanding);
+    if (u_scoreboard.outstanding <= ENGINE_SEGMENTS) begin
+      fail($sformatf("only %0d transfers outstanding as the run started", u_scoreboard.outstanding));
+    end
     wait_bist_done();
     @(negedge clk_core);
     drv_stream = 1'b0;
+    drv_on = 1'b1;
     repeat (4) @(posedge clk_core);
     bist_result(status, fail_part, fail_top);
     assert (status[2:0] == 3'b010 && fail_part == 0 && fail_top == 0)
@@ -751,6 +781,8 @@ module bfr_tb;
       else fail($sformatf("run started with descriptors in the ingress took %0d cycles, the idle engine %0d",
                           bist_cycles, idle_cycles));
     $display("run with descriptors in the ingress: %0d cycles, idle engine %0d", bist_cycles, idle_cycles);
+    wait_descs(4000);
+    wait_drain(4000);
     check_counters();
   endtask
 
@@ -920,8 +952,10 @@ module bfr_tb;
         end
         tries++;
       end while (pattern != {NO_GAP{"1"}} && tries < 20);
-      $display("lane %0d before its stall: transfers %s", lane, pattern);
+      $display("lane %0d before its stall: transfers %s, %0d descriptors still to send", lane, pattern,
+               drv_end - drv_next);
       assert (pattern == {NO_GAP{"1"}}) else fail($sformatf("lane %0d never reached full rate", lane));
+      if (drv_next >= drv_end) fail($sformatf("traffic ended before the long stall on lane %0d", lane));
       @(negedge clk_core);
       ready_mode[lane] = READY_LOW;
       repeat (LONG_STALL) @(posedge clk_core);
@@ -957,6 +991,7 @@ module bfr_tb;
         fail($sformatf("lane %0d has only %0d transfers waiting for the stalled read", lane,
                        u_scoreboard.lane_outstanding[lane]));
       end
+      check_stopped_lane(lane);
       stopped_unmapped_reads(lane);
       early_ack = 1'b0;
       fork
@@ -973,6 +1008,7 @@ module bfr_tb;
       $display("table read behind the stall of lane %0d acknowledged after %0d clk_reg cycles", lane, reg_cycles);
       if (early_ack) fail($sformatf("table read acknowledged while lane %0d held its partition", lane));
     end
+    $display("stalled reads done with %0d descriptors still to send", drv_end - drv_next);
     wait_descs(20000);
     wait_drain(20000);
     check_counters();
@@ -980,6 +1016,45 @@ module bfr_tb;
     held_write_round(4, 1'b0);
     held_write_round(5, 1'b1);
     check_counters();
+  endtask
+
+  // Every descriptor has a set on each partition. While one lane is stopped, its partition holds a segment
+  // for each of its credits and the ingress queues descriptors behind them, yet the other partitions forward
+  // all that was accepted, so their lanes run dry. in_ready stays low once the queue is full. Segments whose
+  // last transfers wait in the lane have returned their credits, and the partition's head holds one more
+  // descriptor, which bounds the count from above.
+  localparam int DRY_LIMIT    = 1000;   // core cycles for the other lanes to run dry
+  localparam int WAITING_MIN  = PART_CREDITS + QUEUE_DESCS;
+  localparam int WAITING_MAX  = PART_CREDITS + LANE_TRANSFERS + 1 + QUEUE_DESCS;
+
+  task automatic check_stopped_lane(int lane);
+    int waiting;
+    int cycles;
+    bit dry;
+    cycles = 0;
+    do begin
+      @(negedge clk_core);
+      cycles++;
+      dry = !in_ready;
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && u_scoreboard.lane_outstanding[other] != 0) dry = 1'b0;
+      end
+    end while (!dry && cycles < DRY_LIMIT);
+    waiting = u_scoreboard.waiting_on_lane(lane);
+    $display("lane %0d stopped %0d cycles more: %0d descriptors wait for it, lanes hold %0d %0d %0d %0d, in_ready %b",
+             lane, cycles, waiting, u_scoreboard.lane_outstanding[0], u_scoreboard.lane_outstanding[1],
+             u_scoreboard.lane_outstanding[2], u_scoreboard.lane_outstanding[3], in_ready);
+    for (int other = 0; other < 4; other++) begin
+      if (other != lane && u_scoreboard.lane_outstanding[other] != 0) begin
+        fail($sformatf("lane %0d has %0d transfers waiting while only lane %0d is stopped", other,
+                       u_scoreboard.lane_outstanding[other], lane));
+      end
+    end
+    if (waiting < WAITING_MIN || waiting > WAITING_MAX) begin
+      fail($sformatf("%0d descriptors wait for the stopped lane %0d, expected %0d to %0d", waiting, lane,
+                     WAITING_MIN, WAITING_MAX));
+    end
+    if (in_ready) fail($sformatf("in_ready high with lane %0d stopped and the ingress full", lane));
   endtask
 
   task automatic stalled_read(int index);

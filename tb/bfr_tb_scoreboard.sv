@@ -227,6 +227,23 @@ module bfr_tb_scoreboard (
     copies_at_edge[16'(core_edges)] = copies_total;
   end
 
+  // Accepted descriptors whose segment on the lane has not finished.
+  function automatic int waiting_on_lane(int lane);
+    int count;
+    count = 0;
+    for (int i = 0; i < int'(sizes[3]); i++) begin
+      if (accepted[i] && accepted_epoch[i] == epoch) begin
+        for (int j = desc_first_segment(i); j < desc_first_segment(i) + desc_segments(i); j++) begin
+          if (segments[j][17:16] == 2'(lane) && seg_next[j] != pattern_count(j)) begin
+            count++;
+            break;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
   // COMPLETION
   function automatic int missing_report(int limit);
     int shown;

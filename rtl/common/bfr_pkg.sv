@@ -3,8 +3,9 @@ package bfr_pkg;
 
   // SIZING
   localparam int NUM_SLOTS        = 7;   // in-flight segments per partition, 4 to 7
-  localparam int INPUT_ENTRIES    = 2;   // partition input queue, covers the credit round trip
-  localparam int PART_SCAN_CHAINS = 14;  // K, per partition: 4,818 flops at 400 a chain with 10% margin
+  localparam int INPUT_ENTRIES    = 3;   // partition input queue, covers the credit round trip
+  localparam int DESC_ENTRIES     = 16;  // descriptor queue, a power of two
+  localparam int PART_SCAN_CHAINS = 14;  // K, per partition: 5,192 flops, at most 371 a chain
   localparam int TOP_SCAN_CHAINS  = 92;  // N, the top's own 36 chains (13,066 flops) and the partitions' 56
 
   // DESCRIPTOR

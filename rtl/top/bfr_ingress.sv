@@ -1,4 +1,4 @@
-// Descriptor ingress: two-entry queue with the working head, descriptor checks and ingress counters.
+// Descriptor ingress: descriptor checks, the descriptor queue and one working head per partition.
 module bfr_ingress
   import bfr_pkg::*;
 (
@@ -12,15 +12,13 @@ module bfr_ingress
   input  logic [DESC_BITS-1:0] in_desc,
   input  logic                 close,        // BIST pending or running
 
-  // HEAD TO SEGMENTER
-  output logic        head_ok,      // valid head that passed the checks
-  output logic [15:0] head_remain,
-  output logic [19:0] head_ptr,
-  output logic [8:0]  head_addr,
-  input  logic        issue,
-  input  logic [15:0] issue_set,    // one-hot set taken by this issue
-  input  logic        issue_last,
-  output logic        idle,
+  // HEADS TO SEGMENTER
+  output logic [3:0]       head_valid,
+  output logic [3:0][8:0]  head_addr,     // store entry of the head's current set
+  output logic [3:0][19:0] head_ptr,
+  output logic [3:0][1:0]  head_bank,     // bank of the head's current set
+  input  logic [3:0]       issue_part,    // one-hot partition served at this edge
+  output logic             idle,
 
   // COUNTERS
   output logic [31:0] drop_ttl,
@@ -30,105 +28,298 @@ module bfr_ingress
   output logic [31:0] desc_count
 );
 
-  logic        in_ready_q;
-  logic        head_valid_q;
-  logic [15:0] head_remain_q;
-  logic [19:0] head_ptr_q;
-  logic [8:0]  head_addr_q;
-  logic [3:0]  head_drop_q;         // first failing check: ttl, bsl, reserved, empty
-  logic        tail_valid_q;
-  logic        accepted_q;
-  descriptor_t tail_desc_q;
+  localparam int ENTRIES    = DESC_ENTRIES;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
-  descriptor_t next_desc;
+  typedef struct packed {
+    logic [15:0] spv;
+    logic [19:0] ptr;
+    logic [8:0]  bsa;
+  } queued_t;
+
+  descriptor_t in_fields;
+  queued_t     in_entry;
   logic [3:0]  next_drop;
   logic        ttl_bad;
   logic        bsl_bad;
   logic        rsvd_bad;
   logic        spv_empty;
   logic        push;
-  logic        pop;
-  logic        dropped;
-  logic        head_free;
-  logic [1:0]  count;
-  logic [1:0]  count_next;
+  logic        keep;
+  logic        allocate;
+  logic        release_oldest;
 
-  assign push      = in_valid & in_ready;
-  assign dropped   = |head_drop_q;
-  assign pop       = head_valid_q & (dropped | (issue & issue_last));
-  assign head_free = ~head_valid_q | pop;
+  logic                  in_ready_q;
+  logic                  accepted_q;
+  logic [3:0]            drop_q;
+  queued_t               entry_q [ENTRIES];
+  logic [ENTRIES-1:0]    used_q;
+  logic [3:0][ENTRIES-1:0] waiting_q;      // per partition: entry still holds sets of that partition
+  logic [INDEX_BITS-1:0] write_q;
+  logic [INDEX_BITS-1:0] oldest_q;
+  logic [INDEX_BITS:0]   count_q;
+  logic [INDEX_BITS:0]   count_next;
+
+  logic [3:0]              head_valid_q;
+  logic [3:0][3:0]         head_sets_q;    // banks of the partition's sets not yet issued, current one included
+  logic [3:0][15:0]        head_spv_q;
+  logic [3:0][8:0]         head_bsa_q;
+  logic [3:0][19:0]        head_ptr_q;
+  logic [3:0][8:0]         head_addr_q;
+  logic [3:0]              head_addr_ok_q;  // head_addr_q holds the current set's entry
+
+  logic [3:0]              next_valid_q;    // prefetched descriptor for the head
+  queued_t [3:0]           next_q;
+
+  logic [3:0][3:0]         head_current;
+  logic [3:0]              head_last;
+  logic [3:0]              head_free;
+  logic [3:0][3:0]         in_sets;
+  logic [3:0]              fetch;
+  logic [3:0]              from_next;
+  logic [3:0]              bypass;
+  logic [3:0]              waits;
+  logic [3:0][ENTRIES-1:0] upper;
+  logic [3:0][ENTRIES-1:0] search;
+  logic [3:0][ENTRIES-1:0] pick;
+  queued_t [3:0]           source;
+  logic [3:0]              load_valid;
+  logic [3:0][3:0]         load_sets;
+  logic [3:0][15:0]        load_spv;
+  logic [3:0][8:0]         load_bsa;
+  logic [3:0][19:0]        load_ptr;
+  logic [3:0]              load_first;      // the partition holds the descriptor's lowest present set
+  logic [3:0][15:0]        load_lowest;
+  logic [3:0][8:0]         head_set_addr;
+  logic [3:0][3:0]         next_sets;
+  logic [3:0][8:0]         next_addr;
+
+  // Store entry of set 4 * bank + part, which is bsa plus the number of present sets below it, summed as a
+  // tree of nibble counts.
+  function automatic logic [8:0] set_addr(input logic [15:0] spv, input logic [8:0] bsa, input int part,
+                                          input logic [3:0] bank);
+    logic [2:0] nibble [4];
+    logic [1:0] partial [4];
+    logic [3:0] below [4];
+    logic [3:0] offset;
+    for (int b = 0; b < 4; b++) begin
+      nibble[b] = 3'(spv[4 * b]) + 3'(spv[4 * b + 1]) + 3'(spv[4 * b + 2]) + 3'(spv[4 * b + 3]);
+      partial[b] = 2'd0;
+      for (int s = 0; s < part; s++) begin
+        partial[b] = partial[b] + 2'(spv[4 * b + s]);
+      end
+    end
+    below[0] = 4'(partial[0]);
+    below[1] = 4'(nibble[0]) + 4'(partial[1]);
+    below[2] = (4'(nibble[0]) + 4'(nibble[1])) + 4'(partial[2]);
+    below[3] = (4'(nibble[0]) + 4'(nibble[1])) + (4'(nibble[2]) + 4'(partial[3]));
+    offset = 4'd0;
+    for (int b = 0; b < 4; b++) begin
+      offset = offset | (bank[b] ? below[b] : 4'd0);
+    end
+    return bsa + 9'(offset);
+  endfunction
+
+  function automatic logic [3:0] lowest(input logic [3:0] sets);
+    return sets & (~sets + 4'd1);
+  endfunction
 
   // DESCRIPTOR CHECKS
-  assign next_desc = tail_valid_q ? tail_desc_q : descriptor_t'(in_desc);
-  assign ttl_bad   = (next_desc.ttl[7:1] == 7'd0);
-  assign bsl_bad   = (next_desc.bsl != 4'(BSL_256));
-  assign rsvd_bad  = (next_desc.reserved != 7'd0);
-  assign spv_empty = (next_desc.spv == 16'd0);
+  assign in_fields = descriptor_t'(in_desc);
+  assign ttl_bad   = (in_fields.ttl[7:1] == 7'd0);
+  assign bsl_bad   = (in_fields.bsl != 4'(BSL_256));
+  assign rsvd_bad  = (in_fields.reserved != 7'd0);
+  assign spv_empty = (in_fields.spv == 16'd0);
 
   assign next_drop[0] = ttl_bad;
   assign next_drop[1] = ~ttl_bad & bsl_bad;
   assign next_drop[2] = ~ttl_bad & ~bsl_bad & rsvd_bad;
   assign next_drop[3] = ~ttl_bad & ~bsl_bad & ~rsvd_bad & spv_empty;
 
-  // HEAD REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid_q <= 1'b0;
-      head_drop_q  <= 4'd0;
-    end else if (head_free) begin
-      head_valid_q <= tail_valid_q | push;
-      head_drop_q  <= next_drop;
+  assign push     = in_valid & in_ready;
+  assign keep     = push & ~(ttl_bad | bsl_bad | rsvd_bad | spv_empty);
+  assign in_entry = {in_fields.spv, in_fields.ptr, in_fields.bsa};
+
+  // HEAD LOADS
+  // Each partition prefetches the oldest queued descriptor that still has sets of its partition into its
+  // next register, so a head that frees loads through a two-way select. The search, found round the ring
+  // from the oldest entry, depends on registered state only. A head that frees with nothing prefetched or
+  // queued takes the descriptor accepted at that edge, so an idle engine works on it in the next cycle.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      head_current[p] = lowest(head_sets_q[p]);
+      head_last[p]    = ((head_sets_q[p] & ~head_current[p]) == 4'd0);
+      head_free[p]    = ~head_valid_q[p] | (issue_part[p] & head_last[p]);
+      in_sets[p]      = {in_fields.spv[12 + p], in_fields.spv[8 + p], in_fields.spv[4 + p], in_fields.spv[p]};
+      fetch[p]        = ~next_valid_q[p] & (waiting_q[p] != '0);
+      from_next[p]    = head_free[p] & next_valid_q[p];
+      bypass[p]       = head_free[p] & ~next_valid_q[p] & (waiting_q[p] == '0) & keep & (in_sets[p] != 4'd0);
+      waits[p]        = keep & (in_sets[p] != 4'd0) & ~bypass[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      upper[p]  = waiting_q[p] & ({ENTRIES{1'b1}} << oldest_q);
+      search[p] = (upper[p] != '0) ? upper[p] : waiting_q[p];
+      pick[p]   = search[p] & (~search[p] + ENTRIES'(1));
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      source[p] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        source[p] = source[p] | (pick[p][e] ? entry_q[e] : '0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_remain_q <= next_desc.spv;
-      head_ptr_q    <= next_desc.ptr;
-      head_addr_q   <= next_desc.bsa;
-    end else if (issue) begin
-      head_remain_q <= head_remain_q & ~issue_set;
-      head_addr_q   <= head_addr_q + 9'd1;
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n) begin
+        next_valid_q[p] <= 1'b0;
+      end else if (fetch[p]) begin
+        next_valid_q[p] <= 1'b1;
+      end else if (from_next[p]) begin
+        next_valid_q[p] <= 1'b0;
+      end
     end
   end
 
-  // TAIL REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tail_valid_q <= 1'b0;
-    end else if (head_free) begin
-      tail_valid_q <= tail_valid_q & push;
-    end else if (push) begin
-      tail_valid_q <= 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (fetch[p]) begin
+        next_q[p] <= source[p];
+      end
     end
   end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (next_valid_q[p]) begin
+        load_spv[p] = next_q[p].spv;
+        load_bsa[p] = next_q[p].bsa;
+        load_ptr[p] = next_q[p].ptr;
+      end else begin
+        load_spv[p] = in_entry.spv;
+        load_bsa[p] = in_entry.bsa;
+        load_ptr[p] = in_entry.ptr;
+      end
+      load_valid[p]    = from_next[p] | bypass[p];
+      load_sets[p]     = {load_spv[p][12 + p], load_spv[p][8 + p], load_spv[p][4 + p], load_spv[p][p]};
+      load_lowest[p]   = load_spv[p] & (~load_spv[p] + 16'd1);
+      load_first[p]    = load_lowest[p][p] | load_lowest[p][4 + p] | load_lowest[p][8 + p] | load_lowest[p][12 + p];
+      head_set_addr[p] = set_addr(head_spv_q[p], head_bsa_q[p], p, head_current[p]);
+      next_sets[p]     = head_sets_q[p] & ~head_current[p];
+      next_addr[p]     = set_addr(head_spv_q[p], head_bsa_q[p], p, lowest(next_sets[p]));
+    end
+  end
+
+  // HEADS
+  // A loaded head's first store entry is bsa when its partition holds the descriptor's lowest present set.
+  // Any other head forms the entry from its own registers in the next cycle, which keeps the count of
+  // present sets off the input and queue paths, and is not offered to the segmenter until then.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n) begin
+        head_valid_q[p]   <= 1'b0;
+        head_addr_ok_q[p] <= 1'b0;
+      end else if (head_free[p]) begin
+        head_valid_q[p]   <= load_valid[p];
+        head_addr_ok_q[p] <= load_first[p];
+      end else begin
+        head_addr_ok_q[p] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (head_free[p]) begin
+        head_sets_q[p] <= load_sets[p];
+        head_spv_q[p]  <= load_spv[p];
+        head_bsa_q[p]  <= load_bsa[p];
+        head_ptr_q[p]  <= load_ptr[p];
+        head_addr_q[p] <= load_bsa[p];
+      end else if (!head_addr_ok_q[p]) begin
+        head_addr_q[p] <= head_set_addr[p];
+      end else if (issue_part[p]) begin
+        head_sets_q[p] <= next_sets[p];
+        head_addr_q[p] <= next_addr[p];
+      end
+    end
+  end
+
+  // DESCRIPTOR QUEUE
+  // Every accepted descriptor is written at the write pointer, so the entries' enables come from the port
+  // handshake and registered state only. The pointer moves on, and the entry is kept, only when some
+  // partition must wait for the descriptor. Entries are released in order once every partition has
+  // prefetched its sets.
+  assign allocate       = keep & (waits != 4'd0);
+  assign release_oldest = used_q[oldest_q] & ~waiting_q[0][oldest_q] & ~waiting_q[1][oldest_q] &
+                          ~waiting_q[2][oldest_q] & ~waiting_q[3][oldest_q];
 
   always_ff @(posedge clk) begin
     if (push) begin
-      tail_desc_q <= descriptor_t'(in_desc);
+      entry_q[write_q] <= in_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q    <= '0;
+      waiting_q <= '0;
+      write_q   <= '0;
+      oldest_q  <= '0;
+      count_q   <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (allocate && write_q == INDEX_BITS'(e)) begin
+          used_q[e] <= 1'b1;
+        end else if (release_oldest && oldest_q == INDEX_BITS'(e)) begin
+          used_q[e] <= 1'b0;
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (allocate && write_q == INDEX_BITS'(e)) begin
+            waiting_q[p][e] <= waits[p];
+          end else if (fetch[p] && pick[p][e]) begin
+            waiting_q[p][e] <= 1'b0;
+          end
+        end
+      end
+      if (allocate) begin
+        write_q <= write_q + INDEX_BITS'(1);
+      end
+      if (release_oldest) begin
+        oldest_q <= oldest_q + INDEX_BITS'(1);
+      end
+      count_q <= count_next;
     end
   end
 
   // READY
   // Ready is registered, so it looks one edge ahead at the queue occupancy.
-  assign count      = 2'(head_valid_q) + 2'(tail_valid_q);
-  assign count_next = count + 2'(push) - 2'(pop);
+  assign count_next = count_q + (INDEX_BITS + 1)'(allocate) - (INDEX_BITS + 1)'(release_oldest);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= ~close & (count_next < 2'd2);
+      in_ready_q <= ~close & (count_next < (INDEX_BITS + 1)'(ENTRIES));
     end
   end
 
   // COUNTERS
-  // The accept is registered before it is counted, so the 32-bit increment is off the in_valid input path.
+  // Accepts and drops are registered before they are counted, so the 32-bit increments are off the input
+  // paths.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted_q <= 1'b0;
+      drop_q     <= 4'd0;
     end else begin
       accepted_q <= push;
+      drop_q     <= push ? next_drop : 4'd0;
     end
   end
 
@@ -140,16 +331,16 @@ module bfr_ingress
       drop_empty <= 32'd0;
       desc_count <= 32'd0;
     end else begin
-      if (head_valid_q && head_drop_q[0]) begin
+      if (drop_q[0]) begin
         drop_ttl <= drop_ttl + 32'd1;
       end
-      if (head_valid_q && head_drop_q[1]) begin
+      if (drop_q[1]) begin
         drop_bsl <= drop_bsl + 32'd1;
       end
-      if (head_valid_q && head_drop_q[2]) begin
+      if (drop_q[2]) begin
         drop_rsvd <= drop_rsvd + 32'd1;
       end
-      if (head_valid_q && head_drop_q[3]) begin
+      if (drop_q[3]) begin
         drop_empty <= drop_empty + 32'd1;
       end
       if (accepted_q) begin
@@ -158,11 +349,16 @@ module bfr_ingress
     end
   end
 
-  assign in_ready    = in_ready_q & ready_rst_n;
-  assign head_ok     = head_valid_q & ~dropped;
-  assign head_remain = head_remain_q;
-  assign head_ptr    = head_ptr_q;
-  assign head_addr   = head_addr_q;
-  assign idle        = ~head_valid_q & ~tail_valid_q;
+  assign in_ready = in_ready_q & ready_rst_n;
+  assign idle     = (used_q == '0) & (next_valid_q == 4'd0) & (head_valid_q == 4'd0);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      head_valid[p] = head_valid_q[p] & head_addr_ok_q[p];
+      head_addr[p]  = head_addr_q[p];
+      head_ptr[p]   = head_ptr_q[p];
+      head_bank[p]  = {head_current[p][3] | head_current[p][2], head_current[p][3] | head_current[p][1]};
+    end
+  end
 
 endmodule

@@ -1,18 +1,17 @@
-// Segmenter: picks the next present set of the head descriptor, checks its credit and reads its bit string.
+// Segmenter: picks a partition head in turn among those with a credit and reads its set's bit string.
 module bfr_segmenter
   import bfr_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
 
-  // HEAD DESCRIPTOR
-  input  logic        head_ok,
-  input  logic [15:0] head_remain,
-  input  logic [19:0] head_ptr,
-  input  logic [8:0]  head_addr,
-  output logic        issue,
-  output logic [15:0] issue_set,
-  output logic        issue_last,
+  // PARTITION HEADS
+  input  logic [3:0]       head_valid,
+  input  logic [3:0][8:0]  head_addr,
+  input  logic [3:0][19:0] head_ptr,
+  input  logic [3:0][1:0]  head_bank,
+  output logic             issue,
+  output logic [3:0]       issue_part,
 
   // STORE READ
   input  logic        store_busy,   // table cycle on the store
@@ -33,39 +32,59 @@ module bfr_segmenter
   logic [CREDIT_BITS-1:0] credit_next [4];
   logic [3:0]             credit_avail_q;
   logic [3:0]             home;
-  logic [15:0]            lowest;
-  logic [3:0]             part;
-  logic                   credit_ok;
+  logic [3:0]             ready;
+  logic [3:0]             turn_q;       // one-hot partition that has the first pick
+  logic [3:0]             grant;
+  logic [3:0][3:0]        passed;       // per partition and turn: no ready head between the turn and it
 
-  // SET SEARCH
-  assign lowest = head_remain & (~head_remain + 16'd1);
-
-  assign read_set[0] = |(lowest & 16'hAAAA);
-  assign read_set[1] = |(lowest & 16'hCCCC);
-  assign read_set[2] = |(lowest & 16'hF0F0);
-  assign read_set[3] = |(lowest & 16'hFF00);
+  // TURN
+  // Round robin from the partition after the last one served, so that no head with a credit waits more
+  // than three cycles. Each grant is a flat function of the eight flags, to keep it shallow ahead of the
+  // store address.
+  assign ready = head_valid & credit_avail_q;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      part[p] = lowest[p] | lowest[p + 4] | lowest[p + 8] | lowest[p + 12];
+      for (int t = 0; t < 4; t++) begin
+        passed[p][t] = turn_q[t];
+        for (int d = 0; d < (p - t + 4) % 4; d++) begin
+          passed[p][t] = passed[p][t] & ~ready[(t + d) % 4];
+        end
+      end
+      grant[p] = ready[p] & (passed[p] != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_q <= 4'b0001;
+    end else if (issue) begin
+      turn_q <= {grant[2:0], grant[3]};
     end
   end
 
   // ISSUE
-  assign credit_ok  = |(part & credit_avail_q);
-  assign issue      = head_ok & credit_ok & ~store_busy;
-  assign issue_set  = lowest;
-  assign issue_last = ((head_remain & ~lowest) == 16'd0);
+  assign issue      = (ready != 4'd0) & ~store_busy;
+  assign issue_part = issue ? grant : 4'd0;
 
-  assign read_addr = head_addr;
-  assign read_ptr  = head_ptr;
-  assign read_part = part;
+  always_comb begin
+    read_addr = '0;
+    read_ptr  = '0;
+    read_set  = '0;
+    for (int p = 0; p < 4; p++) begin
+      read_addr = read_addr | (grant[p] ? head_addr[p] : 9'd0);
+      read_ptr  = read_ptr | (grant[p] ? head_ptr[p] : 20'd0);
+      read_set  = read_set | (grant[p] ? {head_bank[p], 2'(p)} : 4'd0);
+    end
+  end
+
+  assign read_part = grant;
 
   // CREDIT COUNTERS
   // The nonzero flag is kept as its own register to keep the count compare out of the issue path.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      credit_next[p] = credit_q[p] + CREDIT_BITS'(seg_credit[p]) - CREDIT_BITS'(issue & part[p]);
+      credit_next[p] = credit_q[p] + CREDIT_BITS'(seg_credit[p]) - CREDIT_BITS'(issue_part[p]);
     end
   end
 

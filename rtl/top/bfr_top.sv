@@ -42,14 +42,13 @@ module bfr_top
   logic reg_rst_n;
 
   // INGRESS AND SEGMENTER
-  logic        head_ok;
-  logic [15:0] head_remain;
-  logic [19:0] head_ptr;
-  logic [8:0]  head_addr;
-  logic        issue;
-  logic [15:0] issue_set;
-  logic        issue_last;
-  logic        ingress_idle;
+  logic [3:0]       head_valid;
+  logic [3:0][8:0]  head_addr;
+  logic [3:0][19:0] head_ptr;
+  logic [3:0][1:0]  head_bank;
+  logic             issue;
+  logic [3:0]       issue_part;
+  logic             ingress_idle;
   logic [31:0] drop_ttl;
   logic [31:0] drop_bsl;
   logic [31:0] drop_rsvd;
@@ -163,13 +162,11 @@ module bfr_top
     .in_ready    (in_ready),
     .in_desc     (in_desc),
     .close       (bist_busy),
-    .head_ok     (head_ok),
-    .head_remain (head_remain),
-    .head_ptr    (head_ptr),
+    .head_valid  (head_valid),
     .head_addr   (head_addr),
-    .issue       (issue),
-    .issue_set   (issue_set),
-    .issue_last  (issue_last),
+    .head_ptr    (head_ptr),
+    .head_bank   (head_bank),
+    .issue_part  (issue_part),
     .idle        (ingress_idle),
     .drop_ttl    (drop_ttl),
     .drop_bsl    (drop_bsl),
@@ -181,13 +178,12 @@ module bfr_top
   bfr_segmenter u_segmenter (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .head_ok      (head_ok),
-    .head_remain  (head_remain),
-    .head_ptr     (head_ptr),
+    .head_valid   (head_valid),
     .head_addr    (head_addr),
+    .head_ptr     (head_ptr),
+    .head_bank    (head_bank),
     .issue        (issue),
-    .issue_set    (issue_set),
-    .issue_last   (issue_last),
+    .issue_part   (issue_part),
     .store_busy   (store_busy),
     .read_addr    (read_addr),
     .read_ptr     (read_ptr),

@@ -15,10 +15,14 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 ## Status
 
-**Not signed off.** The throughput target is missed on a workload whose
-segment sizes vary within a descriptor: 4.2955 copies per ns against at
-least 4.4 (run B2, row in `signoff/pending`), so no sign-off run under the
-release bars can pass on this design.
+**Not signed off.** The RTL now gives each partition its own head in the
+ingress, fed from a queue of 16 descriptors, and each partition a third
+input entry (run B3). The workload of random segment sizes reads 4.4004
+copies per ns in the RTL bench, against 4.2955 for the in-order design
+(run B2). This RTL has not been laid out yet. The latest layout, run MS9
+(release 1.1), is of the in-order design and misses the throughput target,
+so no sign-off run under the release bars has passed on it. The next
+`make signoff` lays out both levels again, since the partition changed too.
 
 Run MS9 lays out commit 67e9bb3's mends of three faults of the top's RTL
 that release 1.0 carries: a register-port reset during a table access held
@@ -52,7 +56,7 @@ so its figures are also theirs.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Copies per ns, sustained workload | at least 4.4 | 4.2955 with 4 to 8 copies a segment at random, 4.4004 with equal sizes in each descriptor (RTL of commit 67e9bb3, run B2) | sign-off `bench`, `goals` | missed (pending) |
+| Copies per ns, sustained workload | at least 4.4 | 4.4004 with 4 to 8 copies a segment at random (RTL of run B3, not yet laid out); 4.2955 on MS9's RTL (run B2) | sign-off `bench` | met in RTL; MS9 missed |
 | First copy after accept | at most 12 cycles | 11 | sign-off `bench`, `goals` | met |
 | Loop iteration | at most 5 cycles | 5 | sign-off `bench`, `goals` | met |
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,175 | bench `mbist` | met |
@@ -80,7 +84,7 @@ so its figures are also theirs.
 | Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373; traced in the final databases | `make handoff` (scan lists) | met |
 | SLVT share | at most 32% | 0.4% in all, 0.2% at the top, 0.4% in the partition | SLVT check | met |
 | Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | `make signoff RELEASE=1` | met |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 30 checks passed, `goals` failed on the throughput row alone (pending), `record` 22 of 22 | `make signoff RELEASE=1` | missed (throughput) |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 30 checks passed, `goals` failed on the throughput row alone (then pending), `record` 22 of 22 | `make signoff RELEASE=1` | missed (throughput) |
 | Scan flush | every chain | 14 of 14 (partition), 92 of 92 (top) | `make signoff` own checks | met |
 | Run time of `make signoff` | about 4.5 hours aimed at | 5.35 hours on MS7 (19,263 s); MS9 spans two sessions and a slower machine | run MS7 | over |
 
@@ -91,8 +95,7 @@ and hand-off views (`make handoff`, every view read back). It carries the
 three RTL mends of commit 67e9bb3 and is **not signed off**:
 
 - Copies per ns on the sustained workload: about 4.29 with 4 to 8 copies
-  a segment at random against at least 4.4 (run B2, row in
-  `signoff/pending`).
+  a segment at random against at least 4.4 (run B2).
 - The top's sign-off run fails that goal under the release bars and
   passes its other 30 checks. Of the own checks of `make signoff`, scan
   lists, scan flush (14 of 14 and 92 of 92 chains), four-state
@@ -130,9 +133,9 @@ Closed, each with its figure:
 Open:
 
 - Copies per ns on the sustained workload: about 4.29 with 4 to 8 copies
-  a segment at random against at least 4.4 (run B2, row in
-  `signoff/pending`). Release 1.0 has the same segmenter, so it misses the
-  target on this workload too.
+  a segment at random against at least 4.4 (run B2). Release 1.0 has the
+  same segmenter, so it misses the target on this workload too. The RTL of
+  run B3 meets it and is not in either release.
 - The run time of `make signoff`: 5.35 hours on MS7 against about 4.5
   aimed at.
 - Cell counts above the estimates: 151,359 placed against 112,000
@@ -142,15 +145,17 @@ Open:
 
 ## What is open
 
-Rows of `signoff/pending` are marked (pending). Records are in
-[runs/](runs/README.rst).
+`signoff/pending` has no row, since the RTL now meets the throughput goal.
+Records are in [runs/](runs/README.rst).
 
-- (pending) Copies per ns on the sustained workload: 4.2955 against at least
-  4.4 (run B2, 4 to 8 copies a segment at random). The workload's
-  equal-size phase reads 4.4004. The interface note (Throughput and
-  latency) gives the streams that reach four copies per cycle, the engine's
-  ceiling, and why others fall short. An earlier draw of other random sizes
-  over full tables read 4.3204. No design change in the main line meets it.
+- The RTL of run B3 (per-partition heads, three partition input entries)
+  has not been laid out. It meets the throughput target in the RTL bench,
+  4.4004 copies per ns, where release 1.1 reads 4.2955. It synthesizes
+  the top to 34,374 cells against MS9's 28,295, and its new paths from
+  the ingress port and the descriptor queue have been timed only on the
+  unplaced netlist. The interface note (Throughput and latency) gives the
+  streams that reach four copies per cycle; a long enough stream of random
+  segment sizes still finds an empty lane cycle now and then.
 - The three RTL mends of commit 67e9bb3 are not in release 1.0's layout;
   run MS9 carries them (see Status).
 - The ECO's route step learns of a pin without an access point only when
