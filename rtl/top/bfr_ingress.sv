@@ -39,6 +39,7 @@ module bfr_ingress
 
   descriptor_t in_fields;
   queued_t     in_entry;
+  logic [15:0] in_spv;
   logic [3:0]  next_drop;
   logic        ttl_bad;
   logic        bsl_bad;
@@ -54,45 +55,14 @@ module bfr_ingress
   logic [3:0]            drop_q;
   queued_t               entry_q [ENTRIES];
   logic [ENTRIES-1:0]    used_q;
-  logic [3:0][ENTRIES-1:0] waiting_q;      // per partition: entry still holds sets of that partition
   logic [INDEX_BITS-1:0] write_q;
   logic [INDEX_BITS-1:0] oldest_q;
   logic [INDEX_BITS:0]   count_q;
   logic [INDEX_BITS:0]   count_next;
 
-  logic [3:0]              head_valid_q;
-  logic [3:0][3:0]         head_sets_q;    // banks of the partition's sets not yet issued, current one included
-  logic [3:0][15:0]        head_spv_q;
-  logic [3:0][8:0]         head_bsa_q;
-  logic [3:0][19:0]        head_ptr_q;
-  logic [3:0][8:0]         head_addr_q;
-  logic [3:0]              head_addr_ok_q;  // head_addr_q holds the current set's entry
-
-  logic [3:0]              next_valid_q;    // prefetched descriptor for the head
-  queued_t [3:0]           next_q;
-
-  logic [3:0][3:0]         head_current;
-  logic [3:0]              head_last;
-  logic [3:0]              head_free;
-  logic [3:0][3:0]         in_sets;
-  logic [3:0]              fetch;
-  logic [3:0]              from_next;
-  logic [3:0]              bypass;
-  logic [3:0]              waits;
-  logic [3:0][ENTRIES-1:0] upper;
-  logic [3:0][ENTRIES-1:0] search;
-  logic [3:0][ENTRIES-1:0] pick;
-  queued_t [3:0]           source;
-  logic [3:0]              load_valid;
-  logic [3:0][3:0]         load_sets;
-  logic [3:0][15:0]        load_spv;
-  logic [3:0][8:0]         load_bsa;
-  logic [3:0][19:0]        load_ptr;
-  logic [3:0]              load_first;      // the partition holds the descriptor's lowest present set
-  logic [3:0][15:0]        load_lowest;
-  logic [3:0][8:0]         head_set_addr;
-  logic [3:0][3:0]         next_sets;
-  logic [3:0][8:0]         next_addr;
+  logic [3:0] waits;               // the partition must wait for the descriptor arriving at this edge
+  logic [3:0] waiting_at_oldest;   // the oldest entry still holds sets of the partition
+  logic [3:0] head_busy;           // head or next register holds a descriptor
 
   // Store entry of set 4 * bank + part, which is bsa plus the number of present sets below it, summed as a
   // tree of nibble counts.
@@ -139,116 +109,143 @@ module bfr_ingress
   assign push     = in_valid & in_ready;
   assign keep     = push & ~(ttl_bad | bsl_bad | rsvd_bad | spv_empty);
   assign in_entry = {in_fields.spv, in_fields.ptr, in_fields.bsa};
+  assign in_spv   = in_fields.spv;
 
-  // HEAD LOADS
+  // PARTITION HEADS
   // Each partition prefetches the oldest queued descriptor that still has sets of its partition into its
   // next register, so a head that frees loads through a two-way select. The search, found round the ring
   // from the oldest entry, depends on registered state only. A head that frees with nothing prefetched or
   // queued takes the descriptor accepted at that edge, so an idle engine works on it in the next cycle.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      head_current[p] = lowest(head_sets_q[p]);
-      head_last[p]    = ((head_sets_q[p] & ~head_current[p]) == 4'd0);
-      head_free[p]    = ~head_valid_q[p] | (issue_part[p] & head_last[p]);
-      in_sets[p]      = {in_fields.spv[12 + p], in_fields.spv[8 + p], in_fields.spv[4 + p], in_fields.spv[p]};
-      fetch[p]        = ~next_valid_q[p] & (waiting_q[p] != '0);
-      from_next[p]    = head_free[p] & next_valid_q[p];
-      bypass[p]       = head_free[p] & ~next_valid_q[p] & (waiting_q[p] == '0) & keep & (in_sets[p] != 4'd0);
-      waits[p]        = keep & (in_sets[p] != 4'd0) & ~bypass[p];
-    end
-  end
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    logic [ENTRIES-1:0] waiting_q;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] search;
+    logic [ENTRIES-1:0] pick;
+    queued_t            source;
+    logic               next_valid_q;
+    queued_t            next_q;
+    logic               head_valid_q;
+    logic [3:0]         head_sets_q;      // banks of the partition's sets not yet issued, current one included
+    logic [15:0]        head_spv_q;
+    logic [8:0]         head_bsa_q;
+    logic [19:0]        head_ptr_q;
+    logic [8:0]         head_addr_q;
+    logic               head_addr_ok_q;   // head_addr_q holds the current set's entry
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      upper[p]  = waiting_q[p] & ({ENTRIES{1'b1}} << oldest_q);
-      search[p] = (upper[p] != '0) ? upper[p] : waiting_q[p];
-      pick[p]   = search[p] & (~search[p] + ENTRIES'(1));
-    end
-  end
+    logic [3:0]  in_sets;
+    logic [3:0]  current;
+    logic        last;
+    logic        free;
+    logic        fetch;
+    logic        from_next;
+    logic        bypass;
+    logic        load_valid;
+    queued_t     load;
+    logic [3:0]  load_sets;
+    logic [15:0] load_lowest;
+    logic        load_first;              // the partition holds the descriptor's lowest present set
+    logic [3:0]  next_sets;
+    logic [8:0]  set_entry;
+    logic [8:0]  next_entry;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      source[p] = '0;
+    assign in_sets   = {in_spv[12 + p], in_spv[8 + p], in_spv[4 + p], in_spv[p]};
+    assign current   = lowest(head_sets_q);
+    assign last      = ((head_sets_q & ~current) == 4'd0);
+    assign free      = ~head_valid_q | (issue_part[p] & last);
+    assign fetch     = ~next_valid_q & (waiting_q != '0);
+    assign from_next = free & next_valid_q;
+    assign bypass    = free & ~next_valid_q & (waiting_q == '0) & keep & (in_sets != 4'd0);
+
+    assign waits[p]             = keep & (in_sets != 4'd0) & ~bypass;
+    assign waiting_at_oldest[p] = waiting_q[oldest_q];
+    assign head_busy[p]         = head_valid_q | next_valid_q;
+
+    // PREFETCH
+    assign upper  = waiting_q & ({ENTRIES{1'b1}} << oldest_q);
+    assign search = (upper != '0) ? upper : waiting_q;
+    assign pick   = search & (~search + ENTRIES'(1));
+
+    always_comb begin
+      source = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        source[p] = source[p] | (pick[p][e] ? entry_q[e] : '0);
+        source = source | (pick[e] ? entry_q[e] : '0);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        next_valid_q[p] <= 1'b0;
-      end else if (fetch[p]) begin
-        next_valid_q[p] <= 1'b1;
-      end else if (from_next[p]) begin
-        next_valid_q[p] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (fetch[p]) begin
-        next_q[p] <= source[p];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      if (next_valid_q[p]) begin
-        load_spv[p] = next_q[p].spv;
-        load_bsa[p] = next_q[p].bsa;
-        load_ptr[p] = next_q[p].ptr;
+        waiting_q <= '0;
       end else begin
-        load_spv[p] = in_entry.spv;
-        load_bsa[p] = in_entry.bsa;
-        load_ptr[p] = in_entry.ptr;
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (allocate && write_q == INDEX_BITS'(e)) begin
+            waiting_q[e] <= waits[p];
+          end else if (fetch && pick[e]) begin
+            waiting_q[e] <= 1'b0;
+          end
+        end
       end
-      load_valid[p]    = from_next[p] | bypass[p];
-      load_sets[p]     = {load_spv[p][12 + p], load_spv[p][8 + p], load_spv[p][4 + p], load_spv[p][p]};
-      load_lowest[p]   = load_spv[p] & (~load_spv[p] + 16'd1);
-      load_first[p]    = load_lowest[p][p] | load_lowest[p][4 + p] | load_lowest[p][8 + p] | load_lowest[p][12 + p];
-      head_set_addr[p] = set_addr(head_spv_q[p], head_bsa_q[p], p, head_current[p]);
-      next_sets[p]     = head_sets_q[p] & ~head_current[p];
-      next_addr[p]     = set_addr(head_spv_q[p], head_bsa_q[p], p, lowest(next_sets[p]));
     end
-  end
 
-  // HEADS
-  // A loaded head's first store entry is bsa when its partition holds the descriptor's lowest present set.
-  // Any other head forms the entry from its own registers in the next cycle, which keeps the count of
-  // present sets off the input and queue paths, and is not offered to the segmenter until then.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_valid_q[p]   <= 1'b0;
-        head_addr_ok_q[p] <= 1'b0;
-      end else if (head_free[p]) begin
-        head_valid_q[p]   <= load_valid[p];
-        head_addr_ok_q[p] <= load_first[p];
-      end else begin
-        head_addr_ok_q[p] <= 1'b1;
+        next_valid_q <= 1'b0;
+      end else if (fetch) begin
+        next_valid_q <= 1'b1;
+      end else if (from_next) begin
+        next_valid_q <= 1'b0;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (head_free[p]) begin
-        head_sets_q[p] <= load_sets[p];
-        head_spv_q[p]  <= load_spv[p];
-        head_bsa_q[p]  <= load_bsa[p];
-        head_ptr_q[p]  <= load_ptr[p];
-        head_addr_q[p] <= load_bsa[p];
-      end else if (!head_addr_ok_q[p]) begin
-        head_addr_q[p] <= head_set_addr[p];
+    always_ff @(posedge clk) begin
+      if (fetch) begin
+        next_q <= source;
+      end
+    end
+
+    // HEAD
+    // A loaded head's first store entry is bsa when its partition holds the descriptor's lowest present
+    // set. Any other head forms the entry from its own registers in the next cycle, which keeps the count
+    // of present sets off the input and queue paths, and is not offered to the segmenter until then.
+    assign load        = next_valid_q ? next_q : in_entry;
+    assign load_valid  = from_next | bypass;
+    assign load_sets   = {load.spv[12 + p], load.spv[8 + p], load.spv[4 + p], load.spv[p]};
+    assign load_lowest = load.spv & (~load.spv + 16'd1);
+    assign load_first  = load_lowest[p] | load_lowest[4 + p] | load_lowest[8 + p] | load_lowest[12 + p];
+    assign next_sets   = head_sets_q & ~current;
+    assign set_entry   = set_addr(head_spv_q, head_bsa_q, p, current);
+    assign next_entry  = set_addr(head_spv_q, head_bsa_q, p, lowest(next_sets));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid_q   <= 1'b0;
+        head_addr_ok_q <= 1'b0;
+      end else if (free) begin
+        head_valid_q   <= load_valid;
+        head_addr_ok_q <= load_first;
+      end else begin
+        head_addr_ok_q <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (free) begin
+        head_sets_q <= load_sets;
+        head_spv_q  <= load.spv;
+        head_bsa_q  <= load.bsa;
+        head_ptr_q  <= load.ptr;
+        head_addr_q <= load.bsa;
+      end else if (!head_addr_ok_q) begin
+        head_addr_q <= set_entry;
       end else if (issue_part[p]) begin
-        head_sets_q[p] <= next_sets[p];
-        head_addr_q[p] <= next_addr[p];
+        head_sets_q <= next_sets;
+        head_addr_q <= next_entry;
       end
     end
+
+    assign head_valid[p] = head_valid_q & head_addr_ok_q;
+    assign head_addr[p]  = head_addr_q;
+    assign head_ptr[p]   = head_ptr_q;
+    assign head_bank[p]  = {current[3] | current[2], current[3] | current[1]};
   end
 
   // DESCRIPTOR QUEUE
@@ -257,8 +254,7 @@ module bfr_ingress
   // partition must wait for the descriptor. Entries are released in order once every partition has
   // prefetched its sets.
   assign allocate       = keep & (waits != 4'd0);
-  assign release_oldest = used_q[oldest_q] & ~waiting_q[0][oldest_q] & ~waiting_q[1][oldest_q] &
-                          ~waiting_q[2][oldest_q] & ~waiting_q[3][oldest_q];
+  assign release_oldest = used_q[oldest_q] & (waiting_at_oldest == 4'd0);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -268,24 +264,16 @@ module bfr_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used_q    <= '0;
-      waiting_q <= '0;
-      write_q   <= '0;
-      oldest_q  <= '0;
-      count_q   <= '0;
+      used_q   <= '0;
+      write_q  <= '0;
+      oldest_q <= '0;
+      count_q  <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (allocate && write_q == INDEX_BITS'(e)) begin
           used_q[e] <= 1'b1;
         end else if (release_oldest && oldest_q == INDEX_BITS'(e)) begin
           used_q[e] <= 1'b0;
-        end
-        for (int p = 0; p < 4; p++) begin
-          if (allocate && write_q == INDEX_BITS'(e)) begin
-            waiting_q[p][e] <= waits[p];
-          end else if (fetch[p] && pick[p][e]) begin
-            waiting_q[p][e] <= 1'b0;
-          end
         end
       end
       if (allocate) begin
@@ -350,15 +338,6 @@ module bfr_ingress
   end
 
   assign in_ready = in_ready_q & ready_rst_n;
-  assign idle     = (used_q == '0) & (next_valid_q == 4'd0) & (head_valid_q == 4'd0);
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      head_valid[p] = head_valid_q[p] & head_addr_ok_q[p];
-      head_addr[p]  = head_addr_q[p];
-      head_ptr[p]   = head_ptr_q[p];
-      head_bank[p]  = {head_current[p][3] | head_current[p][2], head_current[p][3] | head_current[p][1]};
-    end
-  end
+  assign idle     = (used_q == '0) & (head_busy == 4'd0);
 
 endmodule

@@ -35,7 +35,10 @@ module bfr_segmenter
   logic [3:0]             ready;
   logic [3:0]             turn_q;       // one-hot partition that has the first pick
   logic [3:0]             grant;
-  logic [3:0][3:0]        passed;       // per partition and turn: no ready head between the turn and it
+  logic [3:0][3:0]        from_turn;    // grant when the turn is at each partition
+  logic [3:0][8:0]        read_addrs;
+  logic [3:0][19:0]       read_ptrs;
+  logic [3:0][3:0]        read_sets;
 
   // TURN
   // Round robin from the partition after the last one served, so that no head with a credit waits more
@@ -43,17 +46,16 @@ module bfr_segmenter
   // store address.
   assign ready = head_valid & credit_avail_q;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < 4; t++) begin
-        passed[p][t] = turn_q[t];
-        for (int d = 0; d < (p - t + 4) % 4; d++) begin
-          passed[p][t] = passed[p][t] & ~ready[(t + d) % 4];
-        end
-      end
-      grant[p] = ready[p] & (passed[p] != 4'd0);
-    end
+  for (genvar t = 0; t < 4; t++) begin : g_turn
+    logic [3:0] rotated;
+    logic [3:0] first;
+
+    assign rotated      = 4'({ready, ready} >> t);
+    assign first        = rotated & (~rotated + 4'd1);
+    assign from_turn[t] = turn_q[t] ? 4'({first, first} >> (4 - t)) : 4'd0;
   end
+
+  assign grant = from_turn[0] | from_turn[1] | from_turn[2] | from_turn[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,16 +69,15 @@ module bfr_segmenter
   assign issue      = (ready != 4'd0) & ~store_busy;
   assign issue_part = issue ? grant : 4'd0;
 
-  always_comb begin
-    read_addr = '0;
-    read_ptr  = '0;
-    read_set  = '0;
-    for (int p = 0; p < 4; p++) begin
-      read_addr = read_addr | (grant[p] ? head_addr[p] : 9'd0);
-      read_ptr  = read_ptr | (grant[p] ? head_ptr[p] : 20'd0);
-      read_set  = read_set | (grant[p] ? {head_bank[p], 2'(p)} : 4'd0);
-    end
+  for (genvar p = 0; p < 4; p++) begin : g_read
+    assign read_addrs[p] = grant[p] ? head_addr[p] : 9'd0;
+    assign read_ptrs[p]  = grant[p] ? head_ptr[p] : 20'd0;
+    assign read_sets[p]  = grant[p] ? {head_bank[p], 2'(p)} : 4'd0;
   end
+
+  assign read_addr = read_addrs[0] | read_addrs[1] | read_addrs[2] | read_addrs[3];
+  assign read_ptr  = read_ptrs[0] | read_ptrs[1] | read_ptrs[2] | read_ptrs[3];
+  assign read_set  = read_sets[0] | read_sets[1] | read_sets[2] | read_sets[3];
 
   assign read_part = grant;
 
