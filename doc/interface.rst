@@ -462,8 +462,9 @@ A segment may be sent only against a credit. After reset the sender holds
 10 credits, one for each of the 7 slots and the 3 entries of the input queue.
 The partition returns a credit with a ``seg_credit`` pulse when a segment has
 finished, that is when its last transfer is loaded into the copy register and
-its slot is free. The input queue holds segments while the slots are full and
-refills a freed slot at the next edge.
+its slot is free. A returned credit can be used from the cycle after its
+pulse. The input queue holds segments while the slots are full and refills a
+freed slot at the next edge.
 
 Copy stall
 ~~~~~~~~~~

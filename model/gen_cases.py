@@ -41,6 +41,8 @@ STALLED_READ_DESCS = 320    # a stalled read on each of four lanes, likewise
 OFFER_ENTRY = 20            # one- and two-copy strings of the core resets under a full-rate offer
 OFFER_DESCS = 900
 HELD_ENTRY = 30             # sixteen-copy string of the held table write
+BLOCKED_DESCS = PART_CREDITS + 4    # one-set descriptors for stopped lane 0: its credits, head, next and two queued
+PASSING_DESCS = 24          # descriptors without a set on partition 0, offered past the blocked ones
 
 # RANDOM TABLES
 RANDOM_MASKS = 4                # masks per bank
@@ -668,6 +670,15 @@ def stalls():
         case.during(fresh, case.rng.getrandbits(32))
         case.read(held)
         case.read(fresh)
+
+    # Lane 0 stopped behind descriptors that fill partition 0 and queue for it, then descriptors on the other
+    # three partitions alone, which must pass
+    case.phase()
+    for n in range(BLOCKED_DESCS):
+        case.desc(1 << held_sets[n % 4], HELD_ENTRY)
+    case.phase()
+    for _ in range(PASSING_DESCS):
+        case.desc(sum(1 << set_id for set_id in sets[1:]), 4 * case.rng.randrange(len(sizes)) + 1)
     return case
 
 

@@ -108,9 +108,11 @@ pins.
 written by ``signoff run --record``. They were first written on runs RT5
 (partition) and T8 (top), and now hold the figures of run MS6 at both
 levels (SIGNOFF PASS, see ``ms6``), except the bench figures, written again
-with ``--only bench`` on the RTL of commit 67e9bb3 and its workload of varied
-segment sizes (run B2). A ``make signoff`` compares its figures with them in
-the ``record`` check.
+with ``--only bench`` on the RTL of commit f592d5e and its bench (run B3). A
+``make signoff`` compares its figures with them in the ``record`` check. The
+layout figures are of the in-order design, so the first layout of run B3's
+RTL is expected to differ from them by more than the check allows (the top
+synthesizes to about 22% more cells).
 
 Cell counts are above the estimates from the lanes' skid queues (run T1),
 the top's clock gate copies (run T4) and hold delay cells; the

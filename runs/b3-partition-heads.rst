@@ -101,15 +101,58 @@ load takes longer and those runs had the watchdog raised to 400 us. Random
 lead by at most 16 descriptors, so they stay short of four copies per cycle
 at any of the depths above.
 
+Bench and mutants
+-----------------
+
 The bench run of the sign-off command on the top with this RTL and the
 bench as it stood failed two items, both sized for the two-descriptor
 ingress: the mbist run's check that a run started with descriptors in the
 ingress takes longer than from an idle engine (dropped descriptors no longer
 hold a place), and the stalls run's third phase, which ran out of
-descriptors before the fourth lane's stall. The bench was brought in line
-with the new specification in the same commit; its figures are in the
-README.
+descriptors before the fourth lane's stall. The bench now fills the queue
+with sixteen-set descriptors before that BIST start, and the stalls run has
+the traffic for its four stalls, a check that with one lane stopped the
+other lanes run dry and ``in_ready`` falls with 26 to 37 descriptors
+waiting, and a round in which descriptors without a set on the stopped
+partition pass while it holds 14.
 
-Not run here: the layout. The partition's RTL changed (one more input
-entry), so both levels need a new ``make signoff``; until then the release
-databases are those of run MS9, of the in-order design.
+``signoff run ... --only lock,design,bench,mutants,coverage`` on commit
+f592d5e with that bench:
+
+======================== ===================== =====================
+Item                     bfr_top               bfr_part
+======================== ===================== =====================
+bench                    16 of 16              15 of 15
+coverage, lines          100%                  100%
+coverage, branches       99.661%               98.889%
+mutants, all             28 of 30              30 of 30
+mutants, control         18 of 20              18 of 20
+======================== ===================== =====================
+
+Before the passing round, ``allocate`` with its condition stuck at 1 (a
+place taken by every accepted descriptor) survived; the round fails it at
+the 14th passing descriptor. Two new survivors remain, each worked through
+against the specification and a probe of all twelve bench runs at three
+seeds:
+
+- ``ingress_idle`` stuck at 1 in the BIST controller's idle condition. The
+  March waits for four idle cycles in a row. With every credit home, an
+  offered head issues at the next edge and takes a credit, and a head is
+  not offered for at most one cycle after it loads, so the ingress never
+  holds a descriptor for four cycles with every credit home. The probe's
+  longest such spell was one cycle. Not caught.
+- ``read_q == e`` stuck at 0 in the partition's input queue enables. It
+  matters only when all three entries are held and a segment arrives as the
+  oldest moves into a slot. With ten credits, three held entries mean seven
+  busy slots and no credit left, and a returned credit brings a segment
+  five edges after its slot frees, by when the oldest has moved. The probe
+  never saw an arrival with three entries held. Not caught. The interface
+  note now states that a returned credit can be used from the cycle after
+  its pulse.
+
+The older survivors (top 10, 91 and 100, partition 90) are those of run M1.
+
+Not run here: the layout, gate-level simulation, equivalence and the fault
+runs of the sign-off configuration. The partition's RTL changed (one more
+input entry), so both levels need a new ``make signoff``; until then the
+release databases are those of run MS9, of the in-order design.

@@ -1,11 +1,11 @@
 name,figure,value
 bfr_part,bench_balanced_copies_per_ns,4.4004
-bfr_part,bench_copies_per_ns,4.2955
+bfr_part,bench_copies_per_ns,4.4004
 bfr_part,bench_first_copy_cycles,11
 bfr_part,bench_loop_cycles,5
-bfr_part,bench_mbist_cycles,5175
-bfr_part,bench_workload_end_ns,40661.8
-bfr_part,bench_workload_start_ns,38341.6
+bfr_part,bench_mbist_cycles,5239
+bfr_part,bench_workload_end_ns,40279.6
+bfr_part,bench_workload_start_ns,38344.3
 bfr_part,cell_area_um2,3956.57
 bfr_part,core_area_um2,18325
 bfr_part,die_area_um2,18947.4
@@ -19,12 +19,12 @@ bfr_part,synth_cells,20661
 bfr_part,timed_endpoints,34151
 bfr_part,wire_length_um,440047
 bfr_top,bench_balanced_copies_per_ns,4.4004
-bfr_top,bench_copies_per_ns,4.2955
+bfr_top,bench_copies_per_ns,4.4004
 bfr_top,bench_first_copy_cycles,11
 bfr_top,bench_loop_cycles,5
-bfr_top,bench_mbist_cycles,5175
-bfr_top,bench_workload_end_ns,40661.8
-bfr_top,bench_workload_start_ns,38341.6
+bfr_top,bench_mbist_cycles,5239
+bfr_top,bench_workload_end_ns,40279.6
+bfr_top,bench_workload_start_ns,38344.3
 bfr_top,cell_area_um2,8380.48
 bfr_top,core_area_um2,193213
 bfr_top,die_area_um2,197029

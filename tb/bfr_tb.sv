@@ -1016,6 +1016,9 @@ module bfr_tb;
     held_write_round(4, 1'b0);
     held_write_round(5, 1'b1);
     check_counters();
+
+    passing_round(6);
+    check_counters();
   endtask
 
   // Every descriptor has a set on each partition. While one lane is stopped, its partition holds a segment
@@ -1158,6 +1161,75 @@ module bfr_tb;
     join
     wait_drain(4000);
     phase_reads(phase);
+  endtask
+
+  // Lane 0 stops, and descriptors of one set each give partition 0 a segment for every credit, fill its head and
+  // next register and leave two more queued for it. Descriptors on the other three partitions alone then come
+  // one at a time, each when every head is free again, so none of them takes a queue place: each must be
+  // accepted at once and forwarded while lane 0 stays stopped.
+  localparam int BLOCK_CYCLES = 200;   // core cycles for partition 0 to take its credits and stop
+  localparam int PASS_GAP     = 24;    // idle core cycles ahead of each passing descriptor
+  localparam int PASS_LIMIT   = 40;    // core cycles a passing descriptor may wait for in_ready
+  localparam int PASS_DRAIN   = 400;   // core cycles for the other lanes to deliver the passing descriptors
+
+  task automatic passing_round(int blocked_phase);
+    int first;
+    int count;
+    int waited;
+    int passed;
+    int cycles;
+    bit busy;
+    set_ready(READY_ALWAYS, 100);
+    @(negedge clk_core);
+    ready_mode[0] = READY_LOW;
+    phase_start(blocked_phase, 0);
+    wait_descs(BLOCK_CYCLES);
+    repeat (BLOCK_CYCLES) @(posedge clk_core);
+    $display("lane 0 stopped with %0d descriptors waiting for it", u_scoreboard.waiting_on_lane(0));
+
+    first = phase_field(blocked_phase + 1, 4);
+    count = phase_field(blocked_phase + 1, 5);
+    passed = 0;
+    for (int index = first; index < first + count; index++) begin
+      repeat (PASS_GAP) @(posedge clk_core);
+      start_descs(index, 1, 0);
+      waited = 0;
+      while (drv_next < drv_end && waited < PASS_LIMIT) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      @(negedge clk_core);
+      drv_on = 1'b0;
+      if (drv_next < drv_end) begin
+        fail($sformatf("in_ready low for %0d cycles at passing descriptor %0d of %0d, with lane 0 stopped", waited,
+                       passed, count));
+        break;
+      end
+      passed++;
+    end
+
+    cycles = 0;
+    do begin
+      @(posedge clk_core);
+      cycles++;
+      busy = 1'b0;
+      for (int lane = 1; lane < 4; lane++) if (u_scoreboard.lane_outstanding[lane] != 0) busy = 1'b1;
+    end while (busy && cycles < PASS_DRAIN);
+    $display("%0d of %0d passing descriptors accepted with lane 0 stopped", passed, count);
+    if (busy) fail("lanes 1 to 3 still hold transfers of the passing descriptors with lane 0 stopped");
+    else $display("lanes 1 to 3 empty %0d cycles after the last passing descriptor", cycles);
+    if (u_scoreboard.waiting_on_lane(0) != phase_field(blocked_phase, 5)) begin
+      fail($sformatf("%0d descriptors wait for lane 0 after the passing ones, expected %0d",
+                     u_scoreboard.waiting_on_lane(0), phase_field(blocked_phase, 5)));
+    end
+
+    @(negedge clk_core);
+    ready_mode[0] = READY_ALWAYS;
+    if (drv_next < first + count) begin
+      start_descs(drv_next, first + count - drv_next, 0);
+      wait_descs(4000);
+    end
+    wait_drain(4000);
   endtask
 
   task automatic held_id_read();

@@ -59,10 +59,10 @@ so its figures are also theirs.
 | Copies per ns, sustained workload | at least 4.4 | 4.4004 with 4 to 8 copies a segment at random (RTL of run B3, not yet laid out); 4.2955 on MS9's RTL (run B2) | sign-off `bench` | met in RTL; MS9 missed |
 | First copy after accept | at most 12 cycles | 11 | sign-off `bench`, `goals` | met |
 | Loop iteration | at most 5 cycles | 5 | sign-off `bench`, `goals` | met |
-| March C- on all 38 macros, with drain | at most 20,000 cycles | 5,175 | bench `mbist` | met |
+| March C- on all 38 macros, with drain | at most 20,000 cycles | 5,239 (run B3; 5,175 on MS9's RTL) | bench `mbist` | met |
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all, in the RTL bench and on both levels' final netlists (24 of 24 gate-level runs each, every fault run on its own macro's flag alone) | sign-off `bench`, `gatesim` | met |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top); 100% and 98.9% (partition) | sign-off `coverage` | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 18, partition 30 and 19 | sign-off `mutants` | met |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.7% branches (top); 100% and 98.9% (partition) (run B3) | sign-off `coverage` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18, partition 30 and 18 (commit f592d5e, run B3) | sign-off `mutants` | met |
 | Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +17.0 ps | sign-off `slack` | met |
 | Partition hold at FF, every mode | slack at least 0 | +12.0 ps | sign-off `slack` | met |
 | Partition slew, capacitance, DRC, LVS, routing | limits, clean | none over, deck clean, LVS clean, 0 router markers | sign-off `electrical`, `drc`, `lvs`, `routing` | met |
@@ -75,8 +75,8 @@ so its figures are also theirs.
 | Top static IR drop | 2.25% of the supply (its share of 3%) | 1.18% VDD, 1.39% VSS at 269.1 mW (estimate) | sign-off `ir`, `power` | met |
 | Top port skew | 5% of the period (45.45 ps) | 38.4 ps at SS, no clock edit after routing | sign-off `clocks` | met |
 | Flat timing across both levels, extracted | slack at least 0 | setup +29.3 ps at SS, hold +12.0 ps at FF (+15.6 at SS) in func and mbist, shift +695.0 and +12.0 ps; the top's timing on the partition's models within 13.6 ps of it | `make flat-timing`, `make handoff-check` | met |
-| Partition cells, synthesized | about 24,000 | 20,661 (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
-| Top cells, synthesized | about 16,000 | 28,295 | synthesis | above, skid queues |
+| Partition cells, synthesized | about 24,000 | 20,546 on the RTL of run B3, 20,661 on MS9's (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
+| Top cells, synthesized | about 16,000 | 34,489 on the RTL of run B3, 28,295 on MS9's | synthesis | above, skid queues and partition heads |
 | Cells placed in all | about 112,000 | 152,742 (partitions 26,568 each, top 46,470), 38 macros; corrected size in the specification, section Sizes | `make cell-classes` | above |
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
@@ -193,8 +193,9 @@ Records are in [runs/](runs/README.rst).
   and the latest arrival in their clock-to-output arcs (run H2); the top
   keeps paths out of a partition 45 ps from a hold miss on them, and the
   hand-off check holds the models to flat timing within 15 ps.
-- Surviving mutants: one in the partition's control logic (run E1), three
-  at the top (run M1).
+- Surviving mutants: two in the partition's control logic (runs M1 and
+  B3), four at the top (runs M1 and B3), each worked through against the
+  specification and not caught by any traffic it allows.
 
 ## Using it
 
