@@ -512,7 +512,7 @@ estimate within the range, so ``NUM_SLOTS`` is 7.
 The partition heads (section Partition heads) add the 16-entry descriptor
 queue, four heads and four next registers to the top, and the third input
 entry adds 280 flops to each partition. Synthesis of the RTL of run B3
-gives the partition 20,546 cells (5,192 flops) and the top 34,489 cells
+gives the partition 20,546 cells (5,192 flops) and the top 34,552 cells
 (14,253 flops), against 20,660 and 28,134 in the table below, so the top's
 36 chains average about 394 flops.
 

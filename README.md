@@ -76,7 +76,7 @@ so its figures are also theirs.
 | Top port skew | 5% of the period (45.45 ps) | 38.4 ps at SS, no clock edit after routing | sign-off `clocks` | met |
 | Flat timing across both levels, extracted | slack at least 0 | setup +29.3 ps at SS, hold +12.0 ps at FF (+15.6 at SS) in func and mbist, shift +695.0 and +12.0 ps; the top's timing on the partition's models within 13.6 ps of it | `make flat-timing`, `make handoff-check` | met |
 | Partition cells, synthesized | about 24,000 | 20,546 on the RTL of run B3, 20,661 on MS9's (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
-| Top cells, synthesized | about 16,000 | 34,489 on the RTL of run B3, 28,295 on MS9's | synthesis | above, skid queues and partition heads |
+| Top cells, synthesized | about 16,000 | 34,552 on the RTL of run B3, 28,295 on MS9's | synthesis | above, skid queues and partition heads |
 | Cells placed in all | about 112,000 | 152,742 (partitions 26,568 each, top 46,470), 38 macros; corrected size in the specification, section Sizes | `make cell-classes` | above |
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros | floorplan check | met |
 | Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
@@ -151,7 +151,7 @@ Records are in [runs/](runs/README.rst).
 - The RTL of run B3 (per-partition heads, three partition input entries)
   has not been laid out. It meets the throughput target in the RTL bench,
   4.4004 copies per ns, where release 1.1 reads 4.2955. It synthesizes
-  the top to 34,374 cells against MS9's 28,295, and its new paths from
+  the top to 34,552 cells against MS9's 28,295, and its new paths from
   the ingress port and the descriptor queue have been timed only on the
   unplaced netlist. The interface note (Throughput and latency) gives the
   streams that reach four copies per cycle; a long enough stream of random
