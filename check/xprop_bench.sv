@@ -15,7 +15,7 @@ module xprop_bench;
   logic [31:0]  reg_wdata = '0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [91:0]  scan_in = '0;
+  logic [95:0]  scan_in = '0;
   wire          in_ready;
   wire  [3:0]   out_valid;
   wire  [319:0] out_copy0;
@@ -24,7 +24,7 @@ module xprop_bench;
   wire  [319:0] out_copy3;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
-  wire  [91:0]  scan_out;
+  wire  [95:0]  scan_out;
 
   bfr_top dut (
     .clk_core   (clk_core),

@@ -37,8 +37,8 @@ reg_ack        out   1      reg      register acknowledge
 reg_rdata      out   32     reg      read data, valid while reg_ack is high
 scan_en        in    1      core     scan shift enable
 test_mode      in    1      --       test mode, static
-scan_in        in    92     core     scan chain inputs
-scan_out       out   92     core     scan chain outputs
+scan_in        in    96     core     scan chain inputs
+scan_out       out   96     core     scan chain outputs
 ============== ===== ====== ======== ==========================================
 
 In functional use ``test_mode`` and ``scan_en`` are held low.

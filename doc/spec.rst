@@ -442,10 +442,13 @@ reorders each chain by clock net (see the clock trees above). Chains hold at
 most 400 flops, stay inside one level and one clock, and never end on a
 synchroniser's first stage. Scan outputs are gated by ``test_mode``.
 
-The chain counts were fixed at the first synthesis with about 10% margin. A
-partition has 4,818 flops, which need 13 chains of 400, so K = 14. The top
-has 13,066 flops of its own, which need 33 chains, so it has 36, and with the
-partitions' 56 chains N = 92 pins on the north edge.
+The chain counts keep about 10% margin over 400 flops a chain. A partition
+had 4,818 flops at the first synthesis, which need 13 chains, so K = 14; with
+the third input entry it has 5,192, at most 371 a chain. The top had 13,066
+flops of its own and 36 chains. The partition heads bring it to about
+14,180 flops on ``core_clk`` and 84 on ``reg_clk``, which need 36 chains and
+one, so it has 39 and one, 40 in all, and with the partitions' 56 chains
+N = 96 pins on the north edge.
 
 Floorplan
 ---------
@@ -513,8 +516,7 @@ The partition heads (section Partition heads) add the 16-entry descriptor
 queue, four heads and four next registers to the top, and the third input
 entry adds 280 flops to each partition. Synthesis of the RTL of run B3
 gives the partition 20,546 cells (5,192 flops) and the top 34,552 cells
-(14,253 flops), against 20,660 and 28,134 in the table below, so the top's
-36 chains average about 394 flops.
+(14,253 flops), against 20,660 and 28,134 in the table below.
 
 Corrected size
 ~~~~~~~~~~~~~~

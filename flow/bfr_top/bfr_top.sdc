@@ -69,10 +69,11 @@ set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # TEST PORTS
 # The register clock's flops shift on the last chain, so its scan pins are timed on reg_clk.
-set reg_chain 91
+set scan_chains [llength [get_ports {scan_in[*]}]]
+set reg_chain [expr {$scan_chains - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set index 0} {$index < 92} {incr index} {
+for {set index 0} {$index < $scan_chains} {incr index} {
   if {$index != $reg_chain} {
     lappend core_scan_in "scan_in\[$index\]"
     lappend core_scan_out "scan_out\[$index\]"

@@ -6,7 +6,7 @@ package bfr_pkg;
   localparam int INPUT_ENTRIES    = 3;   // partition input queue, covers the credit round trip
   localparam int DESC_ENTRIES     = 16;  // descriptor queue, a power of two
   localparam int PART_SCAN_CHAINS = 14;  // K, per partition: 5,192 flops, at most 371 a chain
-  localparam int TOP_SCAN_CHAINS  = 92;  // N, the top's own 36 chains (13,066 flops) and the partitions' 56
+  localparam int TOP_SCAN_CHAINS  = 96;  // N, the top's own 40 chains (about 14,260 flops) and the partitions' 56
 
   // DESCRIPTOR
   localparam int DESC_BITS = 64;
