@@ -208,8 +208,8 @@ estimates of that model.
    * - H1
      - A freeing head loaded through the queue search, a 16-way select, a count of the present sets below its set and an add of ``bsa`` in one cycle: the head's address register missed setup by 322 to 467 ps in the model, and 322 ps from ``in_desc``
      - serious
-     - Each partition prefetches its next descriptor into a register from registered state, so a head loads through a two-way select; a head counts the sets below its set in the cycle after it loads, except the head of the descriptor's lowest present set, whose entry is ``bsa``
-     - Synthesis and timing at placement of the top (not yet run on the final RTL at the time of the review's fix); ``latency`` (first copy 11 cycles)
+     - Each partition prefetches its next descriptor into a register from registered state, so a head loads through a two-way select; every head counts the present sets below its partition's sets from its own registers in the cycle after it loads and forms its entries from the counts, and only the head of the descriptor's lowest present set, whose entry is ``bsa``, is offered before that
+     - Run B3's placement of the top in a scratch build (see I11); ``latency`` (first copy 11 cycles)
    * - H2
      - With the turn after partition 0, an idle engine accepting ``spv`` = 0x000F granted partitions 1, 2 and 3 ahead of set 0, whose first transfer came 14 cycles after the accepting edge
      - serious
@@ -224,5 +224,5 @@ estimates of that model.
      - The queue entries' write enable depended on the grant through head free, waiting and take, 84 ps from its setup in the model before any wire, ahead of 720 flops
      - minor
      - Every accepted descriptor is written at the write pointer, so the enable comes from the port handshake and registered state; only the pointer and the waiting flags depend on the grant
-     - Timing at placement of the top, as H1
+     - Run B3's placement of the top in a scratch build, as H1
 

@@ -153,7 +153,7 @@ Throughput and latency
   most 16 descriptors, so streams that load the partitions unevenly fall
   short. Descriptors with a random non-zero ``spv`` and four copies a
   segment give about 3.94 copies per cycle, and descriptors of a single set
-  3.66 to 3.76 (run B3).
+  3.67 to 3.77 (run B3).
 - With ``out_ready`` high, the first transfer of a descriptor's first segment
   is valid at ``out_valid`` 11 cycles after the edge that accepted the
   descriptor (12 at most), provided its partition has a free slot and the
@@ -170,7 +170,9 @@ by the core reset, and does not depend on ``in_valid`` in the same cycle. The in
 descriptor per cycle while the partitions keep up, and holds up to 16
 descriptors that a partition has not yet started. ``in_ready`` is low while
 the core is in reset, while a BIST run is pending or active, and while those
-16 places are taken.
+16 places are taken. It is formed one edge ahead and counts every accepted
+descriptor as taking a place, so it can also be low for a cycle with one
+place free.
 
 Egress handshake
 ~~~~~~~~~~~~~~~~

@@ -39,10 +39,11 @@ at both levels.
   accepted descriptor is worked on in the next cycle.
 - Each head holds the store address ``(bsa + i) mod 512`` of its current set
   as a register. The head of the partition that holds a descriptor's lowest
-  present set loads ``bsa`` itself. Any other head counts the present sets
-  below its set in the cycle after it loads, from its own registers, and is
-  offered to the segmenter one cycle later, which keeps the count off the
-  input port and queue paths.
+  present set loads ``bsa`` itself. Every head counts the present sets
+  below its partition's sets from its own registers in the cycle after it
+  loads, and forms any other entry from those counts, so no count lies on
+  the input port, queue or issue paths. A head whose entry is not yet
+  formed is not offered to the segmenter.
 - The segmenter emits one segment per cycle. In its cycle 0 it picks, in
   turn, one head that has a credit of its partition and sends that head's
   address to the store. The store samples it at the next edge, and the
@@ -147,7 +148,7 @@ credit brings the next segment five edges after the slot frees. Segments
 often finish within a few cycles of each other. A single input register then
 left the partition with four busy slots, all in flight, for a cycle at such a
 burst (3.99 copies per cycle at seven slots). Segments of random size also
-finish in bursts, and with two entries six of nine random draws of the
+finish in bursts, and with two entries seven of nine random draws of the
 workload lost copies in about 2,100 cycles (run B3). Three entries lost
 none.
 Each entry loads straight from ``seg_data`` behind its own clock gate, whose
@@ -175,7 +176,7 @@ queue's 16 descriptors. With segments of random size the imbalance between
 partitions is a random walk that grows with the length of the stream, so
 the queue is sized on streams of 400 descriptors of 16 sets, about 9,500
 cycles each. Sixteen entries gave exactly four copies per cycle on three
-such streams, eight entries 3.999 to 4.000 and four entries 3.989 to 3.998
+such streams, eight entries 3.999 to 4.000 and four entries 3.989 to 3.997
 (run B3). A longer stream of random sizes will still find an empty cycle
 now and then. A stream whose descriptors load the partitions unevenly on
 average stays below four copies per cycle at any depth (figures in the

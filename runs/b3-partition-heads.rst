@@ -35,16 +35,18 @@ A third input entry did.
 
 The design review of the change (third review, H1 and H4) then moved the
 queue search into a prefetch register per partition and the count of
-present sets into the cycle after a head loads. On that final RTL:
+present sets into the cycle after a head loads, and the scratch placement
+below took the descriptor checks off ``in_ready``'s input path. On that
+final RTL (commit of this record's last change):
 
 ==================================== ================ ================
 Workload draw (110 descriptors)      2 input entries  3 input entries
 ==================================== ================ ================
 bench case                           4.4004           4.4004
-eight other seeds of the generator   4.3978 to 4.4004 4.4004 on each
+eight other seeds of the generator   4.3965 to 4.4004 4.4004 on each
 ==================================== ================ ================
 
-Six of the nine draws lost copies with two entries. The design keeps three
+Seven of the nine draws lost copies with two entries. The design keeps three
 (``INPUT_ENTRIES``, ten credits per partition).
 
 Queue depth
@@ -58,8 +60,8 @@ sets with 4 to 8 copies at random (about 9,200 to 9,500 cycles each, final RTL) 
 ============== ================ ==================
 Queue entries  copies per cycle copies lost
 ============== ================ ==================
-2              3.978 to 3.992   77 to 220
-4              3.989 to 3.998   20 to 111
+2              3.976 to 3.992   72 to 238
+4              3.989 to 3.997   24 to 111
 8              3.999 to 4.000   0, 0 and 7
 16             4.000            0 on each stream
 ============== ================ ==================
@@ -88,10 +90,10 @@ one in each partition, bank at random   12, 16 not run          4.000
 two in each partition, banks at random  4      3.968            4.000
 two in each partition, banks at random  8      4.000            4.000
 two in each partition, banks at random  12, 16 not run          4.000
-any non-zero spv at random              4      3.414            3.941
+any non-zero spv at random              4      3.414            3.940
 any non-zero spv at random              8      3.536            4.000
-a single set at random                  4      2.973            3.662
-a single set at random                  8      3.158            3.760
+a single set at random                  4      2.973            3.666
+a single set at random                  8      3.158            3.772
 ======================================= ====== ================ ================
 
 Every 4.000 in the last column is exact, no copy lost in the window.
@@ -117,14 +119,15 @@ waiting, and a round in which descriptors without a set on the stopped
 partition pass while it holds 14.
 
 ``signoff run ... --only lock,design,bench,mutants,coverage`` on commit
-f592d5e with that bench:
+f592d5e with that bench, the top's column on the final RTL (the same
+survivors as on f592d5e):
 
 ======================== ===================== =====================
 Item                     bfr_top               bfr_part
 ======================== ===================== =====================
 bench                    16 of 16              15 of 15
 coverage, lines          100%                  100%
-coverage, branches       99.661%               98.889%
+coverage, branches       99.667%               98.889%
 mutants, all             28 of 30              30 of 30
 mutants, control         18 of 20              18 of 20
 ======================== ===================== =====================
@@ -137,10 +140,12 @@ seeds:
 
 - ``ingress_idle`` stuck at 1 in the BIST controller's idle condition. The
   March waits for four idle cycles in a row. With every credit home, an
-  offered head issues at the next edge and takes a credit, and a head is
-  not offered for at most one cycle after it loads, so the ingress never
-  holds a descriptor for four cycles with every credit home. The probe's
-  longest such spell was one cycle. Not caught.
+  offered head issues at the next edge and takes a credit. A descriptor
+  accepted into an empty ingress is offered in the next cycle by the head
+  of its lowest present set, and any other held descriptor sits behind a
+  set issued a few cycles before, whose credit is not yet back. So the
+  ingress never holds a descriptor for four cycles with every credit home.
+  The probe's longest such spell was one cycle. Not caught.
 - ``read_q == e`` stuck at 0 in the partition's input queue enables. It
   matters only when all three entries are held and a segment arrives as the
   oldest moves into a slot. With ten credits, three held entries mean seven

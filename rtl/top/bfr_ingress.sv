@@ -59,34 +59,36 @@ module bfr_ingress
   logic [INDEX_BITS-1:0] oldest_q;
   logic [INDEX_BITS:0]   count_q;
   logic [INDEX_BITS:0]   count_next;
+  logic [INDEX_BITS:0]   count_bound;
 
   logic [3:0] waits;               // the partition must wait for the descriptor arriving at this edge
   logic [3:0] waiting_at_oldest;   // the oldest entry still holds sets of the partition
   logic [3:0] head_busy;           // head or next register holds a descriptor
 
-  // Store entry of set 4 * bank + part, which is bsa plus the number of present sets below it, summed as a
-  // tree of nibble counts.
-  function automatic logic [8:0] set_addr(input logic [15:0] spv, input logic [8:0] bsa, input int part,
-                                          input logic [3:0] bank);
-    logic [2:0] nibble [4];
-    logic [1:0] partial [4];
-    logic [3:0] below [4];
-    logic [3:0] offset;
+  // Present sets below each of the partition's four sets, as a tree of nibble counts.
+  function automatic logic [15:0] below_counts(input logic [15:0] spv, input int part);
+    logic [2:0]  nibble [4];
+    logic [1:0]  partial [4];
+    logic [15:0] below;
     for (int b = 0; b < 4; b++) begin
-      nibble[b] = 3'(spv[4 * b]) + 3'(spv[4 * b + 1]) + 3'(spv[4 * b + 2]) + 3'(spv[4 * b + 3]);
+      nibble[b]  = 3'(spv[4 * b]) + 3'(spv[4 * b + 1]) + 3'(spv[4 * b + 2]) + 3'(spv[4 * b + 3]);
       partial[b] = 2'd0;
       for (int s = 0; s < part; s++) begin
         partial[b] = partial[b] + 2'(spv[4 * b + s]);
       end
     end
-    below[0] = 4'(partial[0]);
-    below[1] = 4'(nibble[0]) + 4'(partial[1]);
-    below[2] = (4'(nibble[0]) + 4'(nibble[1])) + 4'(partial[2]);
-    below[3] = (4'(nibble[0]) + 4'(nibble[1])) + (4'(nibble[2]) + 4'(partial[3]));
-    offset = 4'd0;
-    for (int b = 0; b < 4; b++) begin
-      offset = offset | (bank[b] ? below[b] : 4'd0);
-    end
+    below[3:0]   = 4'(partial[0]);
+    below[7:4]   = 4'(nibble[0]) + 4'(partial[1]);
+    below[11:8]  = (4'(nibble[0]) + 4'(nibble[1])) + 4'(partial[2]);
+    below[15:12] = (4'(nibble[0]) + 4'(nibble[1])) + (4'(nibble[2]) + 4'(partial[3]));
+    return below;
+  endfunction
+
+  // Store entry of the set in one-hot bank, from the counts below each set.
+  function automatic logic [8:0] set_entry(input logic [15:0] below, input logic [8:0] bsa, input logic [3:0] bank);
+    logic [3:0] offset;
+    offset = (bank[0] ? below[3:0] : 4'd0) | (bank[1] ? below[7:4] : 4'd0) |
+             (bank[2] ? below[11:8] : 4'd0) | (bank[3] ? below[15:12] : 4'd0);
     return bsa + 9'(offset);
   endfunction
 
@@ -131,6 +133,8 @@ module bfr_ingress
     logic [19:0]        head_ptr_q;
     logic [8:0]         head_addr_q;
     logic               head_addr_ok_q;   // head_addr_q holds the current set's entry
+    logic [15:0]        head_below_q;     // present sets below each of the partition's sets
+    logic               head_below_ok_q;
 
     logic [3:0]  in_sets;
     logic [3:0]  current;
@@ -145,7 +149,7 @@ module bfr_ingress
     logic [15:0] load_lowest;
     logic        load_first;              // the partition holds the descriptor's lowest present set
     logic [3:0]  next_sets;
-    logic [8:0]  set_entry;
+    logic [8:0]  current_entry;
     logic [8:0]  next_entry;
 
     assign in_sets   = {in_spv[12 + p], in_spv[8 + p], in_spv[4 + p], in_spv[p]};
@@ -204,26 +208,40 @@ module bfr_ingress
 
     // HEAD
     // A loaded head's first store entry is bsa when its partition holds the descriptor's lowest present
-    // set. Any other head forms the entry from its own registers in the next cycle, which keeps the count
-    // of present sets off the input and queue paths, and is not offered to the segmenter until then.
-    assign load        = next_valid_q ? next_q : in_entry;
-    assign load_valid  = from_next | bypass;
-    assign load_sets   = {load.spv[12 + p], load.spv[8 + p], load.spv[4 + p], load.spv[p]};
-    assign load_lowest = load.spv & (~load.spv + 16'd1);
-    assign load_first  = load_lowest[p] | load_lowest[4 + p] | load_lowest[8 + p] | load_lowest[12 + p];
-    assign next_sets   = head_sets_q & ~current;
-    assign set_entry   = set_addr(head_spv_q, head_bsa_q, p, current);
-    assign next_entry  = set_addr(head_spv_q, head_bsa_q, p, lowest(next_sets));
+    // set. The counts of present sets below the partition's sets are formed from the head's own registers
+    // in the cycle after it loads, and any other entry from them, so no count lies on the input, queue or
+    // issue paths. A head is offered to the segmenter only while its entry is formed.
+    assign load          = next_valid_q ? next_q : in_entry;
+    assign load_valid    = from_next | bypass;
+    assign load_sets     = {load.spv[12 + p], load.spv[8 + p], load.spv[4 + p], load.spv[p]};
+    assign load_lowest   = load.spv & (~load.spv + 16'd1);
+    assign load_first    = load_lowest[p] | load_lowest[4 + p] | load_lowest[8 + p] | load_lowest[12 + p];
+    assign next_sets     = head_sets_q & ~current;
+    assign current_entry = set_entry(head_below_q, head_bsa_q, current);
+    assign next_entry    = set_entry(head_below_q, head_bsa_q, lowest(next_sets));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_valid_q   <= 1'b0;
-        head_addr_ok_q <= 1'b0;
+        head_valid_q    <= 1'b0;
+        head_addr_ok_q  <= 1'b0;
+        head_below_ok_q <= 1'b0;
       end else if (free) begin
-        head_valid_q   <= load_valid;
-        head_addr_ok_q <= load_first;
+        head_valid_q    <= load_valid;
+        head_addr_ok_q  <= load_first;
+        head_below_ok_q <= 1'b0;
       end else begin
-        head_addr_ok_q <= 1'b1;
+        head_below_ok_q <= 1'b1;
+        if (issue_part[p]) begin
+          head_addr_ok_q <= head_below_ok_q;
+        end else if (head_below_ok_q) begin
+          head_addr_ok_q <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!head_below_ok_q) begin
+        head_below_q <= below_counts(head_spv_q, p);
       end
     end
 
@@ -234,11 +252,11 @@ module bfr_ingress
         head_bsa_q  <= load.bsa;
         head_ptr_q  <= load.ptr;
         head_addr_q <= load.bsa;
-      end else if (!head_addr_ok_q) begin
-        head_addr_q <= set_entry;
       end else if (issue_part[p]) begin
         head_sets_q <= next_sets;
         head_addr_q <= next_entry;
+      end else if (!head_addr_ok_q) begin
+        head_addr_q <= current_entry;
       end
     end
 
@@ -290,11 +308,15 @@ module bfr_ingress
   // Ready is registered, so it looks one edge ahead at the queue occupancy.
   assign count_next = count_q + (INDEX_BITS + 1)'(allocate) - (INDEX_BITS + 1)'(release_oldest);
 
+  // Ready counts every accepted descriptor as taking a place, which keeps the descriptor checks and the
+  // heads off its input path; a place left unused at a full queue costs one cycle of ready.
+  assign count_bound = count_q + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(release_oldest);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= ~close & (count_next < (INDEX_BITS + 1)'(ENTRIES));
+      in_ready_q <= ~close & (count_bound < (INDEX_BITS + 1)'(ENTRIES));
     end
   end
 
