@@ -186,6 +186,11 @@ reason for none, and the run that covers it.
      - serious
      - One head per partition in the ingress, fed from a queue of 16 descriptors, and a third entry in each partition's input queue (third review below)
      - ``workload`` (varied sizes, 4.4004 copies per ns), run B3 (other draws and longer streams)
+   * - I11
+     - At the top's placement in a scratch build (run B3), paths from ``in_desc`` into the ingress queue's waiting flags, through the descriptor checks, the wait decision and ``allocate``, missed setup by 34.0 ps (TNS -826 ps); an earlier attempt also missed into ``in_ready_q`` (-35.4 ps) and a head's store entry (-6.9 ps)
+     - serious
+     - ``in_ready`` counts every acceptance and the heads register their counts (commit ed8085f), which closed the last two; the first is open; run B3 records a tried fix that gave dropped descriptors queue places and failed the bench, and what a fix must do
+     - Run B3's scratch placement; open
 
 Third review
 ------------

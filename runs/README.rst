@@ -9,6 +9,8 @@ R1  after the fix, 7 slots, rough                            place 0      0     
 B1  workload rate, bench                                     RTL   --     --      --          --       --  --            --
 B2  workload rate, varied segment sizes, bench               RTL   --     --      --          --       --  --            --
 B3  per-partition heads, three input entries, bench          RTL   --     --      --          --       --  --            --
+B3  bfr_part, scratch flow on the RTL of commit 19cf84c      final +28.5  0       +11.1 (FF)  0        0   --            --
+B3  bfr_top, scratch placement on the RTL of commit ed8085f  place -34.0  -826    +22.6       --       --  8,442         55,433
 P2  bfr_part, 7 slots                                        place 0      0       +23         --       --  3,126         24,095
 T1  bfr_top, first                                           place -38    -211    --          --       --  --            --
 T1  bfr_top, counter fixed                                   place 0      0       +41         --       --  6,130         46,664

@@ -157,7 +157,46 @@ seeds:
 
 The older survivors (top 10, 91 and 100, partition 90) are those of run M1.
 
-Not run here: the layout, gate-level simulation, equivalence and the fault
-runs of the sign-off configuration. The partition's RTL changed (one more
+Scratch layout
+--------------
+
+The flow was run in a scratch build, outside any release: the partition to
+its final stage on this RTL, and the top to placement on commit ed8085f's.
+The figures are the flow's own stage reports, not the sign-off command's.
+
+- Partition final stage: setup +28.5 ps at SS and hold +11.1 ps at FF in
+  func and mbist (MS9: +17.0 and +12.0 from sign-off), no router marker or
+  antenna violation. Core 190.3 x 96.9 um, 1.2 um wider than MS9's. The
+  partition scan chains hold at most 371 flops.
+- Top, first attempt: placement stopped in scan stitching, "scan_stitch:
+  37 chains needed, 36 scan ports free", since the top's own flops grew
+  to 14,219 on ``core_clk``. The top now has 40 chains of its own (39 of
+  at most 365 flops and the ``reg_clk`` chain of 84), N = 96.
+- Top, second attempt (commit 2e031d1): setup -35.4 ps from ``in_desc``
+  into ``in_ready_q`` and -6.9 ps into a head's store entry. Commit
+  ed8085f took the descriptor checks off ``in_ready`` and registered the
+  counts of present sets.
+- Top, third attempt (ed8085f): internal paths of ``core_clk`` met, worst
+  +5.9 ps into a next register, but the input paths from ``in_desc`` into
+  the queue's waiting flags still miss by 34.0 ps (TNS -826 ps), through
+  the descriptor checks, the wait decision and ``allocate`` with its
+  fan-out to the flags, the write pointer and the count. Hold +22.6 ps,
+  SLVT share 0.5%, utilization 47.5%.
+
+That input miss is open. The flow's later stages were not run on it. One
+fix that keeps the first-copy latency takes the descriptor checks off the
+allocation: every accepted descriptor with a set on a busy partition takes
+an entry, and a registered dropped flag per entry hides its waiting flags
+from the prefetch search. Tried in the working tree, it failed the mbist
+run's check that the ingress holds descriptors at a BIST start ("only 49
+transfers outstanding as the run started"), since dropped descriptors then
+take places that the interface note gives to descriptors a partition has
+not started. It was not kept. A fix must either state that behaviour in the
+interface note and test it, or release a dropped descriptor's place in the
+cycle after it is taken.
+
+Not run here: the flow past placement at the top, sign-off of either level,
+gate-level simulation, equivalence and the fault runs of the sign-off
+configuration. The partition's RTL changed (one more
 input entry), so both levels need a new ``make signoff``; until then the
 release databases are those of run MS9, of the in-order design.

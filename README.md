@@ -19,10 +19,12 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 ingress, fed from a queue of 16 descriptors, and each partition a third
 input entry (run B3). The workload of random segment sizes reads 4.4004
 copies per ns in the RTL bench, against 4.2955 for the in-order design
-(run B2). This RTL has not been laid out yet. The latest layout, run MS9
-(release 1.1), is of the in-order design and misses the throughput target,
-so no sign-off run under the release bars has passed on it. The next
-`make signoff` lays out both levels again, since the partition changed too.
+(run B2). This RTL has not been laid out by `make signoff`; a scratch placement of
+the top missed setup on input paths into the ingress queue by 34.0 ps (see
+What is open). The latest layout, run MS9 (release 1.1), is of the in-order
+design and misses the throughput target, so no sign-off run under the
+release bars has passed on it. The next `make signoff` lays out both levels
+again, since the partition changed too.
 
 Run MS9 lays out commit 67e9bb3's mends of three faults of the top's RTL
 that release 1.0 carries: a register-port reset during a table access held
@@ -149,13 +151,19 @@ Open:
 Records are in [runs/](runs/README.rst).
 
 - The RTL of run B3 (per-partition heads, three partition input entries)
-  has not been laid out. It meets the throughput target in the RTL bench,
-  4.4004 copies per ns, where release 1.1 reads 4.2955. It synthesizes
-  the top to 34,552 cells against MS9's 28,295, and its new paths from
-  the ingress port and the descriptor queue have been timed only on the
-  unplaced netlist. The interface note (Throughput and latency) gives the
-  streams that reach four copies per cycle; a long enough stream of random
-  segment sizes still finds an empty lane cycle now and then.
+  has not been laid out by `make signoff`. It meets the throughput target
+  in the RTL bench, 4.4004 copies per ns, where release 1.1 reads 4.2955.
+  It synthesizes the top to 34,552 cells against MS9's 28,295. In a
+  scratch build the partition reached its final stage with setup +28.5 ps
+  and hold +11.1 ps, and the top's placement met its internal paths but
+  missed setup from `in_desc` into the ingress queue's waiting flags by
+  34.0 ps (run B3, review row I11); that miss is not fixed.
+  The interface note (Throughput and latency) gives the streams that reach
+  four copies per cycle; a long enough stream of random segment sizes
+  still finds an empty lane cycle now and then.
+- The next `make signoff` rebuilds both levels. Its `record` check compares
+  the layout figures with MS6's in `runs/signoff.csv` and will fail on the
+  top's larger size until they are written again from that run.
 - The three RTL mends of commit 67e9bb3 are not in release 1.0's layout;
   run MS9 carries them (see Status).
 - The ECO's route step learns of a pin without an access point only when
