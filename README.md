@@ -105,8 +105,9 @@ three RTL mends of commit 67e9bb3 and is **not signed off**:
   timing passed, so `make signoff` ends NOT SIGNED OFF on the top's
   sign-off run alone.
 
-The figures are those of the table above. Later commits change records and
-documents only, unless a record says otherwise.
+The figures are those of the table above. Later commits change the RTL
+(run B3), the top's scan chain count and the documents; release 1.1 stays
+commit d8f404d's design.
 
 ## Release 1.0
 
