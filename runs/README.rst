@@ -128,7 +128,10 @@ from a clean clone of it reproduced them and passed in about 9 minutes.
 ``.ci/run`` from a clean clone of commit 15a1855 (run T9, with the fix
 stage in the flow) passed in about 9 minutes, and from one of commit
 1879dab (with the lane change of commit bef5e36) in about 12 minutes, with
-the same bench figures.
+the same bench figures. On the RTL of run B3, ``.ci/run`` with an empty
+``HOME`` from a clean clone of commit ed8085f passed in about 19 minutes
+beside a scratch placement run, with the README's bench figures (4.4004
+copies per ns); later commits change documents only.
 
 Known causes in the flow
 ------------------------
