@@ -1,6 +1,7 @@
 # OUTLINE
-# Two mask macros stand in each column, so the column sets the core height, and the cell and
-# macro area at 52% sets the width. The core is never lower than the column with its channel.
+# The outline is the one frozen with the RTL. Two mask macros stand in each column, so the column
+# sets the core height, and 52% utilization of the frozen netlist's cells and the macros sets the
+# width. Later RTL keeps this outline, so its cell area moves the utilization and not the die.
 lassign [master_size fakeram7_64x256] mask_width mask_height
 lassign [master_size fakeram7_64x28] map_width map_height
 set utilization 0.52
@@ -8,7 +9,8 @@ set pin_channel 4.32
 set edge_margin 1.08
 
 set min_channel [expr {2 * $macro_halo + 4 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set frozen_cell_area 2956.0
+set core_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set core_height [expr {max(2 * $mask_height + $min_channel, sqrt($core_area / 2))}]
 set core_height [snap_up $core_height $row_height]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
@@ -16,7 +18,8 @@ set core_x [snap_up $edge_margin $site_width]
 set core_y [snap_up $edge_margin $row_height]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+  $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
