@@ -43,8 +43,9 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # The repair after the tree can stop on a net with the tree's non-default rule (ODB-0445), so the
 # tree is built without one.
 # Leaf clusters are kept small and narrow, to hold every register clock pin under the 60 ps slew limit.
+set cluster_diameter 30  ;# um
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none {*}$tree_args
 set_propagated_clock [all_clocks]
 
@@ -149,6 +150,37 @@ foreach entry $macro_clocks {
 if {[llength [info procs finish_tree]]} {
   finish_tree
 }
+
+# FAR REGISTERS
+# The tree builder can hang a register on a leaf whose buffer stands far outside the cluster, and the
+# long wire then breaks the clock pin slew limit (67.6 ps at TT, 69 um from its leaf buffer, in run
+# MS10's partition). Such a register moves to the leaf buffer's input net, through a leaf buffer of its
+# own beside it, so that it keeps the depth of its leaf.
+set far_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  set net [$term getNet]
+  if {$net eq "NULL" || [[[$term getInst] getMaster] isBlock]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ni $tree_masters} continue
+  lassign [$term getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  if {$distance > $cluster_diameter} {
+    lappend far_sinks [list $term [[[$driver getInst] findITerm A] getNet] $x $y $distance]
+  }
+}
+foreach sink $far_sinks {
+  lassign $sink term parent x y distance
+  set name [[$term getInst] getName]/[[$term getMTerm] getName]
+  $term disconnect
+  $term connect $parent
+  insert_buffer -buffer_cell $macro_clock_buffer -net [get_nets [$parent getName]] -load_pins [get_pins $name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name far_clock_buffer \
+    -net_name far_clock
+  puts [format "cts: %s %.1f um from its leaf buffer, now below %s" $name $distance [$parent getName]]
+}
+puts "cts: [llength $far_sinks] registers far from their leaf buffer"
 
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, which only the built tree gives.
