@@ -203,11 +203,12 @@ Outlines
 
 The partition core is as high as a column of two 64x256 mask macros (46.8 um
 each) with a middle channel of at least four rows and the macro halos, and as
-wide as the cell and macro area at 52% requires. With the synthesized cell
-area of 2,956 um2 and 6,575 um2 of macros this gives a core of 189.1 by
-96.9 um, and the die adds a 1.08 um margin on every side (191.3 by 99.1 um,
-floorplan check at RTL freeze). Rows are kept to the centre, between the
-halos of the two macro columns.
+wide as the frozen netlist's cell and macro area at 52% requires. With its
+2,956 um2 of cells and 6,575 um2 of macros this gives a core of 189.1 by
+96.9 um, and the die adds a 1.08 um margin on every side (191.3 by 99.1 um).
+The outline stays fixed after the RTL freeze, and the RTL of run B3 fills
+it to 52.3%. Rows are kept to the centre, between the halos of the two macro
+columns.
 
 The top core is square. Its height is the stack of four partitions and three
 5.4 um channels (412.6 um), one channel and a 21.6 um north band, 439.6 um,

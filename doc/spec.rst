@@ -460,10 +460,12 @@ Partition
 The partition is a rectangle about twice as wide as tall. Its macro area is
 4 x 33.25 x 46.8 + 4 x 14.63 x 6.0 = 6,575 um2. The core is as high as a
 column of two mask macros with a middle channel of four rows and the halos,
-96.9 um, and as wide as 52% utilization of the synthesized cells and the
-macros needs. The synthesized cells take 2,956 um2, so the core is
-189.1 x 96.9 um (aspect 1.95) and the die adds a 1.08 um margin on every
-side. The scan swap then raises the cell area by about 12%.
+96.9 um, and as wide as 52% utilization of the frozen netlist's cells and the
+macros needs. Those cells take 2,956 um2, so the core is 189.1 x 96.9 um
+(aspect 1.95) and the die adds a 1.08 um margin on every side, 18,953 um2.
+The outline stays fixed after the freeze, so a later change of the cell
+area moves the utilization. The RTL of run B3 synthesizes to 3,014 um2 of
+cells, 52.3%. The scan swap then raises the cell area by about 12%.
 
 - The four mask macros stand in two columns near the west and east edges. The
   west pair is mirrored (MY) so that every pin edge faces the central logic.
@@ -573,8 +575,8 @@ simulation drives. Coverage runs in CI from the freeze on.
 
 The partition outline at the freeze is a core of 189.1 x 96.9 um (die
 191.3 x 99.1 um), at 52.0% utilization of the synthesized cells and the
-macros. A later RTL change must give its reason in its commit message: a
-report, a review finding or a failing test.
+macros. Later changes keep that outline. A later RTL change must give its
+reason in its commit message: a report, a review finding or a failing test.
 
 Changes after the freeze:
 
