@@ -4,20 +4,20 @@ bfr_part,bench_copies_per_ns,4.4004
 bfr_part,bench_first_copy_cycles,11
 bfr_part,bench_loop_cycles,5
 bfr_part,bench_mbist_cycles,5239
-bfr_part,bench_workload_end_ns,40279.6
-bfr_part,bench_workload_start_ns,38344.3
-bfr_part,cell_area_um2,3956.57
-bfr_part,core_area_um2,18325
-bfr_part,die_area_um2,18947.4
+bfr_part,bench_workload_end_ns,40278.6
+bfr_part,bench_workload_start_ns,38341.6
+bfr_part,cell_area_um2,4081.73
+bfr_part,core_area_um2,18330.2
+bfr_part,die_area_um2,18952.7
 bfr_part,excepted_endpoints,28
 bfr_part,exceptions,4
-bfr_part,hold_slack_ns,0.012038
+bfr_part,hold_slack_ns,0.012176
 bfr_part,period_ns,0.909
-bfr_part,power_mw,51.6476
-bfr_part,setup_slack_ns,0.016974
-bfr_part,synth_cells,20661
-bfr_part,timed_endpoints,34151
-bfr_part,wire_length_um,440047
+bfr_part,power_mw,51.5187
+bfr_part,setup_slack_ns,-0.050817
+bfr_part,synth_cells,20546
+bfr_part,timed_endpoints,35852
+bfr_part,wire_length_um,440042
 bfr_top,bench_balanced_copies_per_ns,4.4004
 bfr_top,bench_copies_per_ns,4.4004
 bfr_top,bench_first_copy_cycles,11

@@ -19,9 +19,12 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 ingress, fed from a queue of 16 descriptors, and each partition a third
 input entry (run B3). The workload of random segment sizes reads 4.4004
 copies per ns in the RTL bench, against 4.2955 for the in-order design
-(run B2). This RTL has not been laid out by `make signoff`; a scratch placement of
-the top missed setup on input paths into the ingress queue by 34.0 ps (see
-What is open). The latest layout, run MS9 (release 1.1), is of the in-order
+(run B2). Run MS10 laid out the partition of this RTL in the outline frozen
+with the RTL (die 18,952.7 um2, at most 18,953). Its sign-off run passes
+every check but setup at SS, which misses by 50.8 ps on 81 endpoints from
+`rst_core_n` and stands in `signoff/pending`. The top of this RTL has not
+been laid out by `make signoff`; a scratch placement of it missed setup on
+input paths into the ingress queue by 34.0 ps (see What is open). The latest layout, run MS9 (release 1.1), is of the in-order
 design and misses the throughput target, so no sign-off run under the
 release bars has passed on it. The next `make signoff` lays out both levels
 again, since the partition changed too.
@@ -65,8 +68,8 @@ so its figures are also theirs.
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all, in the RTL bench and on both levels' final netlists (24 of 24 gate-level runs each, every fault run on its own macro's flag alone) | sign-off `bench`, `gatesim` | met |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.7% branches (top); 100% and 98.9% (partition) (run B3) | sign-off `coverage` | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18, partition 30 and 18 (commit f592d5e, run B3) | sign-off `mutants` | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +17.0 ps | sign-off `slack` | met |
-| Partition hold at FF, every mode | slack at least 0 | +12.0 ps | sign-off `slack` | met |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | -50.8 ps on 81 endpoints from `rst_core_n` (run MS10, RTL of run B3); +17.0 ps on MS9 | sign-off `slack` | missed, pending |
+| Partition hold at FF, every mode | slack at least 0 | +12.2 ps (run MS10); +12.0 ps on MS9 | sign-off `slack` | met |
 | Partition slew, capacitance, DRC, LVS, routing | limits, clean | none over, deck clean, LVS clean, 0 router markers | sign-off `electrical`, `drc`, `lvs`, `routing` | met |
 | Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.2 mW | sign-off `ir`, `power` | met |
 | Partition port skew | 5% of the period (45.45 ps) | 37.8 ps | sign-off `clocks` | met |
@@ -80,12 +83,12 @@ so its figures are also theirs.
 | Partition cells, synthesized | about 24,000 | 20,546 on the RTL of run B3, 20,661 on MS9's (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
 | Top cells, synthesized | about 16,000 | 34,552 on the RTL of run B3, 28,295 on MS9's | synthesis | above, skid queues and partition heads |
 | Cells placed in all | about 112,000 | 152,742 (partitions 26,568 each, top 46,470), 38 macros; corrected size in the specification, section Sizes | `make cell-classes` | above |
-| Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros | floorplan check | met |
-| Partition outline | about 2:1 | 189.1 x 96.9 um core (1.95) | floorplan check | met |
+| Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros at the freeze; the RTL of run B3 fills the same outline to 52.3% (54.4% after the scan swap, run MS10) | floorplan log, floorplan check | met |
+| Partition outline | about 2:1, die at most 18,953 um2 | 189.1 x 96.9 um core (1.95), die 18,952.7 um2 (run MS10) | floorplan check, sign-off `goals` | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | floorplan check | met |
 | Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373; traced in the final databases | `make handoff` (scan lists) | met |
 | SLVT share | at most 32% | 0.4% in all, 0.2% at the top, 0.4% in the partition | SLVT check | met |
-| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | `make signoff RELEASE=1` | met |
+| Partition sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone, 28 checks passed (run MS10, RTL of run B3); SIGNOFF PASS with `--release` on MS9 | `signoff run --record` (MS10), `make signoff RELEASE=1` (MS9) | missed |
 | Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 30 checks passed, `goals` failed on the throughput row alone (then pending), `record` 22 of 22 | `make signoff RELEASE=1` | missed (throughput) |
 | Scan flush | every chain | 14 of 14 (partition), 92 of 92 (top) | `make signoff` own checks | met |
 | Run time of `make signoff` | about 4.5 hours aimed at | 5.35 hours on MS7 (19,263 s); MS9 spans two sessions and a slower machine | run MS7 | over |
@@ -148,7 +151,7 @@ Open:
 
 ## What is open
 
-`signoff/pending` has no row, since the RTL now meets the throughput goal.
+`signoff/pending` lists the partition's setup at SS in func and mbist (run MS10).
 Records are in [runs/](runs/README.rst).
 
 - The RTL of run B3 (per-partition heads, three partition input entries)
@@ -162,9 +165,17 @@ Records are in [runs/](runs/README.rst).
   The interface note (Throughput and latency) gives the streams that reach
   four copies per cycle; a long enough stream of random segment sizes
   still finds an empty lane cycle now and then.
-- The next `make signoff` rebuilds both levels. Its `record` check compares
-  the layout figures with MS6's in `runs/signoff.csv` and will fail on the
-  top's larger size until they are written again from that run.
+- The partition of run MS10 misses setup at SS by 50.8 ps (TNS -2.607 ns)
+  on 81 paths from the `rst_core_n` port, through its buffer clones, into
+  table counters and stage registers. The same RTL and outline on the
+  clock tree before commit 505aeaa met setup by 26.1 ps, but left one
+  table register's clock pin at 67.6 ps of slew at TT (limit 60). The
+  leaf buffer that commit adds met the slew limit, and the route after it
+  lost the setup. Neither fix is found yet.
+- `runs/signoff.csv` holds run MS10's partition figures (`signoff run
+  --record`). The top's layout figures are still MS6's, so the next
+  `make signoff` fails the top's `record` check on its larger size until
+  they are written again from that run.
 - The three RTL mends of commit 67e9bb3 are not in release 1.0's layout;
   run MS9 carries them (see Status).
 - The ECO's route step learns of a pin without an access point only when
