@@ -317,7 +317,7 @@ copy             cp_valid, cp_data (out)           135    100    460     419
 stall            cp_stall (in)                     80     60     450     429
 tables, BIST     cfg_*, bist_* inputs, mode pins   350    100    560     319
 tables, BIST     cfg_ack, cfg_rdata, bist_fail     355    95     570     309
-reset            rst_core_n (in)                   330    165    520     359
+reset            rst_core_n (in)                   330    60     570     309
 scan             scan_in (in), scan_out (out)      2290   --     2500    2470
 ================ ================================= ====== ====== ======= ======
 
@@ -334,8 +334,9 @@ the pin). Minimum delays are 0 ps at every port.
   table muxes (about 60 ps) to the macro pins (55 ps setup) beside the
   partition, which matches the 325 ps that the architecture gives the whole
   path.
-- The reset is synchronous inside the partition and fans out to every
-  register, so it needs a tree of about 120 ps on top of the gate and setup.
+- The partition's reset port drives a single register, which resets every
+  other register of the partition one edge later. Inside, the port path is
+  an input buffer, a short wire and that register's setup.
 - ``bist_en``, ``test_mode`` and ``scan_en`` take the table budget wherever
   no case analysis holds them.
 - The scan budgets follow the top's 2 ns at its scan pins plus the wire

@@ -396,7 +396,10 @@ A core reset alone:
   effect before the core reset is either acknowledged, possibly while the
   core is still in reset, or made again after the reset, so a request caught
   by a core reset can take effect twice. It is made again only when the
-  access took effect less than one ``clk_reg`` cycle before the reset. The
+  access took effect less than one ``clk_reg`` cycle before the reset or, in
+  a partition's space, at the first ``clk_core`` edge after ``rst_core_n``
+  falls, since the partitions enter reset one edge after the rest of the
+  core. The
   staging registers keep their contents.
 - Tables keep their contents. A BIST run in progress is abandoned.
 
@@ -421,7 +424,8 @@ Partition ports
 ---------------
 
 ``bfr_part`` runs on ``clk_core`` alone. Its ``rst_core_n`` is the
-synchronised core reset and acts synchronously. Every input drives a register
+synchronised core reset. It is registered at the port and acts
+synchronously from that register, one edge after it is sampled. Every input drives a register
 directly and every output comes from a register, except ``bist_en`` and
 ``test_mode``, which are static mode levels.
 

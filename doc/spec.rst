@@ -354,7 +354,14 @@ reg_clk     clk_reg     (none)        10.0 ns     5.0 ns
   controller's sequence and is not checked by a bench assertion.
 - ``rst_core_n`` and ``rst_reg_n`` are synchronised in their own domains by
   a wrapper with asynchronous assertion. Only the synchronised core reset
-  enters the partitions, where it acts synchronously. Under ``test_mode``
+  enters the partitions, where it acts synchronously. Each partition
+  registers it once at its port and resets its other registers from that
+  register, so the reset has a whole cycle to reach registers across the
+  partition. A partition therefore enters and leaves reset one edge after
+  the top's logic. Nothing is lost at the release, because the top's
+  outputs to the partitions stay idle until the top's first edge out of
+  reset, and the partitions sample them from the next edge. Under
+  ``test_mode``
   the synchronisers pass the pin straight through.
 - Both reset pins are bounded by 909 ps from the pin in ``func`` and
   ``mbist``. Scan shift runs with both resets deasserted, so ``shift`` holds

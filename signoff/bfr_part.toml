@@ -39,7 +39,7 @@ output_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = "test_mode"

@@ -62,7 +62,7 @@ set_output_delay {*}$core -max 570 [get_ports {cfg_ack cfg_rdata[*] bist_fail[*]
 set_output_delay {*}$core -min 0 [get_ports {cfg_ack cfg_rdata[*] bist_fail[*]}]
 
 # RESET
-set_input_delay {*}$core -max 520 [get_ports rst_core_n]
+set_input_delay {*}$core -max 570 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 
 # TEST INTERFACE

@@ -41,6 +41,15 @@ module bfr_part #(
 
   import bfr_pkg::copy_t;
 
+  // RESET REGISTER
+  // The reset port drives this one register, whose copy resets every other register an edge later. The tree
+  // to them then has a whole cycle, and the partition leaves reset one edge after the top's logic.
+  logic rst_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_core_n;
+  end
+
   // Zero detect of a 256-bit string as two levels of 16-bit groups
   function automatic logic any_set(input logic [255:0] bits);
     logic [15:0] group_set;
@@ -59,7 +68,7 @@ module bfr_part #(
   logic       bist_clear_q;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       stall_q      <= 1'b0;
       bist_valid_q <= 1'b0;
       bist_we_q    <= 1'b0;
@@ -99,7 +108,7 @@ module bfr_part #(
     .NUM_SLOTS (NUM_SLOTS)
   ) u_slots (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (rst_n),
     .test_mode          (test_mode),
     .seg_valid          (seg_valid),
     .seg_data           (seg_data),
@@ -139,7 +148,7 @@ module bfr_part #(
 
   bfr_table_port u_table (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .cfg_req         (cfg_req),
     .cfg_we          (cfg_we),
@@ -176,7 +185,7 @@ module bfr_part #(
     .NUM_SLOTS (NUM_SLOTS)
   ) u_select (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_n),
     .first_request (slot_busy & slot_first & ~slot_in_flight),
     .ready_request (slot_busy & ~slot_in_flight),
     .advance       (iteration_issue),
@@ -223,7 +232,7 @@ module bfr_part #(
   logic                 map_we;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       c1_iteration <= 1'b0;
       c1_table     <= 1'b0;
       c1_slot      <= '0;
@@ -268,7 +277,7 @@ module bfr_part #(
   logic                 mask_we;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       c2_iteration    <= 1'b0;
       c2_table        <= 1'b0;
       c2_slot         <= '0;
@@ -320,7 +329,7 @@ module bfr_part #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       c3_iteration   <= 1'b0;
       c3_table       <= 1'b0;
       c3_slot        <= '0;
@@ -349,7 +358,7 @@ module bfr_part #(
 
   bfr_bank u_bank0 (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .map_ce          (map_ce[0]),
     .map_we          (map_we),
@@ -379,7 +388,7 @@ module bfr_part #(
 
   bfr_bank u_bank1 (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .map_ce          (map_ce[1]),
     .map_we          (map_we),
@@ -409,7 +418,7 @@ module bfr_part #(
 
   bfr_bank u_bank2 (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .map_ce          (map_ce[2]),
     .map_we          (map_we),
@@ -439,7 +448,7 @@ module bfr_part #(
 
   bfr_bank u_bank3 (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .map_ce          (map_ce[3]),
     .map_we          (map_we),
@@ -469,7 +478,7 @@ module bfr_part #(
 
   // BIST FAIL FLAGS
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       bist_fail <= '0;
     end else begin
       bist_fail <= {map_fail, mask_fail};
@@ -498,7 +507,7 @@ module bfr_part #(
   copy_t        copy;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       c4_iteration   <= 1'b0;
       c4_table       <= 1'b0;
       c4_slot        <= '0;
@@ -600,7 +609,7 @@ module bfr_part #(
   assign copy.null_copy = ~copy_any;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       cp_valid   <= 1'b0;
       seg_credit <= 1'b0;
     end else begin
@@ -627,7 +636,7 @@ module bfr_part #(
   logic zero_copy_event_q;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       invalid_event_q   <= 1'b0;
       zero_copy_event_q <= 1'b0;
     end else begin
@@ -637,7 +646,7 @@ module bfr_part #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       invalid_count   <= '0;
       zero_copy_count <= '0;
     end else begin
