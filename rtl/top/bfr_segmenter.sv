@@ -43,7 +43,8 @@ module bfr_segmenter
   // TURN
   // Round robin from the partition after the last one served, so that no head with a credit waits more
   // than three cycles. Each grant is a flat function of the eight flags, to keep it shallow ahead of the
-  // store address.
+  // store address. A grant that a store table cycle holds keeps the first pick for the next cycle, so that
+  // no head offered later overtakes it and a descriptor's first head loses that one cycle alone.
   assign ready = head_valid & credit_avail_q;
 
   for (genvar t = 0; t < 4; t++) begin : g_turn
@@ -62,6 +63,8 @@ module bfr_segmenter
       turn_q <= 4'b0001;
     end else if (issue) begin
       turn_q <= {grant[2:0], grant[3]};
+    end else if (ready != 4'd0) begin
+      turn_q <= grant;
     end
   end
 
