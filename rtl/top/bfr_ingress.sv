@@ -59,6 +59,8 @@ module bfr_ingress
   logic [INDEX_BITS-1:0] oldest_q;
   logic [INDEX_BITS:0]   count_q;
   logic [INDEX_BITS:0]   count_next;
+  logic [INDEX_BITS:0]   count_kept;
+  logic [INDEX_BITS:0]   count_same;
   logic [INDEX_BITS:0]   count_bound;
 
   logic [3:0] waits;               // the partition must wait for the descriptor arriving at this edge
@@ -143,6 +145,7 @@ module bfr_ingress
     logic        fetch;
     logic        from_next;
     logic        bypass;
+    logic        free_empty;              // the head frees with nothing prefetched or queued
     logic        load_valid;
     queued_t     load;
     logic [3:0]  load_sets;
@@ -158,9 +161,10 @@ module bfr_ingress
     assign free      = ~head_valid_q | (issue_part[p] & last);
     assign fetch     = ~next_valid_q & (waiting_q != '0);
     assign from_next = free & next_valid_q;
-    assign bypass    = free & ~next_valid_q & (waiting_q == '0) & keep & (in_sets != 4'd0);
+    assign free_empty = free & ~next_valid_q & (waiting_q == '0);
+    assign bypass     = free_empty & keep & (in_sets != 4'd0);
 
-    assign waits[p]             = keep & (in_sets != 4'd0) & ~bypass;
+    assign waits[p]             = keep & (in_sets != 4'd0) & ~free_empty;
     assign waiting_at_oldest[p] = waiting_q[oldest_q];
     assign head_busy[p]         = head_valid_q | next_valid_q;
 
@@ -181,7 +185,7 @@ module bfr_ingress
         waiting_q <= '0;
       end else begin
         for (int e = 0; e < ENTRIES; e++) begin
-          if (allocate && write_q == INDEX_BITS'(e)) begin
+          if (push && write_q == INDEX_BITS'(e)) begin
             waiting_q[e] <= waits[p];
           end else if (fetch && pick[e]) begin
             waiting_q[e] <= 1'b0;
@@ -267,10 +271,11 @@ module bfr_ingress
   end
 
   // DESCRIPTOR QUEUE
-  // Every accepted descriptor is written at the write pointer, so the entries' enables come from the port
-  // handshake and registered state only. The pointer moves on, and the entry is kept, only when some
-  // partition must wait for the descriptor. Entries are released in order once every partition has
-  // prefetched its sets.
+  // Every accepted descriptor is written at the write pointer, its waiting and used flags included, so the
+  // entries' enables come from the port handshake and registered state only, and the descriptor checks
+  // reach the flags' data alone. The entry at the write pointer is always free with its flags clear. The
+  // pointer moves on, and the entry is kept, only when some partition must wait for the descriptor.
+  // Entries are released in order once every partition has prefetched its sets.
   assign allocate       = keep & (waits != 4'd0);
   assign release_oldest = used_q[oldest_q] & (waiting_at_oldest == 4'd0);
 
@@ -288,8 +293,8 @@ module bfr_ingress
       count_q  <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (allocate && write_q == INDEX_BITS'(e)) begin
-          used_q[e] <= 1'b1;
+        if (push && write_q == INDEX_BITS'(e)) begin
+          used_q[e] <= allocate;
         end else if (release_oldest && oldest_q == INDEX_BITS'(e)) begin
           used_q[e] <= 1'b0;
         end
@@ -306,7 +311,10 @@ module bfr_ingress
 
   // READY
   // Ready is registered, so it looks one edge ahead at the queue occupancy.
-  assign count_next = count_q + (INDEX_BITS + 1)'(allocate) - (INDEX_BITS + 1)'(release_oldest);
+  // Both sums are formed ahead of the late allocate.
+  assign count_kept = count_q + (INDEX_BITS + 1)'(1) - (INDEX_BITS + 1)'(release_oldest);
+  assign count_same = count_q - (INDEX_BITS + 1)'(release_oldest);
+  assign count_next = allocate ? count_kept : count_same;
 
   // Ready counts every accepted descriptor as taking a place, which keeps the descriptor checks and the
   // heads off its input path; a place left unused at a full queue costs one cycle of ready.
