@@ -31,6 +31,10 @@ VARIED_OFFSETS = 48         # bsa runs over this many entries
 VARIED_COPIES = (4, 8)
 WORKLOAD_GROUPS = range(FANOUT_BASE // 4, 64)   # groups 56 to 63, the fan-out bits of word 7
 
+# STORE READ SWEEP
+STORE_READ_DELAYS = 48      # core cycles from the store read's request to the accept, 0 to 47
+STORE_READ_ENTRY = 24       # entries 24 to 28 hold the sweep's bit strings, entry 29 the word read
+
 # MEMORY BIST
 BIST_TRAFFIC_DESCS = 120    # offered from 150 cycles before the first run, more than the run lets in
 BIST_QUEUE_DESCS = 40       # sixteen-set descriptors that fill the ingress ahead of the last run
@@ -363,7 +367,29 @@ def latency():
     case.phase()
     for partition, bank in measured.items():
         case.desc(1 << (partition + 4 * bank), 20)
+
+    store_read_sweep(case, positions)
     return case
+
+
+def store_read_sweep(case, positions):
+    """For each delay, a descriptor of set 0 alone, then one of sets 0, 2 and 3 and one of set 1, and a read of
+    a store word. Every segment's first iteration sends a copy. Set 0 has its fan-out tables from the first
+    phase."""
+    rng = case.rng
+    case.phase()
+    for set_id in (1, 2, 3):
+        case.fanout(set_id, positions, stage=False)
+    for entry in range(STORE_READ_ENTRY, STORE_READ_ENTRY + 5):
+        case.store_entry(entry, bits_of(subset(rng, positions, rng.randint(1, len(positions)))))
+    read_entry = STORE_READ_ENTRY + 5
+    case.store_entry(read_entry, rng.getrandbits(256), full=True)
+    for _ in range(STORE_READ_DELAYS):
+        case.desc(0x0001, STORE_READ_ENTRY)
+        case.desc(0x000D, STORE_READ_ENTRY + 1)
+        case.desc(0x0002, STORE_READ_ENTRY + 4)
+    for delay in range(STORE_READ_DELAYS):
+        case.read(m.store_addr(read_entry, delay % 8))
 
 
 def mbist():
