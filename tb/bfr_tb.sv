@@ -268,11 +268,16 @@ module bfr_tb;
 
   task automatic start_descs(int first, int count, int idle_percent);
     @(negedge clk_core);
+    offer_descs(first, count, idle_percent);
+  endtask
+
+  // Called at a falling edge of clk_core, the first offer is taken at the second rising edge after it.
+  function automatic void offer_descs(int first, int count, int idle_percent);
     drv_next = first;
     drv_end = first + count;
     drv_idle_percent = idle_percent;
     drv_on = 1'b1;
-  endtask
+  endfunction
 
   task automatic wait_descs(int limit_cycles);
     int cycles;
@@ -319,9 +324,15 @@ module bfr_tb;
   // One four-phase access. reg_cycles counts clk_reg edges from the raised request to the acknowledge.
   task automatic reg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int limit_cycles, input bit ordinary);
-    int cycles;
     if ($realtime != reg_idle_at) @(posedge clk_reg);
     raise_request(we, addr, wdata);
+    reg_complete(we, addr, rdata, limit_cycles, ordinary);
+  endtask
+
+  // The rest of an access whose request is raised.
+  task automatic reg_complete(input bit we, input logic [15:0] addr, output logic [31:0] rdata,
+                              input int limit_cycles, input bit ordinary);
+    int cycles;
     cycles = 0;
     do begin
       @(posedge clk_reg);
@@ -350,11 +361,15 @@ module bfr_tb;
   // Requests change 1 ns after a clk_reg edge, so the port samples them at the next edge.
   task automatic raise_request(bit we, logic [15:0] addr, logic [31:0] wdata);
     #1.0;
+    drive_request(we, addr, wdata);
+  endtask
+
+  function automatic void drive_request(bit we, logic [15:0] addr, logic [31:0] wdata);
     reg_we = we;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
-  endtask
+  endfunction
 
   task automatic reg_write(logic [15:0] addr, logic [31:0] data);
     logic [31:0] unused;
@@ -625,6 +640,111 @@ module bfr_tb;
     assert (worst_first <= 12) else fail($sformatf("first copy after %0d cycles, over 12", worst_first));
     assert (worst_loop <= 5) else fail($sformatf("loop iteration of %0d cycles, over 5", worst_loop));
     check_counters();
+
+    store_read_sweep(3);
+    check_counters();
+  endtask
+
+  // STORE READ AGAINST A DESCRIPTOR'S FIRST CYCLE
+  // A register access to the store takes one lookup slot of the store, as a segment's read of its bit string
+  // does, so a store read that meets a descriptor's first cycle may cost that descriptor one cycle, 12 at most.
+  // The register port synchronises the request, so the sweep of the delay d moves the store's table cycle
+  // across the first cycles of the two descriptors.
+  localparam int FIRST_COPY_LIMIT = 12;
+
+  int sweep_worst_first;
+  int sweep_worst_next;
+
+  task automatic store_read_sweep(int phase);
+    int steps;
+    steps = phase_field(phase, 7);
+    if (steps == 0 || phase_field(phase, 5) != 3 * steps) abort($sformatf("phase %0d is no store read sweep", phase));
+    phase_writes(phase);
+    sweep_worst_first = 0;
+    sweep_worst_next = 0;
+    for (int delay = 0; delay < steps; delay++) store_read_step(phase, delay);
+    $display("store read sweep, d 0 to %0d: first copy of set 0 after %0d cycles at worst, of set 1 after %0d",
+             steps - 1, sweep_worst_first, sweep_worst_next);
+    // A table cycle that meets a first cycle costs it one cycle over the 11 of an idle engine, so a sweep in
+    // which no copy comes later than 11 never met the case.
+    assert (sweep_worst_first > 11 || sweep_worst_next > 11)
+      else fail("store read sweep: the store's table cycle met no descriptor's first cycle");
+  endtask
+
+  // The request rises at a falling edge of clk_core. The descriptor of sets 0, 2 and 3 is accepted d rising edges
+  // after the first one that follows, and the descriptor of set 1 at the next edge. For d = 0 the first offer
+  // goes out one cycle ahead of the request.
+  task automatic store_read_step(int phase, int delay);
+    int alone;
+    int measured;
+    int next;
+    int read_index;
+    int first;
+    int second;
+    longint request_edge;
+    logic [15:0] addr;
+    logic [31:0] data;
+    alone = phase_field(phase, 4) + 3 * delay;
+    measured = alone + 1;
+    next = alone + 2;
+    read_index = phase_field(phase, 6) + delay;
+    addr = u_scoreboard.reads[read_index][47:32];
+
+    // set 0 alone, so that partition 0 issued the last segment
+    start_descs(alone, 1, 0);
+    wait_descs(100);
+    wait_drain(2000);
+
+    // request, then the two descriptors
+    @(posedge clk_reg);
+    #1.0;
+    @(negedge clk_core);
+    if (delay == 0) begin
+      offer_descs(measured, 2, 0);
+      @(negedge clk_core);
+    end
+    drive_request(1'b0, addr, 32'h0);
+    request_edge = core_edges;
+    fork
+      reg_complete(1'b0, addr, data, 64, 1'b1);
+      begin
+        if (delay > 0) begin
+          repeat (delay - 1) @(negedge clk_core);
+          offer_descs(measured, 2, 0);
+        end
+        wait_descs(100);
+      end
+    join
+    wait_drain(2000);
+
+    // checks
+    if (u_scoreboard.accept_edge[measured] - request_edge != longint'(delay)) begin
+      fail($sformatf("store read sweep, d = %0d: descriptor %0d accepted %0d edges after the request", delay,
+                     measured, u_scoreboard.accept_edge[measured] - request_edge));
+    end
+    if (u_scoreboard.accept_edge[next] != u_scoreboard.accept_edge[measured] + 1) begin
+      fail($sformatf("store read sweep, d = %0d: descriptor %0d accepted %0d edges after descriptor %0d", delay,
+                     next, u_scoreboard.accept_edge[next] - u_scoreboard.accept_edge[measured], measured));
+    end
+    assert (data == u_scoreboard.reads[read_index][31:0])
+      else fail($sformatf("store read sweep, d = %0d: read of 0x%04h gives 0x%08h, expected 0x%08h", delay, addr,
+                          data, u_scoreboard.reads[read_index][31:0]));
+    first = int'(u_scoreboard.seg_first_edge[u_scoreboard.desc_first_segment(measured)] - 1
+                 - u_scoreboard.accept_edge[measured]);
+    second = int'(u_scoreboard.seg_first_edge[u_scoreboard.desc_first_segment(next)] - 1
+                  - u_scoreboard.accept_edge[next]);
+    $display("store read sweep, d = %0d: read of 0x%04h acknowledged after %0d clk_reg cycles, first copy of set 0",
+             delay, addr, reg_cycles, " %0d cycles after its accept, of set 1 %0d", first, second);
+    if (first > sweep_worst_first) sweep_worst_first = first;
+    if (second > sweep_worst_next) sweep_worst_next = second;
+    assert (first <= FIRST_COPY_LIMIT)
+      else fail($sformatf(
+          "store read sweep, d = %0d: set 0 of descriptor %0d valid %0d cycles after its accept, over %0d", delay,
+          measured, first, FIRST_COPY_LIMIT));
+    assert (second <= FIRST_COPY_LIMIT)
+      else fail($sformatf(
+          "store read sweep, d = %0d: set 1 of descriptor %0d valid %0d cycles after its accept, over %0d", delay,
+          next, second, FIRST_COPY_LIMIT));
   endtask
 
   // MEMORY BIST

@@ -40,6 +40,7 @@ module bfr_tb_scoreboard (
   longint accept_edge       [0:MAX_DESCS-1];
   longint first_edge        [0:MAX_DESCS-1];
   int     seg_next          [0:MAX_SEGMENTS-1];
+  longint seg_first_edge    [0:MAX_SEGMENTS-1];
   longint seg_last_edge     [0:MAX_SEGMENTS-1];
   int     seg_max_gap       [0:MAX_SEGMENTS-1];
   int     outstanding;
@@ -93,6 +94,7 @@ module bfr_tb_scoreboard (
     end
     foreach (seg_next[i]) begin
       seg_next[i] = 0;
+      seg_first_edge[i] = -1;
       seg_max_gap[i] = 0;
     end
     epoch = 0;
@@ -207,6 +209,7 @@ module bfr_tb_scoreboard (
     if (position > 0 && int'(edge_number - seg_last_edge[segment]) > seg_max_gap[segment]) begin
       seg_max_gap[segment] = int'(edge_number - seg_last_edge[segment]);
     end
+    if (position == 0) seg_first_edge[segment] = edge_number;
     seg_last_edge[segment] = edge_number;
     if (first_edge[index] < 0) first_edge[index] = edge_number;
     seg_next[segment] = position + 1;
