@@ -189,8 +189,18 @@ reason for none, and the run that covers it.
    * - I11
      - At the top's placement in a scratch build (run B3), paths from ``in_desc`` into the ingress queue's waiting flags, through the descriptor checks, the wait decision and ``allocate``, missed setup by 34.0 ps (TNS -826 ps); an earlier attempt also missed into ``in_ready_q`` (-35.4 ps) and a head's store entry (-6.9 ps)
      - serious
-     - ``in_ready`` counts every acceptance and the heads register their counts (commit ed8085f), which closed the last two; the first is open; run B3 records a tried fix that gave dropped descriptors queue places and failed the bench, and what a fix must do
-     - Run B3's scratch placement; open
+     - ``in_ready`` counts every acceptance and the heads register their counts (commit ed8085f), which closed the last two. Every accepted descriptor now writes the waiting and used flags of the free entry at the write pointer, so the descriptor checks reach those flags' data and not their enables, and the count selects between two sums formed ahead of ``allocate``
+     - Run MS11 (top placement and sign-off); RTL bench
+   * - I12
+     - A store table cycle held the grant of a descriptor's first head, and the turn, which moved only on an issue, let heads offered later overtake it: with the turn at partition 1, ``spv`` 0x000D accepted as a store read met its first cycle, and ``spv`` 0x0002 accepted one edge later, the first segment left 15 cycles after its accept against 12 at most
+     - serious
+     - A grant that a store table cycle holds keeps the first pick for the next cycle, so the head loses that one cycle alone
+     - ``latency`` (the case above, a store read swept over 48 delays ahead of the accept)
+   * - I13
+     - The partition's reset port fed the synchronous reset of its registers through a fanout tree that needed about 320 ps of the 359 ps left inside its budget, plus the skew of early-clocked registers; run MS10 missed setup at SS by 50.8 ps on 81 of these paths after routing, though the global route's estimate read +25.8 ps
+     - serious
+     - The port drives one register, which resets the partition's other registers an edge later; the interface note states the partition's extra edge of reset
+     - Run MS11 (partition sign-off); ``resets``
 
 Third review
 ------------

@@ -184,6 +184,10 @@ interface note, Throughput and latency).
 
 The heads are served in turn from the partition after the last one
 served, among those with a credit, so a head waits at most three cycles.
+In a store table cycle no head is issued, and the turn moves to the head
+that was granted, so it is served first in the next cycle. A descriptor's
+first head then loses that one cycle alone, and heads offered later never
+overtake it.
 The head's address is already a register, and the issue path to the store
 is the grant and a four-way select.
 
