@@ -147,15 +147,13 @@ foreach entry $macro_clocks {
     [$parent getName] [ord::dbu_to_microns $best_distance] $best]
 }
 
-if {[llength [info procs finish_tree]]} {
-  finish_tree
-}
-
 # FAR REGISTERS
 # The tree builder can hang a register on a leaf whose buffer stands far outside the cluster, and the
 # long wire then breaks the clock pin slew limit (67.6 ps at TT, 69 um from its leaf buffer, in run
 # MS10's partition). Such a register moves to the leaf buffer's input net, through a leaf buffer of its
-# own beside it, so that it keeps the depth of its leaf.
+# own beside it, so that it keeps the depth of its leaf. This runs ahead of a level's finish_tree, since
+# these raw net edits are refused once its steps have estimated parasitics (EST-0104), and so that its
+# clock balance sees them.
 set far_sinks {}
 foreach pin [all_registers -clock_pins] {
   set term [sta::sta_to_db_pin $pin]
@@ -181,6 +179,10 @@ foreach sink $far_sinks {
   puts [format "cts: %s %.1f um from its leaf buffer, now below %s" $name $distance [$parent getName]]
 }
 puts "cts: [llength $far_sinks] registers far from their leaf buffer"
+
+if {[llength [info procs finish_tree]]} {
+  finish_tree
+}
 
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, which only the built tree gives.

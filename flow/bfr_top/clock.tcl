@@ -700,9 +700,6 @@ proc finish_tree {} {
   balance_clock "tree stage" 0 $out/cts_clock_balance.txt
   estimate_parasitics -global_routing
   report_port_arrivals "tree stage" $out/cts_clock_balance.txt
-
-  # The steps after the tree edit nets, which the global route's parasitics do not allow (EST-0104).
-  estimate_parasitics -placement
 }
 
 # CLOCK BALANCE
