@@ -111,7 +111,9 @@ module bfr_ingress
   assign next_drop[3] = ~ttl_bad & ~bsl_bad & ~rsvd_bad & spv_empty;
 
   assign push     = in_valid & in_ready;
-  assign keep     = push & ~(ttl_bad | bsl_bad | rsvd_bad | spv_empty);
+  // An empty descriptor has no set in any partition, so it is kept nowhere without the 16-bit empty check,
+  // which stays off the queue flags' paths.
+  assign keep     = push & ~(ttl_bad | bsl_bad | rsvd_bad);
   assign in_entry = {in_fields.spv, in_fields.ptr, in_fields.bsa};
   assign in_spv   = in_fields.spv;
 
@@ -276,7 +278,7 @@ module bfr_ingress
   // reach the flags' data alone. The entry at the write pointer is always free with its flags clear. The
   // pointer moves on, and the entry is kept, only when some partition must wait for the descriptor.
   // Entries are released in order once every partition has prefetched its sets.
-  assign allocate       = keep & (waits != 4'd0);
+  assign allocate       = (waits != 4'd0);
   assign release_oldest = used_q[oldest_q] & (waiting_at_oldest == 4'd0);
 
   always_ff @(posedge clk) begin
