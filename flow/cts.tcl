@@ -151,11 +151,16 @@ foreach entry $macro_clocks {
 # The tree builder can hang a register on a leaf whose buffer stands far outside the cluster, and the
 # long wire then breaks the clock pin slew limit (67.6 ps at TT, 69 um from its leaf buffer, in run
 # MS10's partition). Such a register moves to the leaf buffer's input net, through a leaf buffer of its
-# own beside it, so that it keeps the depth of its leaf. This runs ahead of a level's finish_tree, since
-# these raw net edits are refused once its steps have estimated parasitics (EST-0104), and so that its
-# clock balance sees them.
+# own beside it, so that it keeps the depth of its leaf. A level with a finish_tree step of its own places
+# its registers on port branches and gate copies and balances them itself, and this step broke that at
+# the top (78 registers moved, reset synchronisers among them, one then left with no clock arrival), so
+# it runs only where a level has none.
+set far_candidates [all_registers -clock_pins]
+if {[llength [info procs finish_tree]]} {
+  set far_candidates {}
+}
 set far_sinks {}
-foreach pin [all_registers -clock_pins] {
+foreach pin $far_candidates {
   set term [sta::sta_to_db_pin $pin]
   set net [$term getNet]
   if {$net eq "NULL" || [[[$term getInst] getMaster] isBlock]} continue
