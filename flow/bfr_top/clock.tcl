@@ -530,10 +530,19 @@ proc report_port_arrivals {stage file} {
   close $handle
 }
 
+# The tree builder can clone a branch buffer while its input is open (run MS11: a clone of the west port
+# branch, which holds 1,046 port registers, left half of them with no clock), so every clone joins too.
 proc join_port_branches {} {
   foreach entry $::port_branch_inputs {
     lassign $entry branch root
-    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+    set root_net [[$root findITerm Y] getNet]
+    [$branch findITerm A] connect $root_net
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "clone_*_[$branch getName]" [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
+        [$inst findITerm A] connect $root_net
+        puts "clock: [$inst getName], a copy of [$branch getName], joins its root"
+      }
+    }
   }
 }
 
