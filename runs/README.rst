@@ -67,6 +67,10 @@ MS9  bfr_top, same run, after the ECO's first round           eco   +21.2  0    
 MS9  bfr_top, same run, SIGNOFF FAIL on throughput goal only  final +29.6  0       +12.0 (FF)  0        0   8,538         46,470
 MS10 bfr_part, B3's RTL in the frozen outline, first tree     final +25.7  0       +11.7 (FF)  0        0   4,068         --
 MS10 bfr_part, far-register leaf buffer, sign-off run         final -50.8  -2,607  +12.2 (FF)  0        0   4,082         --
+MS11 bfr_part, reset registered at the port, SIGNOFF PASS     final +18.6  0       +10.3 (FF)  0        0   4,049         26,295
+MS11 bfr_top, placement of the RTL of commit c58d4d5          place -44.1  -488    +22.3       --       --  --            --
+MS11 bfr_top, placement of the RTL of commit f3e9027          place +2.1   0       +22.3       --       --  --            --
+MS11 bfr_top, same run, tree stage (commit 7622974)           cts   -38.5  -132    +3.5 (FF)   --       --  --            --
 ==== ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -87,12 +91,12 @@ extraction of its first round. MS1's figures come from its
 come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage's
 ``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``, and C4's from the
 ``cts_modes.txt`` of MS3's top. H2's are flat
-timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS8's top row is its ``final_modes.txt``, with the cells of ``make
+timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS11's partition row is its sign-off run's, and its top rows are the ``place_timing.txt`` and ``cts_modes.txt`` of the stages named. MS8's top row is its ``final_modes.txt``, with the cells of ``make
 cell-classes`` (its global route read -37.6 ps, TNS -65.6 ps). D1's come from
 MS7's ``place_timing.txt`` and ``place_size.txt``, which both of its runs
 repeated. Records: ``r1``, ``b1``, ``b2`` (workload rate on varied segment sizes), ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``ms9`` (the top laid out with the register-port and ingress mends, in progress), ``ms10`` (the partition of run B3's RTL in its frozen outline), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
+T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``ms9`` (the top laid out with the register-port and ingress mends, in progress), ``ms10`` (the partition of run B3's RTL in its frozen outline), ``ms11`` (the registered partition reset, the held grant and the ingress flags), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
 MS2's top), ``m1`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
@@ -110,8 +114,8 @@ pins.
 
 ``signoff.csv`` holds the main figures of each level's sign-off run,
 written by ``signoff run --record``. They were first written on runs RT5
-(partition) and T8 (top). The partition's rows are run MS10's second
-layout (see ``ms10``), setup miss included. The top's are run MS6's
+(partition) and T8 (top). The partition's rows are run MS11's (see
+``ms11``). The top's are run MS6's
 (SIGNOFF PASS, see ``ms6``), except the bench figures, written again with
 ``--only bench`` on the RTL of commit f592d5e and its bench (run B3). A
 ``make signoff`` compares its figures with them in the ``record`` check.

@@ -1,0 +1,106 @@
+MS11: the registered partition reset, the held grant and the ingress flags
+==========================================================================
+
+Run MS10 left the partition 50.8 ps short of setup at SS on paths from
+``rst_core_n``, and the top of the RTL of run B3 was not laid out. This run
+lays out both levels of the mends below. It ran in one clone with
+``THREADS=8``, stage by stage (``make part``, then ``make top``), and the
+sign-off command was run by hand on each level, not through ``make
+signoff``.
+
+- Commit 3fffa10: the partition registers its reset port once and resets
+  its other registers from that register (review row I13).
+- Commit 297f8a1: a grant that a store table cycle holds keeps the first
+  pick (review row I12). The latency run sweeps a store read across a
+  descriptor's first cycle (commit 5abfbe8).
+- Commits c58d4d5 and f3e9027: the descriptor checks reach the ingress
+  queue's flags as data, not enables, and the flags leave out the 16-bit
+  empty check (review row I11).
+- Commits 4727cf1, 4672cfb and 7622974: fixes to the top's tree stage,
+  which had not run since the far-register step of commit 505aeaa.
+
+Partition
+---------
+
+``make part`` built the partition of commit 3fffa10 in 67 minutes::
+
+    place_timing.txt   worst slack max +1.66
+    cts_modes.txt      func SS setup +17.6   FF hold +5.0
+    route_modes.txt    func SS setup +46.8   FF hold +3.2   (global route)
+    eco_before.txt     func SS setup -16.8   tns -93.3      (route extraction)
+    eco_round2_before  func SS setup -31.2   tns -92.5
+    final_modes.txt    func SS setup +18.3   FF hold +10.3
+
+The route's extraction read 63 ps less than the global route's estimate,
+on paths from the segment and table inputs. The ECO's hold repair had put
+an HB2 and an HB4 (about 95 and 60 ps at FF) on inputs such as
+``cfg_wdata[14]`` and ``seg_data[192]``, whose hold slack at FF then read
++79 and +84 ps, and its second round repaired the setup that this cost.
+Why the hold repair pads these inputs so far was not worked out.
+
+The sign-off run with ``--record`` on commit 3fffa10 failed ``slack`` only
+because the two pending rows of setup at SS had nothing left under them::
+
+    fail pending/setup/func/SS: nothing fails under the pending row bfr_part:slack:setup/func/SS: remove the row
+    SIGNOFF FAIL bfr_part (not signed off): 28 passed; failed: slack
+
+With the rows removed and the figures recorded (commit c3055ed), the
+sign-off run on commit 4727cf1's files, the same layout, gave::
+
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bfr_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The floorplan check passed (utilization 54.4% after the scan swap, 14
+chains of at most 371 flops), and the scan flush passed 14 of 14 chains on
+the final database. The tree-stage changes of commits 4727cf1 and 4672cfb
+leave the partition's steps as they were: its tree stage was run again and
+wrote a database equal to the byte, so no later stage ran again.
+
+============================ =================== ===================
+Figure                       MS10                MS11
+============================ =================== ===================
+Setup SS, func and mbist     -50.8 ps, 81 paths  +18.6 ps
+Hold FF                      +12.2 ps            +10.3 ps
+Port skew (func, SS)         37.8 ps             22.1 ps
+IR drop VDD, VSS             0.61%, 0.64%        0.61%, 0.64%
+Cell area                    4,081.7 um2         4,048.8 um2
+Synthesized cells            20,546              20,543
+Sign-off run                 FAIL on slack       PASS, 30 checks
+============================ =================== ===================
+
+Top
+---
+
+The top's placement of commit c58d4d5 missed setup by 44.1 ps from
+``in_desc[60]`` into the queue's write pointer, through the empty check of
+``spv`` (three OR levels of 57 to 69 ps), ``keep``, the wait decision,
+``allocate`` and the pointer's increment. Commit f3e9027 took the empty
+check out of those paths, and the placement then read +2.1 ps with ideal
+clocks.
+
+The tree stage stopped three times before it ran through:
+
+- EST-0104 (inconsistent parasitics state) at the first far-register
+  buffer, because the top's finish step had estimated parasitics before
+  the step's raw net edits. Commit 4727cf1 moved the step ahead of the
+  finish step. It then moved 78 registers at the top, reset synchronisers
+  among them.
+- ``clock: no arrival at u_rst_core.sync_q$_DFF_PN0_/CLK`` in the finish
+  step. Commit 4672cfb keeps the far-register step to levels without a
+  finish step, as the top's tree places its registers itself; the error
+  stayed.
+- A probe that caught the error found the register on
+  ``clonenet_1_clock_west_port_free_net13021``, driven by
+  ``clone_1_clock_west_port_free13022`` with its input open. The tree
+  builder had cloned the west port branch's buffer (1,046 port registers)
+  while its input was left open for the build, and the join after the
+  build reconnected only the original. Commit 7622974 joins every clone
+  too.
+
+One attempt on commit 4727cf1 with the RTL of commit c58d4d5 passed the
+tree stage and read setup -145.3 ps at SS there, on the same ingress paths
+and with the ingress registers clocked about 90 ps ahead of the port
+registers' mean arrival. That run was stopped for the RTL of commit
+f3e9027.

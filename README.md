@@ -15,37 +15,30 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 ## Status
 
-**Not signed off.** The RTL now gives each partition its own head in the
-ingress, fed from a queue of 16 descriptors, and each partition a third
-input entry (run B3). The workload of random segment sizes reads 4.4004
-copies per ns in the RTL bench, against 4.2955 for the in-order design
-(run B2). Run MS10 laid out the partition of this RTL in the outline frozen
-with the RTL (die 18,952.7 um2, at most 18,953). Its sign-off run passes
-every check but setup at SS, which misses by 50.8 ps on 81 endpoints from
-`rst_core_n` and stands in `signoff/pending`. The top of this RTL has not
-been laid out by `make signoff`; a scratch placement of it missed setup on
-input paths into the ingress queue by 34.0 ps (see What is open). The latest layout, run MS9 (release 1.1), is of the in-order
-design and misses the throughput target, so no sign-off run under the
-release bars has passed on it. The next `make signoff` lays out both levels
-again, since the partition changed too.
+**Not signed off.** The RTL is run B3's (a head per partition in the
+ingress, three partition input entries, 4.4004 copies per ns in the RTL
+bench) with three mends laid out in run MS11 (record
+`runs/ms11-layout.rst`):
 
-Run MS9 lays out commit 67e9bb3's mends of three faults of the top's RTL
-that release 1.0 carries: a register-port reset during a table access held
-by a stopped lane gave the next request that access's acknowledge, a
-partition's counters and unmapped addresses waited for a BIST run or a
-stopped lane, and a descriptor offered at the first edge after `rst_core_n`
-fell was taken and lost. `make signoff THREADS=8 RELEASE=1` of commit
-d8f404d (record `runs/ms9-make-signoff.rst`) gave:
+- Each partition registers its reset port and resets its other registers
+  from that register, an edge later (review row I13). Run MS10 had missed
+  setup at SS by 50.8 ps on the reset's fanout.
+- A grant that a store table cycle holds keeps the first pick, so a store
+  read that meets a descriptor's first cycle costs it one cycle, 12 at
+  most, where it cost up to 15 (review row I12). The latency run sweeps
+  such a read over 48 delays.
+- The ingress queue's flags take the descriptor checks as data, not as
+  enables, without the empty check (review row I11).
 
-- Partition: SIGNOFF PASS under the release bars, 30 checks, the same
-  layout as MS6's and MS7's.
-- Top: SIGNOFF FAIL under the release bars on the throughput goal alone.
-  The other 30 checks passed, `record` among them (22 of 22 figures within
-  2% of the recorded ones). Setup +29.6 ps at SS and hold +12.0 ps at FF
-  in func and mbist, shift +695.0 and +12.0 ps, port skew 38.4 ps.
-- Hand-off views written and read back (`make handoff`), flat timing on
-  them setup +29.3 ps at SS and hold +12.0 ps at FF, the partition's
-  models within 13.6 ps of it.
+Run MS11 built both levels with `make part` and `make top` at 8 threads
+from commit 7622974 (the RTL of commit f3e9027) and ran the sign-off
+command by hand. The partition signs off: SIGNOFF PASS, 30 checks, setup
++18.6 ps at SS and hold +10.3 ps at FF. The top of this RTL was in its route stage when
+this README was written, after a tree stage that read setup -38.5 ps at SS
+on paths from `in_desc` into the ingress queue's count and write pointer;
+it has had no sign-off run, and neither have flat timing and the top's own
+checks. The latest top with a sign-off run is run MS9's (release 1.1),
+of the in-order design.
 
 Release 1.0 (run MS7, commit 709348c) was signed off: a clean
 `make signoff THREADS=8 RELEASE=1` ended with `make signoff: PASS`, both
@@ -55,42 +48,44 @@ sizes came later (run B2), and release 1.0 misses it as well.
 
 ## Targets
 
-Figures come from run MS9 (commit d8f404d, RTL of commit 67e9bb3) unless
-the row names another source. MS9's partition equals runs MS6's and MS7's,
-so its figures are also theirs.
+Partition figures come from run MS11 (the layout of commit 3fffa10,
+sign-off run on commit 4727cf1's files) and function figures from commit
+f3e9027's RTL. The top of run MS11 has had no sign-off run, so the top's
+and the flat figures are still run MS9's (commit d8f404d, the in-order
+RTL) unless the row names another source.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Copies per ns, sustained workload | at least 4.4 | 4.4004 with 4 to 8 copies a segment at random (RTL of run B3, not yet laid out); 4.2955 on MS9's RTL (run B2) | sign-off `bench` | met in RTL; MS9 missed |
-| First copy after accept | at most 12 cycles | 11 | sign-off `bench`, `goals` | met |
+| First copy after accept | at most 12 cycles | 11 on an idle engine; 12 at worst with a store read swept across the accept (15 before commit 297f8a1) | sign-off `bench`, `goals` | met in RTL |
 | Loop iteration | at most 5 cycles | 5 | sign-off `bench`, `goals` | met |
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,239 (run B3; 5,175 on MS9's RTL) | bench `mbist` | met |
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all, in the RTL bench and on both levels' final netlists (24 of 24 gate-level runs each, every fault run on its own macro's flag alone) | sign-off `bench`, `gatesim` | met |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.7% branches (top); 100% and 98.9% (partition) (run B3) | sign-off `coverage` | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18, partition 30 and 18 (commit f592d5e, run B3) | sign-off `mutants` | met |
-| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | -50.8 ps on 81 endpoints from `rst_core_n` (run MS10, RTL of run B3); +17.0 ps on MS9 | sign-off `slack` | missed, pending |
-| Partition hold at FF, every mode | slack at least 0 | +12.2 ps (run MS10); +12.0 ps on MS9 | sign-off `slack` | met |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.7% branches (top); 100% and 98.9% (partition) (commit f3e9027) | sign-off `coverage` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18 (commit f3e9027), partition 30 and 19 (commit 4727cf1) | sign-off `mutants` | met |
+| Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +18.6 ps (run MS11); -50.8 ps on the reset fanout in run MS10 | sign-off `slack` | met |
+| Partition hold at FF, every mode | slack at least 0 | +10.3 ps (run MS11) | sign-off `slack` | met |
 | Partition slew, capacitance, DRC, LVS, routing | limits, clean | none over, deck clean, LVS clean, 0 router markers | sign-off `electrical`, `drc`, `lvs`, `routing` | met |
-| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.2 mW | sign-off `ir`, `power` | met |
-| Partition port skew | 5% of the period (45.45 ps) | 37.8 ps | sign-off `clocks` | met |
-| Top setup at SS, extracted, every mode | slack at least 0 | +29.6 ps (func and mbist), +695.0 ps (shift) | sign-off `slack` | met |
-| Top hold at SS and FF, every mode | slack at least 0 | +12.0 ps at FF, +26.1 ps at SS | sign-off `slack`, final stage report (SS) | met |
-| Top slew, capacitance | Liberty and SDC limits (0.32 ns) | worst 286.3 ps, 11.4 fF | sign-off `electrical` | met |
-| Top DRC, LVS, routing | clean | deck clean on the GDS with the partitions merged, LVS clean, no open, short or rule violation | sign-off `drc`, `lvs`, `routing` | met |
-| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.18% VDD, 1.39% VSS at 269.1 mW (estimate) | sign-off `ir`, `power` | met |
-| Top port skew | 5% of the period (45.45 ps) | 38.4 ps at SS, no clock edit after routing | sign-off `clocks` | met |
-| Flat timing across both levels, extracted | slack at least 0 | setup +29.3 ps at SS, hold +12.0 ps at FF (+15.6 at SS) in func and mbist, shift +695.0 and +12.0 ps; the top's timing on the partition's models within 13.6 ps of it | `make flat-timing`, `make handoff-check` | met |
-| Partition cells, synthesized | about 24,000 | 20,546 on the RTL of run B3, 20,661 on MS9's (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
-| Top cells, synthesized | about 16,000 | 34,552 on the RTL of run B3, 28,295 on MS9's | synthesis | above, skid queues and partition heads |
-| Cells placed in all | about 112,000 | 152,742 (partitions 26,568 each, top 46,470), 38 macros; corrected size in the specification, section Sizes | `make cell-classes` | above |
-| Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros at the freeze; the RTL of run B3 fills the same outline to 52.3% (54.4% after the scan swap, run MS10) | floorplan log, floorplan check | met |
-| Partition outline | about 2:1, die at most 18,953 um2 | 189.1 x 96.9 um core (1.95), die 18,952.7 um2 (run MS10) | floorplan check, sign-off `goals` | met |
+| Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.5 mW (run MS11) | sign-off `ir`, `power` | met |
+| Partition port skew | 5% of the period (45.45 ps) | 22.1 ps (run MS11) | sign-off `clocks` | met |
+| Top setup at SS, extracted, every mode | slack at least 0 | +29.6 ps (func and mbist), +695.0 ps (shift) (run MS9) | sign-off `slack` | met on MS9; MS11 not signed off |
+| Top hold at SS and FF, every mode | slack at least 0 | +12.0 ps at FF, +26.1 ps at SS (run MS9) | sign-off `slack`, final stage report (SS) | met on MS9; MS11 not signed off |
+| Top slew, capacitance | Liberty and SDC limits (0.32 ns) | worst 286.3 ps, 11.4 fF (run MS9) | sign-off `electrical` | met on MS9; MS11 not signed off |
+| Top DRC, LVS, routing | clean | deck clean on the GDS with the partitions merged, LVS clean, no open, short or rule violation (run MS9) | sign-off `drc`, `lvs`, `routing` | met on MS9; MS11 not signed off |
+| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.18% VDD, 1.39% VSS at 269.1 mW (estimate) (run MS9) | sign-off `ir`, `power` | met on MS9; MS11 not signed off |
+| Top port skew | 5% of the period (45.45 ps) | 38.4 ps at SS, no clock edit after routing (run MS9) | sign-off `clocks` | met on MS9; MS11 not signed off |
+| Flat timing across both levels, extracted | slack at least 0 | setup +29.3 ps at SS, hold +12.0 ps at FF (+15.6 at SS) in func and mbist, shift +695.0 and +12.0 ps; the top's timing on the partition's models within 13.6 ps of it (run MS9) | `make flat-timing`, `make handoff-check` | met on MS9; MS11 not signed off |
+| Partition cells, synthesized | about 24,000 | 20,543 (commit 3fffa10), 20,661 on MS9's RTL (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
+| Top cells, synthesized | about 16,000 | 34,567 (commit f3e9027), 28,295 on MS9's RTL | synthesis | above, skid queues and partition heads |
+| Cells placed in all | about 112,000 | 152,742 on MS9 (partitions 26,568 each, top 46,470), 38 macros; corrected size in the specification, section Sizes | `make cell-classes` | above |
+| Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros at the freeze; the RTL of run B3 fills the same outline to 52.3% (54.4% after the scan swap, runs MS10 and MS11) | floorplan log, floorplan check | met |
+| Partition outline | about 2:1, die at most 18,953 um2 | 189.1 x 96.9 um core (1.95), die 18,952.7 um2 (runs MS10 and MS11) | floorplan check, sign-off `goals` | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | floorplan check | met |
-| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 351; 36 at the top of at most 373; traced in the final databases | `make handoff` (scan lists) | met |
+| Scan chains | at most 400 flops, none across levels | 14 per partition of at most 371 (run MS11); 36 at the top of at most 373 (run MS9); traced in the final databases | `make handoff` (scan lists) | met |
 | SLVT share | at most 32% | 0.4% in all, 0.2% at the top, 0.4% in the partition | SLVT check | met |
-| Partition sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone, 28 checks passed (run MS10, RTL of run B3); SIGNOFF PASS with `--release` on MS9 | `signoff run --record` (MS10), `make signoff RELEASE=1` (MS9) | missed |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 30 checks passed, `goals` failed on the throughput row alone (then pending), `record` 22 of 22 | `make signoff RELEASE=1` | missed (throughput) |
-| Scan flush | every chain | 14 of 14 (partition), 92 of 92 (top) | `make signoff` own checks | met |
+| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run MS11) | `signoff run` (MS11) | met |
+| Top sign-off run | SIGNOFF PASS | not run on MS11; on MS9 SIGNOFF FAIL with `--release`: 30 checks passed, `goals` failed on the throughput row alone (then pending), `record` 22 of 22 | `make signoff RELEASE=1` | missed |
+| Scan flush | every chain | 14 of 14 (partition, run MS11), 92 of 92 (top, run MS9) | `make signoff` own checks | met |
 | Run time of `make signoff` | about 4.5 hours aimed at | 5.35 hours on MS7 (19,263 s); MS9 spans two sessions and a slower machine | run MS7 | over |
 
 ## Release 1.1
@@ -108,9 +103,11 @@ three RTL mends of commit 67e9bb3 and is **not signed off**:
   timing passed, so `make signoff` ends NOT SIGNED OFF on the top's
   sign-off run alone.
 
-The figures are those of the table above. Later commits change the RTL
-(run B3), the top's scan chain count and the documents; release 1.1 stays
-commit d8f404d's design.
+Its figures are in `runs/ms9-make-signoff.rst` and in the rows of the
+table above that name run MS9. Later commits change the RTL (runs B3 and
+MS11), the top's scan chain count and the documents; release 1.1 stays
+commit d8f404d's design. Its in-order segmenter has not been run against
+the store-read sweep of review row I12.
 
 ## Release 1.0
 
@@ -151,31 +148,32 @@ Open:
 
 ## What is open
 
-`signoff/pending` lists the partition's setup at SS in func and mbist (run MS10).
+`signoff/pending` lists the top's `record` check, whose rows are run MS6's
+(see below).
 Records are in [runs/](runs/README.rst).
 
-- The RTL of run B3 (per-partition heads, three partition input entries)
-  has not been laid out by `make signoff`. It meets the throughput target
-  in the RTL bench, 4.4004 copies per ns, where release 1.1 reads 4.2955.
-  It synthesizes the top to 34,552 cells against MS9's 28,295. In a
-  scratch build the partition reached its final stage with setup +28.5 ps
-  and hold +11.1 ps, and the top's placement met its internal paths but
-  missed setup from `in_desc` into the ingress queue's waiting flags by
-  34.0 ps (run B3, review row I11); that miss is not fixed.
-  The interface note (Throughput and latency) gives the streams that reach
+- The top of run MS11 is not signed off. Its tree stage read setup
+  -38.5 ps at SS (TNS -132 ps) on paths from `in_desc` through the
+  descriptor checks into the ingress queue's count and write pointer,
+  about 380 ps of logic after the 380 ps input budget. Whether the route
+  and ECO stages close them is to be read from the run's later stages.
+- `runs/signoff.csv` holds run MS11's partition figures. Its top rows are
+  still run MS6's layout figures, so the top's `record` check fails until
+  a sign-off run of this top writes them again (34,567 synthesized cells
+  against the 28,136 recorded).
+- The route's extraction of the partition read 63 ps less setup than its
+  global route (run MS11). The ECO's hold repair put an HB2 and an HB4 on
+  table and segment inputs whose hold slack at FF then read about +80 ps,
+  and its second round repaired the setup that this cost. The cause of
+  that padding was not worked out.
+- Synthesis merges the second core reset synchroniser `u_rst_ready`
+  (specification, section Clocks, resets and modes) into `u_rst_core`, since the
+  two are the same logic, so the netlists hold one synchroniser for both
+  uses and no copy is placed beside `in_ready`. Found in run MS11 and
+  not mended.
+- The interface note (Throughput and latency) gives the streams that reach
   four copies per cycle; a long enough stream of random segment sizes
   still finds an empty lane cycle now and then.
-- The partition of run MS10 misses setup at SS by 50.8 ps (TNS -2.607 ns)
-  on 81 paths from the `rst_core_n` port, through its buffer clones, into
-  table counters and stage registers. The same RTL and outline on the
-  clock tree before commit 505aeaa met setup by 26.1 ps, but left one
-  table register's clock pin at 67.6 ps of slew at TT (limit 60). The
-  leaf buffer that commit adds met the slew limit, and the route after it
-  lost the setup. Neither fix is found yet.
-- `runs/signoff.csv` holds run MS10's partition figures (`signoff run
-  --record`). The top's layout figures are still MS6's, so the next
-  `make signoff` fails the top's `record` check on its larger size until
-  they are written again from that run.
 - The three RTL mends of commit 67e9bb3 are not in release 1.0's layout;
   run MS9 carries them (see Status).
 - The ECO's route step learns of a pin without an access point only when
@@ -213,9 +211,12 @@ Records are in [runs/](runs/README.rst).
   and the latest arrival in their clock-to-output arcs (run H2); the top
   keeps paths out of a partition 45 ps from a hold miss on them, and the
   hand-off check holds the models to flat timing within 15 ps.
-- Surviving mutants: two in the partition's control logic (runs M1 and
-  B3), four at the top (runs M1 and B3), each worked through against the
-  specification and not caught by any traffic it allows.
+- Surviving mutants: one in the partition's control logic (draw of commit
+  4727cf1, a slot entry's open flag) and four at the top (draw of commit
+  f3e9027: a clock gate's clock, the engine-idle term, the BIST busy term
+  and the store's table request). Those of runs M1 and B3 were worked
+  through against the specification and were not caught by any traffic it
+  allows; this session's draw was not worked through again.
 
 ## Using it
 
