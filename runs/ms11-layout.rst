@@ -104,3 +104,25 @@ tree stage and read setup -145.3 ps at SS there, on the same ingress paths
 and with the ingress registers clocked about 90 ps ahead of the port
 registers' mean arrival. That run was stopped for the RTL of commit
 f3e9027.
+
+With commit 7622974 the tree stage ran through::
+
+    clock: clone_1_clock_west_port_free13022, a copy of clock_west_port_free13022, joins its root
+    cts_modes.txt                     func SS setup -38.5   tns -131.8   FF hold +3.5
+    global_route_repaired_timing.txt  wns max -39.99  tns max -1152.99  worst slack min 10.00
+
+The worst paths run from ``in_desc[0]`` through the descriptor checks
+(OR4, OR4, INV, about 110 ps), ``keep``, the wait decision and
+``allocate`` into ``u_ingress.count_q``, ``write_q`` and ``used_q``, about
+385 ps of logic after the 380 ps input budget, and the route stage's
+repair also lists ``u_part3/rst_core_n``, the core reset from the west
+strip's synchroniser to the southern partition. The global route holds
+64,807 cells at the top (cell area 9,748 um2). The detailed route was
+running when this record was written, and the top has had no sign-off run.
+These setup misses stand in ``signoff/pending``.
+
+Not run in MS11: the top's ECO, fix and final stages (still to come in
+the run), the top's sign-off run, flat timing, the hand-off views, the
+top's scan flush and floorplan check, the four-state run, the SLVT share
+and the cell counts on the final databases. ``.ci/run`` with an empty
+``HOME`` from a clean clone of commit 6f50b05 passed in about 12 minutes.
