@@ -72,6 +72,7 @@ MS11 bfr_top, placement of the RTL of commit c58d4d5          place -44.1  -488 
 MS11 bfr_top, placement of the RTL of commit f3e9027          place +2.1   0       +22.3       --       --  --            --
 MS11 bfr_top, same run, tree stage (commit 7622974)           cts   -38.5  -132    +3.5 (FF)   --       --  --            --
 MS11 bfr_top, same run, route stage, repaired global route    route -40.0  -1,153  +10.0       --       --  9,748         64,807
+MS11 bfr_top, same run, route extraction before the ECO       route -11.9  -11.9   -46.2 (SS)  0        0   --            --
 ==== ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -92,7 +93,7 @@ extraction of its first round. MS1's figures come from its
 come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage's
 ``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``, and C4's from the
 ``cts_modes.txt`` of MS3's top. H2's are flat
-timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS11's partition row is its sign-off run's, and its top rows are the ``place_timing.txt``, ``cts_modes.txt`` and ``global_route_repaired_timing.txt`` of the stages named, with the cells of ``global_route_repaired_size.txt``. MS8's top row is its ``final_modes.txt``, with the cells of ``make
+timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS11's partition row is its sign-off run's, and its top rows are the ``place_timing.txt``, ``cts_modes.txt``, ``global_route_repaired_timing.txt`` and ``eco_before.txt`` of the stages named, with the cells of ``global_route_repaired_size.txt``. MS8's top row is its ``final_modes.txt``, with the cells of ``make
 cell-classes`` (its global route read -37.6 ps, TNS -65.6 ps). D1's come from
 MS7's ``place_timing.txt`` and ``place_size.txt``, which both of its runs
 repeated. Records: ``r1``, ``b1``, ``b2`` (workload rate on varied segment sizes), ``p2``, ``t1``, ``s1``, ``rt1``

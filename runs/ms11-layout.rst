@@ -117,9 +117,17 @@ The worst paths run from ``in_desc[0]`` through the descriptor checks
 385 ps of logic after the 380 ps input budget, and the route stage's
 repair also lists ``u_part3/rst_core_n``, the core reset from the west
 strip's synchroniser to the southern partition. The global route holds
-64,807 cells at the top (cell area 9,748 um2). The detailed route was
-running when this record was written, and the top has had no sign-off run.
-These setup misses stand in ``signoff/pending``.
+64,807 cells at the top (cell area 9,748 um2). The detailed route ended
+with no DRC marker or antenna violation, and its extraction read::
+
+    eco_before.txt  func SS setup -11.9 tns -11.9  hold -46.2 tns -4369.6
+    eco_before.txt  func FF setup 129.2            hold -30.4 tns -6622.9
+
+The ECO's first round ended its setup repair at -2.5 ps on its own timing
+(``u_ingress.g_part[1].waiting_q[2]``), then added 1,339 hold buffers and
+rerouted 4,921 nets. The ECO was running when this record was written,
+and the top has had no sign-off run. The setup misses stand in
+``signoff/pending``.
 
 Not run in MS11: the top's ECO, fix and final stages (still to come in
 the run), the top's sign-off run, flat timing, the hand-off views, the

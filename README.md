@@ -33,12 +33,13 @@ bench) with three mends laid out in run MS11 (record
 Run MS11 built both levels with `make part` and `make top` at 8 threads
 from commit 7622974 (the RTL of commit f3e9027) and ran the sign-off
 command by hand. The partition signs off: SIGNOFF PASS, 30 checks, setup
-+18.6 ps at SS and hold +10.3 ps at FF. The top of this RTL was in its detailed route
-when this README was written. Its global route, after the route stage's
-repairs, read setup -40.0 ps at SS (TNS -1.15 ns) on paths from `in_desc`
-into the ingress queue's count, write pointer and used flags, and hold
-+10.0 ps. It has had no sign-off run, and neither have flat timing and the
-top's own checks. The latest top with a sign-off run is run MS9's (release 1.1),
++18.6 ps at SS and hold +10.3 ps at FF. The top of this RTL was in its ECO when this
+README was written. Its repaired global route read setup -40.0 ps at SS
+(TNS -1.15 ns) on paths from `in_desc` into the ingress queue's count,
+write pointer and used flags; the route's extraction read setup -11.9 ps
+at SS on one endpoint and hold -46.2 ps at SS and -30.4 ps at FF before
+the ECO, with no DRC marker or antenna violation. It has had no sign-off
+run, and neither have flat timing and the top's own checks. The latest top with a sign-off run is run MS9's (release 1.1),
 of the in-order design.
 
 Release 1.0 (run MS7, commit 709348c) was signed off: a clean
@@ -156,13 +157,15 @@ Records are in [runs/](runs/README.rst).
 
 - The top of run MS11 is not signed off. Its tree stage read setup
   -38.5 ps at SS and its repaired global route -40.0 ps (TNS -1.15 ns),
+  and the route's extraction -11.9 ps (the ECO's first round ended its
+  setup repair at -2.5 ps on its own timing, before its hold repair),
   on paths from `in_desc` through the descriptor checks (two OR4 levels
   and an inverter, about 110 ps), `keep`, the wait decision and
   `allocate` into the ingress queue's count, write pointer and used
   flags, about 385 ps of logic after the 380 ps input budget. The same
   report has `u_part3/rst_core_n` among the failing endpoints, the core
   reset from the west strip's synchroniser to the southern partition.
-  Both stand in `signoff/pending` with the route stage's figure.
+  Both stand in `signoff/pending` with these figures.
   Registering the checks, or forming them for both outcomes ahead of
   `allocate`, is the next change to try; it has not been tried.
 - `runs/signoff.csv` holds run MS11's partition figures. Its top rows are
