@@ -100,7 +100,7 @@ repeated. Records: ``r1``, ``b1``, ``b2`` (workload rate on varied segment sizes
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
 T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``ms9`` (the top laid out with the register-port and ingress mends, in progress), ``ms10`` (the partition of run B3's RTL in its frozen outline), ``ms11`` (the registered partition reset, the held grant and the ingress flags), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
-MS2's top), ``m1`` (surviving mutants), ``c1`` (own
+MS2's top), ``m1`` and ``m2`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6
 found nothing, so the partition came out as in RT5.
 
