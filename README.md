@@ -225,9 +225,11 @@ Records are in [runs/](runs/README.rst).
 - Surviving mutants: one in the partition's control logic (draw of commit
   4727cf1, a slot entry's open flag) and four at the top (draw of commit
   f3e9027: a clock gate's clock, the engine-idle term, the BIST busy term
-  and the store's table request). Those of runs M1 and B3 were worked
-  through against the specification and were not caught by any traffic it
-  allows; this session's draw was not worked through again.
+  and the store's table request). Run M2 (record
+  `runs/m2-mutant-survivors.rst`) worked all five through again on commit
+  f1d07ee's RTL. None changes a documented outcome, order or cycle count.
+  The engine-idle term shortens one drain case by a single cycle that no
+  document gives, so the bench has no test for any of them.
 
 ## Using it
 
