@@ -229,7 +229,11 @@ Records are in [runs/](runs/README.rst).
   `runs/m2-mutant-survivors.rst`) worked all five through again on commit
   f1d07ee's RTL. None changes a documented outcome, order or cycle count.
   The engine-idle term shortens one drain case by a single cycle that no
-  document gives, so the bench has no test for any of them.
+  document gives, so the bench has no test for any of them. The mbist
+  run's check that a run started with descriptors in the ingress takes
+  longer than one from an idle engine passes on that mutant too, since
+  the transfers in flight set the drain's length, so the check no longer
+  singles out the engine-idle term that run M1 wrote it for.
 
 ## Using it
 
