@@ -492,6 +492,69 @@ proc remove_inserted_buffer {inst_name} {
   return $master
 }
 
+# LAUNCH CLOCK OF A SETUP MISS
+# The tree stage balances every port register against the mean, the core reset synchroniser among them,
+# since the reset reaches in_ready. On run MS11 that hung the synchroniser on a branch of its own behind
+# seven delay buffers (about 180 ps at SS), and the reset to u_part3 missed setup by 21.6 ps at SS on the
+# route's extraction. Where the worst path to a setup miss starts at a register that a branch serves
+# alone behind delay buffers, the last of them comes out, one at a time, while the register stays inside
+# the port skew frame and its own setup and the hold from it keep the floors after the buffer's delay.
+proc branch_delay {clock_pin} {
+  set net [[sta::sta_to_db_pin $clock_pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getITermCount] != 2} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    return ""
+  }
+  set delay_net [$input getNet]
+  set delay [$delay_net getFirstOutput]
+  if {$delay eq "NULL" || [$delay_net getITermCount] != 2 || ![string match *_branch_delay* [[$delay getInst] getName]]} {
+    return ""
+  }
+  return [[$delay getInst] getName]
+}
+
+proc fix_launch_clock {} {
+  global setup_floor hold_floor
+  lassign [port_skew_frame] mean scale limit
+  foreach endpoint [violators max $setup_floor] {
+    set path_end [lindex [find_timing_paths -path_delay max -corner SS -to [pin_named $endpoint] -group_path_count 1] 0]
+    if {[catch {get_cells -quiet -of_objects [get_property $path_end startpoint]} register] || ![llength $register]} {
+      continue
+    }
+    set register_name [get_full_name $register]
+    set clock_pin [get_pins -quiet $register_name/CLK]
+    set data_pin [get_pins -quiet $register_name/D]
+    set output_pins [get_pins -of_objects $register -filter "direction == output"]
+    if {![llength $clock_pin] || ![llength $data_pin] || [branch_delay $clock_pin] eq ""} continue
+    while {[pin_slack $endpoint max] < $setup_floor} {
+      set delay [branch_delay $clock_pin]
+      if {$delay eq ""} break
+      set late_step [expr {[clock_arrival [get_pins $delay/Y]] - [clock_arrival [get_pins $delay/A]]}]
+      set early_step [expr {[get_property [get_pins $delay/Y] arrival_min_rise] - \
+        [get_property [get_pins $delay/A] arrival_min_rise]}]
+      set early [expr {$scale * ($mean - [clock_arrival $clock_pin] + $late_step)}]
+      set own_setup [expr {[get_property $data_pin slack_max] - $late_step}]
+      set hold 1e9
+      foreach pin $output_pins {
+        set hold [expr {min($hold, [get_property $pin slack_min] - $early_step)}]
+      }
+      if {$early > $limit || $own_setup < $setup_floor || $hold < $hold_floor} {
+        puts "fix: $delay stays ahead of $register_name: [ps $early] ps before the mean, own setup\
+          [ps $own_setup] ps, hold [ps $hold] ps without it"
+        break
+      }
+      set master [remove_inserted_buffer $delay]
+      lappend ::edits [dict create kind remove inst $delay old $master new "" reason "launch clock of $endpoint" mode func]
+      puts "fix: $delay taken out of the clock branch of $register_name for $endpoint, slack now\
+        [ps [pin_slack $endpoint max]] ps"
+    }
+  }
+}
+
 # The round after a clock edit reads its registers again on extracted wires, and takes the edit back
 # where they are later than before it. On run MS1 a buffer put in halfway along a 41.6 ps clock wire
 # made 19 port registers 27 ps later (port skew 74.8 ps at SS against 45.45), where on run T9 one on a
@@ -609,14 +672,17 @@ if {$round > 1} {
 }
 foreach mode {func mbist shift} {
   read_routed_mode $mode
+  # A clock edit moves many paths at once, so it is made only where a later round checks it on
+  # extracted wires.
+  if {$mode eq "func" && !$last} {
+    fix_launch_clock
+  }
   if {$mode ne "shift"} {
     fix_setup $mode
   }
   fix_hold $mode
   if {$mode eq "func"} {
     fix_slew $mode
-    # A clock edit moves many paths at once, so it is made only where a later round checks it on
-    # extracted wires.
     if {!$last} {
       fix_port_skew
     }
