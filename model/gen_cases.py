@@ -341,13 +341,18 @@ def latency():
     case = Case("latency", 202)
     case.phase()
     positions = list(range(FANOUT_BASE, FANOUT_BASE + 4))
-    measured = {0: 0, 3: 2}
+    # one measured set per partition behind background, each in another bank
+    measured = {0: 0, 1: 3, 2: 1, 3: 2}
     for partition, bank in measured.items():
         case.fanout(partition + 4 * bank, positions, stage=False)
         for other in range(4):
             if other != bank:
                 for index in range(3):
                     case.map_entry(partition, other, index, [None] * 4)
+    measured_sets = [partition + 4 * bank for partition, bank in measured.items()]
+    for set_id in range(16):
+        if set_id not in measured_sets:
+            case.fanout(set_id, positions, stage=False)
     case.store_entry(20, bits_of(positions))
     background = (1 << 12) - 1
     for entry in (10, 11, 12):
@@ -363,10 +368,10 @@ def latency():
         case.desc(spv, 10)
         case.desc(1 << (partition + 4 * bank), 20)
 
-    # the measured segment alone in its partition
+    # each set alone, so that every partition's head loads a descriptor's lowest set from each bank
     case.phase()
-    for partition, bank in measured.items():
-        case.desc(1 << (partition + 4 * bank), 20)
+    for set_id in range(16):
+        case.desc(1 << set_id, 20)
 
     store_read_sweep(case, positions)
     return case

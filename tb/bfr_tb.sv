@@ -608,7 +608,7 @@ module bfr_tb;
     worst_loop = 0;
 
     // background segments on the partition's other banks, then the measured descriptor
-    for (int pair = 0; pair < 2; pair++) begin
+    for (int pair = 0; pair < phase_field(1, 5) / 2; pair++) begin
       index = phase_field(1, 4) + 2 * pair;
       start_descs(index, 1, 0);
       wait_descs(100);
@@ -624,7 +624,7 @@ module bfr_tb;
     end
 
     // the measured segment alone in its partition
-    for (int alone = 0; alone < 2; alone++) begin
+    for (int alone = 0; alone < phase_field(2, 5); alone++) begin
       index = phase_field(2, 4) + alone;
       start_descs(index, 1, 0);
       wait_descs(100);
