@@ -169,7 +169,11 @@ it was empty or issues its last set, loads its next register, or the
 descriptor accepted at that edge when nothing is prefetched or queued for
 its partition. The search, the queue enables and the prefetch depend on
 registered state and the port handshake only, and the head's load is a
-two-way select.
+two-way select. The waiting flags, the write pointer and the count are
+formed for both outcomes of the descriptor checks, and the checks select
+between them last, so the checks and the wait decision run side by side
+after the input delay. The count of kept entries also tells whether the
+oldest entry is in use.
 
 A partition can therefore run ahead of the busiest one by at most the
 queue's 16 descriptors. With segments of random size the imbalance between

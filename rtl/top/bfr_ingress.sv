@@ -46,24 +46,27 @@ module bfr_ingress
   logic        rsvd_bad;
   logic        spv_empty;
   logic        push;
+  logic        checks_ok;        // the descriptor passes the TTL, BSL and reserved checks
   logic        keep;
-  logic        allocate;
+  logic        wanted;           // some partition must wait, if the descriptor passes its checks
   logic        release_oldest;
 
   logic                  in_ready_q;
   logic                  accepted_q;
   logic [3:0]            drop_q;
   queued_t               entry_q [ENTRIES];
-  logic [ENTRIES-1:0]    used_q;
   logic [INDEX_BITS-1:0] write_q;
   logic [INDEX_BITS-1:0] oldest_q;
   logic [INDEX_BITS:0]   count_q;
   logic [INDEX_BITS:0]   count_next;
   logic [INDEX_BITS:0]   count_kept;
   logic [INDEX_BITS:0]   count_same;
+  logic [INDEX_BITS:0]   count_wanted;
   logic [INDEX_BITS:0]   count_bound;
+  logic [INDEX_BITS-1:0] write_next;
+  logic [INDEX_BITS-1:0] write_wanted;
 
-  logic [3:0] waits;               // the partition must wait for the descriptor arriving at this edge
+  logic [3:0] wants;               // the partition must wait for the descriptor, if it passes its checks
   logic [3:0] waiting_at_oldest;   // the oldest entry still holds sets of the partition
   logic [3:0] head_busy;           // head or next register holds a descriptor
 
@@ -98,6 +101,25 @@ module bfr_ingress
     return sets & (~sets + 4'd1);
   endfunction
 
+  // The partition holds the descriptor's lowest present set: the set is in the lowest nibble with a present
+  // set, and no set of a lower partition is present in that nibble.
+  function automatic logic first_in_part(input logic [15:0] spv, input int part);
+    logic found;
+    logic lower_empty;
+    logic below_clear;
+    found       = 1'b0;
+    lower_empty = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      below_clear = 1'b1;
+      for (int s = 0; s < part; s++) begin
+        below_clear = below_clear & ~spv[4 * b + s];
+      end
+      found       = found | (lower_empty & below_clear & spv[4 * b + part]);
+      lower_empty = lower_empty & (spv[4 * b +: 4] == 4'd0);
+    end
+    return found;
+  endfunction
+
   // DESCRIPTOR CHECKS
   assign in_fields = descriptor_t'(in_desc);
   assign ttl_bad   = (in_fields.ttl[7:1] == 7'd0);
@@ -110,10 +132,11 @@ module bfr_ingress
   assign next_drop[2] = ~ttl_bad & ~bsl_bad & rsvd_bad;
   assign next_drop[3] = ~ttl_bad & ~bsl_bad & ~rsvd_bad & spv_empty;
 
-  assign push     = in_valid & in_ready;
+  assign push      = in_valid & in_ready;
   // An empty descriptor has no set in any partition, so it is kept nowhere without the 16-bit empty check,
   // which stays off the queue flags' paths.
-  assign keep     = push & ~(ttl_bad | bsl_bad | rsvd_bad);
+  assign checks_ok = ~(ttl_bad | bsl_bad | rsvd_bad);
+  assign keep      = push & checks_ok;
   assign in_entry = {in_fields.spv, in_fields.ptr, in_fields.bsa};
   assign in_spv   = in_fields.spv;
 
@@ -124,6 +147,9 @@ module bfr_ingress
   // queued takes the descriptor accepted at that edge, so an idle engine works on it in the next cycle.
   for (genvar p = 0; p < 4; p++) begin : g_part
     logic [ENTRIES-1:0] waiting_q;
+    logic [ENTRIES-1:0] waiting_kept;     // next flags if the descriptor passes its checks
+    logic [ENTRIES-1:0] waiting_dropped;  // next flags if it fails them
+    logic [ENTRIES-1:0] waiting_next;
     logic [ENTRIES-1:0] upper;
     logic [ENTRIES-1:0] search;
     logic [ENTRIES-1:0] pick;
@@ -151,7 +177,6 @@ module bfr_ingress
     logic        load_valid;
     queued_t     load;
     logic [3:0]  load_sets;
-    logic [15:0] load_lowest;
     logic        load_first;              // the partition holds the descriptor's lowest present set
     logic [3:0]  next_sets;
     logic [8:0]  current_entry;
@@ -166,7 +191,7 @@ module bfr_ingress
     assign free_empty = free & ~next_valid_q & (waiting_q == '0);
     assign bypass     = free_empty & keep & (in_sets != 4'd0);
 
-    assign waits[p]             = keep & (in_sets != 4'd0) & ~free_empty;
+    assign wants[p]             = push & (in_sets != 4'd0) & ~free_empty;
     assign waiting_at_oldest[p] = waiting_q[oldest_q];
     assign head_busy[p]         = head_valid_q | next_valid_q;
 
@@ -182,17 +207,35 @@ module bfr_ingress
       end
     end
 
+    // The entry at the write pointer takes the wait decision when the descriptor passes its checks and stays
+    // clear when it fails them; both next values are formed ahead of the checks, which select last.
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (fetch && pick[e]) begin
+          waiting_dropped[e] = 1'b0;
+        end else begin
+          waiting_dropped[e] = waiting_q[e];
+        end
+        if (push && write_q == INDEX_BITS'(e)) begin
+          waiting_kept[e] = wants[p];
+        end else begin
+          waiting_kept[e] = waiting_dropped[e];
+        end
+      end
+    end
+
+    bfr_late_select #(.WIDTH(ENTRIES)) u_waiting_select (
+      .select    (checks_ok),
+      .data_high (waiting_kept),
+      .data_low  (waiting_dropped),
+      .data_out  (waiting_next)
+    );
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         waiting_q <= '0;
       end else begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (push && write_q == INDEX_BITS'(e)) begin
-            waiting_q[e] <= waits[p];
-          end else if (fetch && pick[e]) begin
-            waiting_q[e] <= 1'b0;
-          end
-        end
+        waiting_q <= waiting_next;
       end
     end
 
@@ -220,8 +263,7 @@ module bfr_ingress
     assign load          = next_valid_q ? next_q : in_entry;
     assign load_valid    = from_next | bypass;
     assign load_sets     = {load.spv[12 + p], load.spv[8 + p], load.spv[4 + p], load.spv[p]};
-    assign load_lowest   = load.spv & (~load.spv + 16'd1);
-    assign load_first    = load_lowest[p] | load_lowest[4 + p] | load_lowest[8 + p] | load_lowest[12 + p];
+    assign load_first    = next_valid_q ? first_in_part(next_q.spv, p) : first_in_part(in_spv, p);
     assign next_sets     = head_sets_q & ~current;
     assign current_entry = set_entry(head_below_q, head_bsa_q, current);
     assign next_entry    = set_entry(head_below_q, head_bsa_q, lowest(next_sets));
@@ -273,13 +315,15 @@ module bfr_ingress
   end
 
   // DESCRIPTOR QUEUE
-  // Every accepted descriptor is written at the write pointer, its waiting and used flags included, so the
-  // entries' enables come from the port handshake and registered state only, and the descriptor checks
-  // reach the flags' data alone. The entry at the write pointer is always free with its flags clear. The
-  // pointer moves on, and the entry is kept, only when some partition must wait for the descriptor.
-  // Entries are released in order once every partition has prefetched its sets.
-  assign allocate       = (waits != 4'd0);
-  assign release_oldest = used_q[oldest_q] & (waiting_at_oldest == 4'd0);
+  // Every accepted descriptor is written at the write pointer, its waiting flags included, so the entries'
+  // enables come from the port handshake and registered state only, and the descriptor checks reach the
+  // flags' data alone. The entry at the write pointer is always free with its flags clear. The pointer
+  // moves on, and the entry is kept, only when some partition must wait for a descriptor that passes its
+  // checks. Kept entries lie in order from the oldest, count_q of them, and are released in order once
+  // every partition has prefetched its sets. The pointer's and the count's next values are formed for both
+  // outcomes of the checks, which select last.
+  assign wanted         = (wants != 4'd0);
+  assign release_oldest = (count_q != '0) & (waiting_at_oldest == 4'd0);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -287,23 +331,22 @@ module bfr_ingress
     end
   end
 
+  assign write_wanted = wanted ? write_q + INDEX_BITS'(1) : write_q;
+
+  bfr_late_select #(.WIDTH(INDEX_BITS)) u_write_select (
+    .select    (checks_ok),
+    .data_high (write_wanted),
+    .data_low  (write_q),
+    .data_out  (write_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used_q   <= '0;
       write_q  <= '0;
       oldest_q <= '0;
       count_q  <= '0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (push && write_q == INDEX_BITS'(e)) begin
-          used_q[e] <= allocate;
-        end else if (release_oldest && oldest_q == INDEX_BITS'(e)) begin
-          used_q[e] <= 1'b0;
-        end
-      end
-      if (allocate) begin
-        write_q <= write_q + INDEX_BITS'(1);
-      end
+      write_q <= write_next;
       if (release_oldest) begin
         oldest_q <= oldest_q + INDEX_BITS'(1);
       end
@@ -313,10 +356,17 @@ module bfr_ingress
 
   // READY
   // Ready is registered, so it looks one edge ahead at the queue occupancy.
-  // Both sums are formed ahead of the late allocate.
-  assign count_kept = count_q + (INDEX_BITS + 1)'(1) - (INDEX_BITS + 1)'(release_oldest);
-  assign count_same = count_q - (INDEX_BITS + 1)'(release_oldest);
-  assign count_next = allocate ? count_kept : count_same;
+  // Both sums are formed ahead of the wait decision and the checks.
+  assign count_kept   = count_q + (INDEX_BITS + 1)'(1) - (INDEX_BITS + 1)'(release_oldest);
+  assign count_same   = count_q - (INDEX_BITS + 1)'(release_oldest);
+  assign count_wanted = wanted ? count_kept : count_same;
+
+  bfr_late_select #(.WIDTH(INDEX_BITS + 1)) u_count_select (
+    .select    (checks_ok),
+    .data_high (count_wanted),
+    .data_low  (count_same),
+    .data_out  (count_next)
+  );
 
   // Ready counts every accepted descriptor as taking a place, which keeps the descriptor checks and the
   // heads off its input path; a place left unused at a full queue costs one cycle of ready.
@@ -370,6 +420,6 @@ module bfr_ingress
   end
 
   assign in_ready = in_ready_q & ready_rst_n;
-  assign idle     = (used_q == '0) & (head_busy == 4'd0);
+  assign idle     = (count_q == '0) & (head_busy == 4'd0);
 
 endmodule
