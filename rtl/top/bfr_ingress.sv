@@ -64,6 +64,7 @@ module bfr_ingress
   logic [INDEX_BITS:0]   count_wanted;
   logic [INDEX_BITS:0]   count_bound;
   logic [INDEX_BITS-1:0] write_next;
+  logic [INDEX_BITS-1:0] write_moved;
   logic [INDEX_BITS-1:0] write_wanted;
 
   logic [3:0] wants;               // the partition must wait for the descriptor, if it passes its checks
@@ -315,23 +316,32 @@ module bfr_ingress
   end
 
   // DESCRIPTOR QUEUE
-  // Every accepted descriptor is written at the write pointer, its waiting flags included, so the entries'
-  // enables come from the port handshake and registered state only, and the descriptor checks reach the
-  // flags' data alone. The entry at the write pointer is always free with its flags clear. The pointer
-  // moves on, and the entry is kept, only when some partition must wait for a descriptor that passes its
-  // checks. Kept entries lie in order from the oldest, count_q of them, and are released in order once
-  // every partition has prefetched its sets. The pointer's and the count's next values are formed for both
-  // outcomes of the checks, which select last.
+  // Every accepted descriptor is written at the write pointer, its waiting flags included, and the
+  // descriptor checks reach the flags' data alone. The entry at the write pointer is free with its flags
+  // clear unless the queue is full. The pointer moves on, and the entry is kept, only when some partition
+  // must wait for a descriptor that passes its checks. Kept entries lie in order from the oldest, count_q
+  // of them, and are released in order once every partition has prefetched its sets. The pointer's and
+  // the count's next values are formed for both outcomes of the wait decision and of the checks, which
+  // select last.
   assign wanted         = (wants != 4'd0);
   assign release_oldest = (count_q != '0) & (waiting_at_oldest == 4'd0);
 
+  // The free entry at the write pointer takes the input descriptor in every cycle, accepted or not, so the
+  // entries' enables stay off in_valid. Only a full queue has no free entry.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!count_q[INDEX_BITS]) begin
       entry_q[write_q] <= in_entry;
     end
   end
 
-  assign write_wanted = wanted ? write_q + INDEX_BITS'(1) : write_q;
+  assign write_moved = write_q + INDEX_BITS'(1);
+
+  bfr_late_select #(.WIDTH(INDEX_BITS)) u_write_wanted_select (
+    .select    (wanted),
+    .data_high (write_moved),
+    .data_low  (write_q),
+    .data_out  (write_wanted)
+  );
 
   bfr_late_select #(.WIDTH(INDEX_BITS)) u_write_select (
     .select    (checks_ok),
@@ -359,7 +369,13 @@ module bfr_ingress
   // Both sums are formed ahead of the wait decision and the checks.
   assign count_kept   = count_q + (INDEX_BITS + 1)'(1) - (INDEX_BITS + 1)'(release_oldest);
   assign count_same   = count_q - (INDEX_BITS + 1)'(release_oldest);
-  assign count_wanted = wanted ? count_kept : count_same;
+
+  bfr_late_select #(.WIDTH(INDEX_BITS + 1)) u_count_wanted_select (
+    .select    (wanted),
+    .data_high (count_kept),
+    .data_low  (count_same),
+    .data_out  (count_wanted)
+  );
 
   bfr_late_select #(.WIDTH(INDEX_BITS + 1)) u_count_select (
     .select    (checks_ok),
