@@ -73,6 +73,10 @@ MS11 bfr_top, placement of the RTL of commit f3e9027          place +2.1   0    
 MS11 bfr_top, same run, tree stage (commit 7622974)           cts   -38.5  -132    +3.5 (FF)   --       --  --            --
 MS11 bfr_top, same run, route stage, repaired global route    route -40.0  -1,153  +10.0       --       --  9,748         64,807
 MS11 bfr_top, same run, route extraction before the ECO       route -11.9  -11.9   -46.2 (SS)  0        0   --            --
+MS11 bfr_top, same run, ECO's second round, extracted         eco   -28.4  -681.7  +12.0 (FF)  0        0   --            --
+MS12 bfr_part, RTL of MS11 again, SIGNOFF PASS                final +18.6  0       +10.3 (FF)  0        0   4,049         --
+MS12 bfr_top, commit 749fd84, tree stage, stopped             cts   -52.3  -18,223 +2.1 (FF)   --       --  9,450         63,124
+MS12 bfr_top, commit 96cdfae, tree stage                      cts   -40.4  -464    +7.8 (FF)   --       --  --            --
 ==== ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -93,12 +97,12 @@ extraction of its first round. MS1's figures come from its
 come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage's
 ``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``, and C4's from the
 ``cts_modes.txt`` of MS3's top. H2's are flat
-timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS11's partition row is its sign-off run's, and its top rows are the ``place_timing.txt``, ``cts_modes.txt``, ``global_route_repaired_timing.txt`` and ``eco_before.txt`` of the stages named, with the cells of ``global_route_repaired_size.txt``. MS8's top row is its ``final_modes.txt``, with the cells of ``make
+timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS11's partition row is its sign-off run's, and its top rows are the ``place_timing.txt``, ``cts_modes.txt``, ``global_route_repaired_timing.txt``, ``eco_before.txt`` and ``fix_before.txt`` of the stages named, with the cells of ``global_route_repaired_size.txt``; its fix and final stages never finished. MS12's partition row is its sign-off run's, and its top rows are the ``cts_modes.txt`` and ``cts_size.txt`` of each tree stage (record ``ms12``). MS8's top row is its ``final_modes.txt``, with the cells of ``make
 cell-classes`` (its global route read -37.6 ps, TNS -65.6 ps). D1's come from
 MS7's ``place_timing.txt`` and ``place_size.txt``, which both of its runs
 repeated. Records: ``r1``, ``b1``, ``b2`` (workload rate on varied segment sizes), ``p2``, ``t1``, ``s1``, ``rt1``
 to ``rt8``, ``t2``, ``t3``, ``t4``, ``t5-t6``, ``t7``, ``t8``, ``t9`` (with
-T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``ms9`` (the top laid out with the register-port and ingress mends, in progress), ``ms10`` (the partition of run B3's RTL in its frozen outline), ``ms11`` (the registered partition reset, the held grant and the ingress flags), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
+T9a), ``ms1`` (make signoff), ``t10``, ``ms2`` (make signoff of c5fdc48), ``ms3`` (make signoff of 5be9743), ``ms4`` (make signoff of 92a992e, stopped after its partition), ``ms5`` (make signoff of cd4baca, stopped after its partition), ``ms6`` (make signoff of c4d3736, resumed on db2f21a and d1e339a: both levels SIGNOFF PASS, hand-off views, release run), ``ms7`` (clean make signoff RELEASE=1 of 709348c: both levels SIGNOFF PASS, hand-off views, release 1.0), ``c5`` (the top's scan order by clock gate, to the tree stage), ``d1`` (the top's placement step that does not repeat), ``ms8`` (trial of C5's order and D1's fix), ``ms9`` (the top laid out with the register-port and ingress mends, in progress), ``ms10`` (the partition of run B3's RTL in its frozen outline), ``ms11`` (the registered partition reset, the held grant and the ingress flags), ``ms12`` (the ingress checks selected last), ``e1`` (the ECO's causes), ``g1`` (gate-level fault selection), ``l2`` (the
 port registers' clock branch), ``c2`` (cells by class), ``c3`` (scan order by clock gate), ``c4`` (the top's scan links and their order), ``e2`` (hold buffers beside their loads), ``h2`` (hand-off views and their read-back on
 MS2's top), ``m1`` and ``m2`` (surviving mutants), ``c1`` (own
 checks) and ``l1`` (the lane's ``out_ready`` paths). The ECO's second slew pass of run RT6

@@ -125,12 +125,37 @@ with no DRC marker or antenna violation, and its extraction read::
 
 The ECO's first round ended its setup repair at -2.5 ps on its own timing
 (``u_ingress.g_part[1].waiting_q[2]``), then added 1,339 hold buffers and
-rerouted 4,921 nets. The ECO was running when this record was written,
-and the top has had no sign-off run. The setup misses stand in
-``signoff/pending``.
+rerouted 4,921 nets; its route hit DRT-1231 (a pin without an access
+point) once and went on after the retry. The second round started at
+setup -30.1 ps (TNS -827 ps) and hold +11.9 ps at SS, and its reroute's
+extraction (``fix_before.txt``) read::
 
-Not run in MS11: the top's ECO, fix and final stages (still to come in
-the run), the top's sign-off run, flat timing, the hand-off views, the
-top's scan flush and floorplan check, the four-state run, the SLVT share
-and the cell counts on the final databases. ``.ci/run`` with an empty
+    func/mbist SS  setup -28.4  tns -681.7  hold +28.3
+    FF                                      hold +12.0
+    slew and capacitance 0 over, 0 DRC markers, 0 antenna violations
+
+The worst path runs from ``in_desc[0]`` through OR4x1, OR4x2, INV and
+AND2x4 into the wait decision and ``u_ingress.count_q[3]`` (-28.35 ps),
+and the waiting flags follow at about -22.6 ps behind rebuffer chains.
+The ingress registers' clocks arrive about 100 ps ahead of the mean
+launch reference (762.8 ps). The fix stage steps only delay cells, so it
+could not close these paths.
+
+The first round's reading also showed ``u_part3/rst_core_n`` at -21.6 ps.
+Yosys merges ``u_rst_ready`` into ``u_rst_core``, so the core reset
+synchroniser is a port register, and the tree stage hung it behind seven
+of the west port branch's delay buffers (about 180 ps). Commit 211453b
+lets the fix stage take the last of those buffers out while the register
+stays within the port skew frame, which read +4.4 ps on the first round's
+database and +17.3 ps in the fix stage's first round.
+
+The machine that held the run was replaced while the fix stage ran, so
+the fix and final stages never finished and no database of this top
+survives. The top has had no sign-off run. The ingress paths led to the
+RTL change laid out in run MS12.
+
+Not run in MS11: the top's fix and final stages, the top's sign-off run,
+flat timing, the hand-off views, the top's scan flush and floorplan
+check, the four-state run, the SLVT share and the cell counts on the
+final databases. ``.ci/run`` with an empty
 ``HOME`` from a clean clone of commit 6f50b05 passed in about 12 minutes.

@@ -17,8 +17,8 @@ middle between the west strip (bit-string store) and the east strip (lanes).
 
 **Not signed off.** The RTL is run B3's (a head per partition in the
 ingress, three partition input entries, 4.4004 copies per ns in the RTL
-bench) with three mends laid out in run MS11 (record
-`runs/ms11-layout.rst`):
+bench) with four mends (records `runs/ms11-layout.rst` and
+`runs/ms12-layout.rst`):
 
 - Each partition registers its reset port and resets its other registers
   from that register, an edge later (review row I13). Run MS10 had missed
@@ -27,20 +27,24 @@ bench) with three mends laid out in run MS11 (record
   read that meets a descriptor's first cycle costs it one cycle, 12 at
   most, where it cost up to 15 (review row I12). The latency run sweeps
   such a read over 48 delays.
-- The ingress queue's flags take the descriptor checks as data, not as
-  enables, without the empty check (review row I11).
+- The ingress queue's waiting flags, write pointer and count are formed
+  for both outcomes of the wait decision and of the descriptor checks,
+  which select last, and the queue's entries are written on registered
+  state alone (review row I11, commits 749fd84 and 96cdfae).
 
-Run MS11 built both levels with `make part` and `make top` at 8 threads
-from commit 7622974 (the RTL of commit f3e9027) and ran the sign-off
-command by hand. The partition signs off: SIGNOFF PASS, 30 checks, setup
-+18.6 ps at SS and hold +10.3 ps at FF. The top of this RTL was in its ECO when this
-README was written. Its repaired global route read setup -40.0 ps at SS
-(TNS -1.15 ns) on paths from `in_desc` into the ingress queue's count,
-write pointer and used flags; the route's extraction read setup -11.9 ps
-at SS on one endpoint and hold -46.2 ps at SS and -30.4 ps at FF before
-the ECO, with no DRC marker or antenna violation. It has had no sign-off
-run, and neither have flat timing and the top's own checks. The latest top with a sign-off run is run MS9's (release 1.1),
-of the in-order design.
+Run MS12 built the partition with `make part` and started the top with
+`make top`, both at 8 threads.
+The partition (its RTL unchanged since run MS11) signs off: SIGNOFF PASS,
+30 checks, setup +18.6 ps at SS and hold +10.3 ps at FF, its `record`
+check 21 of 21 against run MS11's figures. The top of commit 96cdfae
+reached its tree stage with setup -40.4 ps at SS (TNS -0.46 ns), where
+the ingress inputs now pass and the worst path is the core reset from
+`u_rst_core` in the west strip to `u_lane3` in the east strip. The work
+landed while that top was in its route stage, so **no layout of the
+landed RTL has finished at the top**, and the top has had no sign-off
+run, nor have flat timing and the top's own checks. The last layout that
+finished at both levels is release 1.1 (run MS9, commit d8f404d), of the
+in-order design.
 
 Release 1.0 (run MS7, commit 709348c) was signed off: a clean
 `make signoff THREADS=8 RELEASE=1` ended with `make signoff: PASS`, both
@@ -51,10 +55,10 @@ sizes came later (run B2), and release 1.0 misses it as well.
 ## Targets
 
 Partition figures come from run MS11 (the layout of commit 3fffa10,
-sign-off run on commit 4727cf1's files) and function figures from commit
-f3e9027's RTL. The top of run MS11 has had no sign-off run, so the top's
-and the flat figures are still run MS9's (commit d8f404d, the in-order
-RTL) unless the row names another source.
+sign-off run on commit 4727cf1's files), which run MS12 repeated, and
+function figures from commit 96cdfae's RTL. No top of this RTL has
+finished, so the top's and the flat figures are still run MS9's (commit
+d8f404d, the in-order RTL) unless the row names another source.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -63,30 +67,30 @@ RTL) unless the row names another source.
 | Loop iteration | at most 5 cycles | 5 | sign-off `bench`, `goals` | met |
 | March C- on all 38 macros, with drain | at most 20,000 cycles | 5,239 (run B3; 5,175 on MS9's RTL) | bench `mbist` | met |
 | Every macro passes BIST at 1.1 GHz, a fault found on its own macro | all | all, in the RTL bench and on both levels' final netlists (24 of 24 gate-level runs each, every fault run on its own macro's flag alone) | sign-off `bench`, `gatesim` | met |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.7% branches (top); 100% and 98.9% (partition) (commit f3e9027) | sign-off `coverage` | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18 (commit f3e9027), partition 30 and 19 (commit 4727cf1) | sign-off `mutants` | met |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.7% branches (top, commit 96cdfae); 100% and 98.9% (partition, commit f3e9027) | sign-off `coverage` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 18 (commit 96cdfae), partition 30 and 19 (commit 4727cf1) | sign-off `mutants` | met |
 | Partition setup at SS, extracted, 5% OCV, every mode | slack at least 0 | +18.6 ps (run MS11); -50.8 ps on the reset fanout in run MS10 | sign-off `slack` | met |
 | Partition hold at FF, every mode | slack at least 0 | +10.3 ps (run MS11) | sign-off `slack` | met |
 | Partition slew, capacitance, DRC, LVS, routing | limits, clean | none over, deck clean, LVS clean, 0 router markers | sign-off `electrical`, `drc`, `lvs`, `routing` | met |
 | Partition static IR drop | 0.75% of the supply (its share of 3%) | 0.61% VDD, 0.64% VSS at 51.5 mW (run MS11) | sign-off `ir`, `power` | met |
 | Partition port skew | 5% of the period (45.45 ps) | 22.1 ps (run MS11) | sign-off `clocks` | met |
-| Top setup at SS, extracted, every mode | slack at least 0 | +29.6 ps (func and mbist), +695.0 ps (shift) (run MS9) | sign-off `slack` | met on MS9; MS11 not signed off |
-| Top hold at SS and FF, every mode | slack at least 0 | +12.0 ps at FF, +26.1 ps at SS (run MS9) | sign-off `slack`, final stage report (SS) | met on MS9; MS11 not signed off |
-| Top slew, capacitance | Liberty and SDC limits (0.32 ns) | worst 286.3 ps, 11.4 fF (run MS9) | sign-off `electrical` | met on MS9; MS11 not signed off |
-| Top DRC, LVS, routing | clean | deck clean on the GDS with the partitions merged, LVS clean, no open, short or rule violation (run MS9) | sign-off `drc`, `lvs`, `routing` | met on MS9; MS11 not signed off |
-| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.18% VDD, 1.39% VSS at 269.1 mW (estimate) (run MS9) | sign-off `ir`, `power` | met on MS9; MS11 not signed off |
-| Top port skew | 5% of the period (45.45 ps) | 38.4 ps at SS, no clock edit after routing (run MS9) | sign-off `clocks` | met on MS9; MS11 not signed off |
-| Flat timing across both levels, extracted | slack at least 0 | setup +29.3 ps at SS, hold +12.0 ps at FF (+15.6 at SS) in func and mbist, shift +695.0 and +12.0 ps; the top's timing on the partition's models within 13.6 ps of it (run MS9) | `make flat-timing`, `make handoff-check` | met on MS9; MS11 not signed off |
+| Top setup at SS, extracted, every mode | slack at least 0 | +29.6 ps (func and mbist), +695.0 ps (shift) (run MS9) | sign-off `slack` | met on MS9; MS12's top not finished |
+| Top hold at SS and FF, every mode | slack at least 0 | +12.0 ps at FF, +26.1 ps at SS (run MS9) | sign-off `slack`, final stage report (SS) | met on MS9; MS12's top not finished |
+| Top slew, capacitance | Liberty and SDC limits (0.32 ns) | worst 286.3 ps, 11.4 fF (run MS9) | sign-off `electrical` | met on MS9; MS12's top not finished |
+| Top DRC, LVS, routing | clean | deck clean on the GDS with the partitions merged, LVS clean, no open, short or rule violation (run MS9) | sign-off `drc`, `lvs`, `routing` | met on MS9; MS12's top not finished |
+| Top static IR drop | 2.25% of the supply (its share of 3%) | 1.18% VDD, 1.39% VSS at 269.1 mW (estimate) (run MS9) | sign-off `ir`, `power` | met on MS9; MS12's top not finished |
+| Top port skew | 5% of the period (45.45 ps) | 38.4 ps at SS, no clock edit after routing (run MS9) | sign-off `clocks` | met on MS9; MS12's top not finished |
+| Flat timing across both levels, extracted | slack at least 0 | setup +29.3 ps at SS, hold +12.0 ps at FF (+15.6 at SS) in func and mbist, shift +695.0 and +12.0 ps; the top's timing on the partition's models within 13.6 ps of it (run MS9) | `make flat-timing`, `make handoff-check` | met on MS9; MS12's top not finished |
 | Partition cells, synthesized | about 24,000 | 20,543 (commit 3fffa10), 20,661 on MS9's RTL (NUM_SLOTS = 7, the maximum) | synthesis | nearest in range |
-| Top cells, synthesized | about 16,000 | 34,567 (commit f3e9027), 28,295 on MS9's RTL | synthesis | above, skid queues and partition heads |
+| Top cells, synthesized | about 16,000 | 34,563 (commit 96cdfae), 28,295 on MS9's RTL | synthesis | above, skid queues and partition heads |
 | Cells placed in all | about 112,000 | 152,742 on MS9 (partitions 26,568 each, top 46,470), 38 macros; corrected size in the specification, section Sizes | `make cell-classes` | above |
 | Partition utilization at RTL freeze | 52% | 52% of synthesized cells and macros at the freeze; the RTL of run B3 fills the same outline to 52.3% (54.4% after the scan swap, runs MS10 and MS11) | floorplan log, floorplan check | met |
 | Partition outline | about 2:1, die at most 18,953 um2 | 189.1 x 96.9 um core (1.95), die 18,952.7 um2 (runs MS10 and MS11) | floorplan check, sign-off `goals` | met |
 | Top outline, channels | square, at most 12 um | 439.6 um square core, 5.4 um channels | floorplan check | met |
 | Scan chains | at most 400 flops, none across levels | 14 per partition of at most 371 (run MS11); 36 at the top of at most 373 (run MS9); traced in the final databases | `make handoff` (scan lists) | met |
 | SLVT share | at most 32% | 0.4% in all, 0.2% at the top, 0.4% in the partition | SLVT check | met |
-| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run MS11) | `signoff run` (MS11) | met |
-| Top sign-off run | SIGNOFF PASS | not run on MS11; on MS9 SIGNOFF FAIL with `--release`: 30 checks passed, `goals` failed on the throughput row alone (then pending), `record` 22 of 22 | `make signoff RELEASE=1` | missed |
+| Partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (runs MS11 and MS12) | `signoff run` (MS11, MS12) | met |
+| Top sign-off run | SIGNOFF PASS | not run on MS12's top (not finished); on MS9 SIGNOFF FAIL with `--release`: 30 checks passed, `goals` failed on the throughput row alone (then pending), `record` 22 of 22 | `make signoff RELEASE=1` | missed |
 | Scan flush | every chain | 14 of 14 (partition, run MS11), 92 of 92 (top, run MS9) | `make signoff` own checks | met |
 | Run time of `make signoff` | about 4.5 hours aimed at | 5.35 hours on MS7 (19,263 s); MS9 spans two sessions and a slower machine | run MS7 | over |
 
@@ -151,27 +155,24 @@ Open:
 ## What is open
 
 `signoff/pending` lists the top's setup at SS in func and mbist (run
-MS11's global route) and the top's `record` check, whose rows are run
+MS12's tree stage) and the top's `record` check, whose rows are run
 MS6's (see below).
 Records are in [runs/](runs/README.rst).
 
-- The top of run MS11 is not signed off. Its tree stage read setup
-  -38.5 ps at SS and its repaired global route -40.0 ps (TNS -1.15 ns),
-  and the route's extraction -11.9 ps (the ECO's first round ended its
-  setup repair at -2.5 ps on its own timing, before its hold repair),
-  on paths from `in_desc` through the descriptor checks (two OR4 levels
-  and an inverter, about 110 ps), `keep`, the wait decision and
-  `allocate` into the ingress queue's count, write pointer and used
-  flags, about 385 ps of logic after the 380 ps input budget. The same
-  report has `u_part3/rst_core_n` among the failing endpoints, the core
-  reset from the west strip's synchroniser to the southern partition.
-  Both stand in `signoff/pending` with these figures.
-  Registering the checks, or forming them for both outcomes ahead of
-  `allocate`, is the next change to try; it has not been tried.
-- `runs/signoff.csv` holds run MS11's partition figures. Its top rows are
-  still run MS6's layout figures, so the top's `record` check fails until
-  a sign-off run of this top writes them again (34,567 synthesized cells
-  against the 28,136 recorded).
+- No top of the landed RTL has finished (run MS12). Its tree stage read
+  setup -40.4 ps at SS (TNS -0.46 ns) on the core reset from
+  `u_rst_core.sync_q` to `u_lane3.read_select_q[0]`; the ingress input
+  paths passed there (+24.2 ps from `in_desc[53]`). The first top of run
+  MS12 (commit 749fd84) had read -52.3 ps (TNS -18.2 ns) from `in_valid`,
+  which commit 96cdfae mended. The route, ECO, fix and final stages, the
+  sign-off run, flat timing, the hand-off views and the top's own checks
+  have not run on this RTL, and `make signoff` has not been run from a
+  clean checkout of it, so the customer's report stays open. The
+  reset path's cause was not worked out.
+- `runs/signoff.csv` holds run MS11's partition figures, which run MS12
+  matched. Its top rows are still run MS6's layout figures, so the top's
+  `record` check fails until a sign-off run of this top writes them again
+  (34,563 synthesized cells against the 28,136 recorded).
 - The route's extraction of the partition read 63 ps less setup than its
   global route (run MS11). The ECO's hold repair put an HB2 and an HB4 on
   table and segment inputs whose hold slack at FF then read about +80 ps,
