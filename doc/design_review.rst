@@ -190,7 +190,7 @@ reason for none, and the run that covers it.
      - At the top's placement in a scratch build (run B3), paths from ``in_desc`` into the ingress queue's waiting flags, through the descriptor checks, the wait decision and ``allocate``, missed setup by 34.0 ps (TNS -826 ps); an earlier attempt also missed into ``in_ready_q`` (-35.4 ps) and a head's store entry (-6.9 ps)
      - serious
      - ``in_ready`` counts every acceptance and the heads register their counts (commit ed8085f), which closed the last two. Every accepted descriptor writes the waiting flags of the free entry at the write pointer, so the descriptor checks reach those flags' data and not their enables. The flags, the write pointer and the count are formed for both outcomes of the checks, which select last, and the count replaces the used flags
-     - Run MS12 (top layout and sign-off); RTL bench
+     - Run MS12 (the top to its tree stage; its layout has not finished); RTL bench
    * - I12
      - A store table cycle held the grant of a descriptor's first head, and the turn, which moved only on an issue, let heads offered later overtake it: with the turn at partition 1, ``spv`` 0x000D accepted as a store read met its first cycle, and ``spv`` 0x0002 accepted one edge later, the first segment left 15 cycles after its accept against 12 at most
      - serious
