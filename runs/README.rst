@@ -77,6 +77,7 @@ MS11 bfr_top, same run, ECO's second round, extracted         eco   -28.4  -681.
 MS12 bfr_part, RTL of MS11 again, SIGNOFF PASS                final +18.6  0       +10.3 (FF)  0        0   4,049         --
 MS12 bfr_top, commit 749fd84, tree stage, stopped             cts   -52.3  -18,223 +2.1 (FF)   --       --  9,450         63,124
 MS12 bfr_top, commit 96cdfae, tree stage                      cts   -40.4  -464    +7.8 (FF)   --       --  --            --
+MS12 bfr_top, same run, route stage, repaired global route    route -12.4  -46.4   +9.7 (FF)   0        --  9,710         64,574
 ==== ======================================================== ===== ====== ======= =========== ======== === ============= ======
 
 
@@ -97,7 +98,7 @@ extraction of its first round. MS1's figures come from its
 come from its ``final_modes.txt``, and so do E1's. C3's come from the tree stage's
 ``cts_modes.txt`` and ``cts_size.txt``, with the cells of ``make cell-classes``, and C4's from the
 ``cts_modes.txt`` of MS3's top. H2's are flat
-timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS11's partition row is its sign-off run's, and its top rows are the ``place_timing.txt``, ``cts_modes.txt``, ``global_route_repaired_timing.txt``, ``eco_before.txt`` and ``fix_before.txt`` of the stages named, with the cells of ``global_route_repaired_size.txt``; its fix and final stages never finished. MS12's partition row is its sign-off run's, and its top rows are the ``cts_modes.txt`` and ``cts_size.txt`` of each tree stage (record ``ms12``). MS8's top row is its ``final_modes.txt``, with the cells of ``make
+timing's on MS2's top in every mode (``make handoff-check``). MS9's partition row is its sign-off run's, its top rows the route extraction's ``eco_before.txt``, the first ECO round's ``eco_round2_before.txt`` and the sign-off run's, with the cells of ``make cell-classes``. MS10's rows are its two sign-off runs'. MS11's partition row is its sign-off run's, and its top rows are the ``place_timing.txt``, ``cts_modes.txt``, ``global_route_repaired_timing.txt``, ``eco_before.txt`` and ``fix_before.txt`` of the stages named, with the cells of ``global_route_repaired_size.txt``; its fix and final stages never finished. MS12's partition row is its sign-off run's, and its top rows are the ``cts_modes.txt`` and ``cts_size.txt`` of each tree stage and the second top's ``route_modes.txt`` and ``global_route_repaired_size.txt`` (record ``ms12``). MS8's top row is its ``final_modes.txt``, with the cells of ``make
 cell-classes`` (its global route read -37.6 ps, TNS -65.6 ps). D1's come from
 MS7's ``place_timing.txt`` and ``place_size.txt``, which both of its runs
 repeated. Records: ``r1``, ``b1``, ``b2`` (workload rate on varied segment sizes), ``p2``, ``t1``, ``s1``, ``rt1``

@@ -106,11 +106,22 @@ in the west strip to ``u_lane3.read_select_q[0]`` in the east strip
 (-40.4 ps), the reset's fanout across the die. Its cause was not worked
 out further before this record was written.
 
+The route stage repaired the global route, with no overflow, to::
+
+    route_modes.txt  func/mbist SS setup -12.4  tns -46.4  hold +12.9
+                     FF                                    hold  +9.7
+
+The worst endpoints there are ``u_lane3.read_select_q[0]`` on the core
+reset (-12.4 ps), ``u_ingress.g_part[3].head_addr_ok_q`` from ``in_desc``
+(-5.4 ps) and ``in_ready`` (-1.1 ps). Run MS11 read -40.0 ps (TNS
+-1.15 ns) at the same point. The stage holds 64,574 cells at the top
+(cell area 9,710 um2).
+
 Not run in MS12
 ---------------
 
-The work landed while the second top was in its route stage, so the
-top's route, ECO, fix and final stages, its sign-off run, flat timing,
+The work landed while the second top was in its detailed route, so the
+top's detailed route, ECO, fix and final stages, its sign-off run, flat timing,
 the hand-off views, the top's scan flush and floorplan check, the
 four-state run, the SLVT share and the cell counts on the final
 databases had not run. The top's

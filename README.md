@@ -39,8 +39,10 @@ The partition (its RTL unchanged since run MS11) signs off: SIGNOFF PASS,
 check 21 of 21 against run MS11's figures. The top of commit 96cdfae
 reached its tree stage with setup -40.4 ps at SS (TNS -0.46 ns), where
 the ingress inputs now pass and the worst path is the core reset from
-`u_rst_core` in the west strip to `u_lane3` in the east strip. The work
-landed while that top was in its route stage, so **no layout of the
+`u_rst_core` in the west strip to `u_lane3` in the east strip. Its
+repaired global route read -12.4 ps (TNS -46.4 ps, no overflow; run MS11
+read -40.0 ps there). The work landed while that top was in its detailed
+route, so **no layout of the
 landed RTL has finished at the top**, and the top has had no sign-off
 run, nor have flat timing and the top's own checks. The last layout that
 finished at both levels is release 1.1 (run MS9, commit d8f404d), of the
@@ -162,7 +164,10 @@ Records are in [runs/](runs/README.rst).
 - No top of the landed RTL has finished (run MS12). Its tree stage read
   setup -40.4 ps at SS (TNS -0.46 ns) on the core reset from
   `u_rst_core.sync_q` to `u_lane3.read_select_q[0]`; the ingress input
-  paths passed there (+24.2 ps from `in_desc[53]`). The first top of run
+  paths passed there (+24.2 ps from `in_desc[53]`). Its repaired global
+  route read -12.4 ps (TNS -46.4 ps) on the same reset path, with
+  `in_desc` into a head's first-entry flag at -5.4 ps and `in_ready` at
+  -1.1 ps. The first top of run
   MS12 (commit 749fd84) had read -52.3 ps (TNS -18.2 ns) from `in_valid`,
   which commit 96cdfae mended. The route, ECO, fix and final stages, the
   sign-off run, flat timing, the hand-off views and the top's own checks
