@@ -157,7 +157,7 @@ Open:
 ## What is open
 
 `signoff/pending` lists the top's setup at SS in func and mbist (run
-MS12's tree stage) and the top's `record` check, whose rows are run
+MS12's repaired global route) and the top's `record` check, whose rows are run
 MS6's (see below).
 Records are in [runs/](runs/README.rst).
 
