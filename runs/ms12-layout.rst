@@ -117,11 +117,17 @@ reset (-12.4 ps), ``u_ingress.g_part[3].head_addr_ok_q`` from ``in_desc``
 -1.15 ns) at the same point. The stage holds 64,574 cells at the top
 (cell area 9,710 um2).
 
+The detailed route's extraction, before the ECO, read::
+
+    eco_before.txt  func/mbist SS setup -1.2  tns -1.2  hold -24.0
+                    FF                                  hold  -9.9
+                    slew and capacitance 0 over
+
 Not run in MS12
 ---------------
 
-The work landed while the second top was in its detailed route, so the
-top's detailed route, ECO, fix and final stages, its sign-off run, flat timing,
+The work landed while the second top was in its ECO's first round, so
+the top's ECO, fix and final stages, its sign-off run, flat timing,
 the hand-off views, the top's scan flush and floorplan check, the
 four-state run, the SLVT share and the cell counts on the final
 databases had not run. The top's
